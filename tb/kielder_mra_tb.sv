@@ -1247,6 +1247,26 @@ module kielder_mra_tb;
     @(posedge rst_n);
   endtask
 
+  // core reset in scan mode, where it bypasses the synchronizer and acts at the first edge
+  task automatic scan_mode_reset(int cycles);
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    scan_mode = 1'b1;
+    rst_n = 1'b0;
+    flush_source();
+    load_configuration();
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (m_axis_tvalid)
+      fail("m_axis_tvalid high after the first edge of a scan-mode reset");
+    if (s_axis_tready)
+      fail("s_axis_tready high after the first edge of a scan-mode reset");
+    repeat (cycles - 1) @(posedge core_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    scan_mode = 1'b0;
+  endtask
+
   task automatic test_resets();
     plan.plan_traffic(8, 6);
     load_configuration();
@@ -1259,6 +1279,16 @@ module kielder_mra_tb;
     end
     writer_ready_percent = 100;
     writer_stall_cycles = 0;
+    run_traffic(400);
+
+    // scan-mode reset with the writer stalled, so that descriptors wait at the output
+    drain(2000);
+    writer_ready_percent = 0;
+    repeat (24)
+      void'(push(plan.next_descriptor()));
+    wait_cycles(30);
+    scan_mode_reset(8);
+    writer_ready_percent = 100;
     run_traffic(400);
     tap_resets_in_traffic();
     run_traffic(400);
@@ -1767,6 +1797,103 @@ module kielder_mra_tb;
     case_previous_slots(1);
   endtask
 
+  // the newest slot's end for retirement, once before and once past the end of its span
+  task automatic case_newest_end(logic [23:0] first);
+    logic [511:0] d;
+    logic [63:0] va;
+    logic [31:0] key;
+    logic [23:0] psn;
+    key = 32'h42425A00;
+    va = 64'h0000_4242_0000_0000;
+    void'(set_region(key, va, 39'h1000000, 1));
+    set_qp(42, 24'h424242, 2, 43, 1);
+    set_qp(43, 24'h434343, 3, 42, 1);
+
+    // E inside the span; the ID read moves the WRITE MIDDLE off the forwarding path of its allocation
+    d = request(WRITE_FIRST, 24'h424242, 2, first, va, key, 32'd1024);
+    expect_hit(d, 42, 0, va, key, 0, 0, "WRITE FIRST of four packets");
+    d = push(configuration(OP_REGISTER_READ, 16'd0, 32'd0, 64'd0, 64'd0));
+    expect_reply(d, {96'd0, ID_VALUE}, "ID read between the WRITE packets");
+    d = request(WRITE_MIDDLE, 24'h424242, 2, first + 24'd1, 64'd0, 32'd0, 32'd0);
+    expect_hit(d, 42, 0, va + 64'd256, key, 0, 0, "WRITE MIDDLE inside the span");
+    d = response(ACKNOWLEDGE, 24'h434343, 3, first + 24'd1, 8'h00);
+    expect_hit(d, 42, 0, va + 64'd256, key, 0, 0, "ACK at E inside the span retires the WRITE");
+    for (int index = 0; index < 16; index++) begin
+      psn = first + 24'd2 + 24'(index);
+      d = request(WRITE_ONLY, 24'h424242, 2, psn, va + 64'h10000 + 64'(index) * 64'h100, key, 32'd64);
+      expect_hit(d, 42, (index + 1) % 16, va + 64'h10000 + 64'(index) * 64'h100, key, 0, 0,
+                 "ring refilled after an ACK inside the span");
+    end
+    d = response(ACKNOWLEDGE, 24'h434343, 3, first + 24'd17, 8'h00);
+    expect_hit(d, 42, 0, va + 64'h10F00, key, 0, 0, "ACK of the refilled ring");
+
+    // E past the span, after a SEND
+    psn = first + 24'd18;
+    d = request(WRITE_FIRST, 24'h424242, 2, psn, va + 64'h20000, key, 32'd512);
+    expect_hit(d, 42, 1, va + 64'h20000, key, 0, 0, "WRITE FIRST of two packets");
+    d = push(configuration(OP_REGISTER_READ, 16'd0, 32'd0, 64'd0, 64'd0));
+    expect_reply(d, {96'd0, ID_VALUE}, "ID read between the WRITE packets");
+    d = request(WRITE_LAST, 24'h424242, 2, psn + 24'd1, 64'd0, 32'd0, 32'd0);
+    expect_hit(d, 42, 1, va + 64'h20100, key, 0, 0, "WRITE LAST at the end of the span");
+    d = request(SEND_ONLY, 24'h424242, 2, psn + 24'd2, 64'd0, 32'd0, 32'd0);
+    expect_untracked(d, 0, "SEND past the span");
+    d = response(ACKNOWLEDGE, 24'h434343, 3, psn + 24'd1, 8'h00);
+    expect_hit(d, 42, 1, va + 64'h20100, key, 0, 0, "ACK at the span end retires the WRITE");
+    for (int index = 0; index < 16; index++) begin
+      d = request(WRITE_ONLY, 24'h424242, 2, psn + 24'd3 + 24'(index), va + 64'h30000 + 64'(index) * 64'h100, key,
+                  32'd64);
+      expect_hit(d, 42, (index + 2) % 16, va + 64'h30000 + 64'(index) * 64'h100, key, 0, 0,
+                 "ring refilled after an ACK at the span end");
+    end
+    drain(500);
+  endtask
+
+  // a resend and an ACK directly behind an allocation, each covered by an older slot
+  task automatic case_behind_allocation(logic [23:0] first);
+    logic [511:0] d;
+    logic [63:0] va;
+    logic [31:0] key;
+    key = 32'h46466B01;
+    va = 64'h0000_4646_0000_0000;
+    void'(set_region(key, va, 39'h1000000, 1));
+    set_qp(46, 24'h464646, 2, 47, 1);
+    set_qp(47, 24'h474747, 3, 46, 1);
+    for (int index = 0; index < 3; index++) begin
+      d = request(WRITE_ONLY, 24'h464646, 2, first + 24'(index), va + 64'(index) * 64'h1000, key, 32'd64);
+      expect_hit(d, 46, index, va + 64'(index) * 64'h1000, key, 0, 0, "WRITE before the resend");
+    end
+    d = request(WRITE_ONLY, 24'h464646, 2, first, va + 64'h777, key ^ 32'h1, 32'd9);
+    expect_hit(d, 46, 0, va, key, 1, 0, "resend of the oldest slot right after an allocation");
+    d = request(WRITE_ONLY, 24'h464646, 2, first + 24'd3, va + 64'h3000, key, 32'd64);
+    expect_hit(d, 46, 3, va + 64'h3000, key, 0, 0, "WRITE before the ACK");
+    d = response(ACKNOWLEDGE, 24'h474747, 3, first + 24'd1, 8'h00);
+    expect_hit(d, 46, 1, va + 64'h1000, key, 0, 0, "ACK of an older slot right after an allocation");
+    drain(500);
+  endtask
+
+  // a READ whose span code reaches 2^24, so that it covers every PSN
+  task automatic case_huge_read();
+    logic [511:0] d;
+    logic [63:0] va;
+    logic [31:0] key;
+    logic [23:0] first;
+    key = 32'h48487C03;
+    va = 64'h0000_4848_0000_0000;
+    first = random32();
+    void'(set_region(key, va, 39'h100000000, 1));
+    set_qp(48, 24'h484848, 2, 49, 1);
+    set_qp(49, 24'h494949, 3, 48, 1);
+    d = request(READ_REQUEST, 24'h484848, 2, first, va, key, 32'hF0000100);
+    expect_hit(d, 48, 0, va, key, 0, 0, "READ of 15,728,641 packets");
+    d = push(configuration(OP_REGISTER_READ, 16'd0, 32'd0, 64'd0, 64'd0));
+    expect_reply(d, {96'd0, ID_VALUE}, "ID read after the READ request");
+    d = response(READ_FIRST, 24'h494949, 3, first, 8'h00);
+    expect_hit(d, 48, 0, va, key, 0, 0, "first response of the long READ");
+    d = response(READ_MIDDLE, 24'h494949, 3, first + 24'h654321, 8'h00);
+    expect_hit(d, 48, 0, va + 64'h65432100, key, 0, 0, "response far into the long READ");
+    drain(500);
+  endtask
+
   // a full ring, slot reuse, span rounding, extreme MTU codes and invalid entries
   task automatic case_full_ring();
     logic [511:0] d;
@@ -1920,6 +2047,11 @@ module kielder_mra_tb;
     case_registration_lookup();
     case_address_nine();
     case_span_sixteen();
+    case_newest_end(24'h3C5110);
+    case_newest_end(24'h7E2040);
+    case_behind_allocation(24'h2A3C50);
+    case_behind_allocation(24'hFFFFFE);
+    case_huge_read();
     case_full_ring();
     case_region_across_reset();
   endtask
