@@ -1,17 +1,18 @@
 BUILD ?= build/kielder_mra
-THREADS ?= 4
+THREADS ?= 8
 SIGNOFF_CONFIG := signoff/kielder_mra.toml
 SIGNOFF_OUT ?= build/signoff
 
 export BUILD THREADS
 
-.PHONY: all ci bench mutants early signoff model model-fault clean
+.PHONY: all ci bench mutants early signoff ir-bist model model-fault clean
 
 all: finish
 
 include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
+include scripts/checks.mk
 
 # function checks on the RTL
 bench:
@@ -33,8 +34,18 @@ signoff/power_sources.toml: $(BUILD)/2_pdn.odb scripts/power_sources.tcl
 signoff: finish signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
-	$(MAKE) clock-report slvt-share || status=1; \
+	for check in clock-report slvt-share scan-report scan-flush xcheck ir-bist; do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
+
+# IR drop of the all-macro BIST workload, the one that sign-off's own ir check does not run
+BIST_CONFIG := $(BUILD)/kielder_mra_bist.toml
+
+ir-bist: finish signoff/power_sources.toml
+	sed -e 's/^workload = .*/workload = "test=mbist"/' -e '1i name = "kielder_mra_bist"' $(SIGNOFF_CONFIG) > $(BIST_CONFIG)
+	grep -q '^workload = "test=mbist"' $(BIST_CONFIG)
+	signoff run $(BIST_CONFIG) -D build=$(BUILD) --only power,ir --out $(SIGNOFF_OUT)/ir-bist
 
 clean:
 	rm -rf $(BUILD)

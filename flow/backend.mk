@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 PLACE_ODB ?= $(BUILD)/3_place.odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT ?= klayout

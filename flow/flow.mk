@@ -1,5 +1,5 @@
 BUILD ?= build/kielder_mra
-THREADS ?= 4
+THREADS ?= 8
 DESIGN_JSON ?= design.json
 SDC ?= constraints/flow.sdc
 SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl))

@@ -17,6 +17,19 @@ if {$step eq "view"} {
 
 read_checkpoint $::env(INPUT)
 
+# The scan stitcher gives each scan enable buffer the name of the net that it drives.
+# Verilog keeps instances and nets in one name space, so simulators refuse such a netlist.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+puts "finish: $renamed instances renamed that shared a net's name"
+
 # filler only: decap placed after routing can break spacing to the wires
 set fillers {}
 foreach vt_tag {R L SL} {

@@ -1,0 +1,305 @@
+import argparse
+import fnmatch
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="trace the scan chains of a flat netlist")
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--chains", required=True, help="the stitcher's scan_chains.txt")
+parser.add_argument("--report", help="also write the report here")
+parser.add_argument("--sync-first", default="*sync*.stage1*",
+                    help="names of synchronizer first stages, which must not end a chain")
+arguments = parser.parse_args()
+
+lines = []
+problems = []
+
+
+def say(text=""):
+    lines.append(text)
+    print(text)
+
+
+def finish():
+    if problems:
+        for problem in problems[:40]:
+            say(f"  {problem}")
+        if len(problems) > 40:
+            say(f"  and {len(problems) - 40} more")
+        say(f"scan_report: FAIL, {len(problems)} problem{'s' if len(problems) > 1 else ''}")
+    if arguments.report:
+        with open(arguments.report, "w") as report:
+            report.write("\n".join(lines) + "\n")
+    sys.exit(1 if problems else 0)
+
+
+def fail(text):
+    problems.append(text)
+    finish()
+
+
+def clean(name):
+    return name[1:].rstrip() if name.startswith("\\") else name
+
+
+try:
+    with open(arguments.netlist) as source:
+        text = source.read()
+except OSError as error:
+    fail(f"cannot read the netlist: {error}")
+
+# statements, with escaped names kept whole
+token = re.compile(r"\\\S+\s|//[^\n]*|/\*.*?\*/|;|[^\\;/]+|/", re.S)
+statements = []
+current = []
+for match in token.finditer(text):
+    piece = match.group(0)
+    if piece.startswith("//") or piece.startswith("/*"):
+        current.append(" ")
+    elif piece == ";":
+        statements.append("".join(current).strip())
+        current = []
+    else:
+        current.append(piece)
+if "".join(current).strip() not in ("", "endmodule"):
+    fail("the netlist does not end with a statement")
+
+name_pattern = r"\\\S+(?:\s|$)|[A-Za-z_][\w$]*(?:\s*\[\d+\])?"
+constant_pattern = r"\d*'[bBhHdDoO][0-9a-fA-FxXzZ_]+"
+module_statement = re.compile(r"module\s+(\S+)\s*\(.*\)", re.S)
+declaration_statement = re.compile(r"(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(.*)", re.S)
+assign_statement = re.compile(rf"assign\s+({name_pattern})\s*=\s*({name_pattern}|{constant_pattern})\s*", re.S)
+instance_statement = re.compile(rf"([A-Za-z_][\w$]*)\s+({name_pattern})\s*\((.*)\)", re.S)
+connection = re.compile(r"\s*\.([A-Za-z_][\w$]*)\s*\(\s*(\{[^{}]*\}|[^(){}]*?)\s*\)\s*(,|$)", re.S)
+element = re.compile(rf"\s*({name_pattern}|{constant_pattern})\s*(,|$)", re.S)
+
+# ports, instances and connections
+modules = []
+ports = {}
+instances = {}
+loads = {}
+drivers = {}
+aliases = {}
+output_pins = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}
+unparsed = []
+for statement in statements:
+    if not statement:
+        continue
+    if statement.startswith("endmodule"):
+        statement = statement[len("endmodule"):].strip()
+    if match := module_statement.fullmatch(statement):
+        modules.append(match.group(1))
+        continue
+    if match := declaration_statement.fullmatch(statement):
+        kind, high, low, names = match.groups()
+        for name in names.split(","):
+            name = clean(name.strip())
+            if kind == "wire":
+                continue
+            if high is None:
+                ports[name] = kind
+            else:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[f"{name}[{bit}]"] = kind
+        continue
+    if match := assign_statement.fullmatch(statement):
+        aliases[clean(match.group(1))] = clean(match.group(2))
+        continue
+    match = instance_statement.fullmatch(statement)
+    if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "reg", "assign"):
+        unparsed.append(statement)
+        continue
+    cell, name, body = match.group(1), clean(match.group(2)), match.group(3)
+    pins = {}
+    position = 0
+    body = body.strip()
+    while position < len(body):
+        pin = connection.match(body, position)
+        if not pin:
+            break
+        pins[pin.group(1)] = pin.group(2)
+        position = pin.end()
+    if position < len(body):
+        unparsed.append(statement)
+        continue
+    nets = {}
+    for pin, expression in pins.items():
+        if expression.startswith("{"):
+            parts = []
+            inner = expression[1:-1].strip()
+            place = 0
+            while place < len(inner):
+                part = element.match(inner, place)
+                if not part:
+                    break
+                parts.append(clean(part.group(1)))
+                place = part.end()
+            if place < len(inner):
+                unparsed.append(statement)
+                break
+            for index, net in enumerate(parts):
+                nets[f"{pin}[{len(parts) - 1 - index}]"] = net
+        elif expression:
+            nets[pin] = clean(expression)
+    else:
+        if name in instances:
+            unparsed.append(f"second instance named {name}")
+        instances[name] = (cell, nets)
+        for pin, net in nets.items():
+            if re.fullmatch(constant_pattern, net):
+                continue
+            if pin.split("[")[0] in output_pins:
+                drivers.setdefault(net, []).append((name, pin))
+            else:
+                loads.setdefault(net, []).append((name, pin))
+
+if unparsed:
+    for statement in unparsed[:5]:
+        problems.append(f"unparsed: {' '.join(statement.split())[:160]}")
+    fail(f"{len(unparsed)} statements of the netlist not parsed")
+if len(modules) != 1:
+    fail(f"expected one module in the netlist, found {len(modules)}")
+
+chain_count = sum(1 for port in ports if re.fullmatch(r"scan_out\[\d+\]", port))
+if chain_count == 0:
+    fail("the netlist has no scan_out port")
+
+
+def matches(cell, *prefixes):
+    return any(cell.startswith(prefix) for prefix in prefixes)
+
+
+# trace each chain back from scan_out[n]
+chains = []
+for chain in range(chain_count):
+    net = f"scan_out[{chain}]"
+    elements = []
+    buffers = 0
+    inverters = 0
+    visited = set()
+    failure = None
+    while True:
+        if ports.get(net) == "input":
+            if net != f"scan_in[{chain}]":
+                failure = f"chain {chain} starts at port {net}"
+            break
+        if net in aliases:
+            net = aliases[net]
+            continue
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            failure = f"chain {chain}: net {net} has {len(found)} drivers"
+            break
+        name, pin = found[0]
+        if name in visited:
+            failure = f"chain {chain} loops at {name}"
+            break
+        visited.add(name)
+        cell, nets = instances[name]
+        if matches(cell, "SDFH", "SDFL") and pin == "QN":
+            elements.append(("flop", name, cell))
+            net = nets.get("SI")
+        elif matches(cell, "DLLx") and pin == "Q" and fnmatch.fnmatchcase(name, "scan_lockup_*"):
+            elements.append(("lockup", name, cell))
+            net = nets.get("D")
+        elif matches(cell, "BUF", "HB") and pin == "Y":
+            buffers += 1
+            net = nets.get("A")
+        elif matches(cell, "INV", "CKINV") and pin == "Y":
+            inverters += 1
+            net = nets.get("A")
+        else:
+            failure = f"chain {chain}: net {net} is driven by {cell} {name}"
+            break
+        if net is None:
+            failure = f"chain {chain}: {cell} {name} has an open input"
+            break
+    if failure:
+        problems.append(failure)
+    elements.reverse()
+    chains.append({"elements": elements, "buffers": buffers, "inverters": inverters, "traced": failure is None})
+
+# hand-off from the stitcher
+expected = {}
+try:
+    with open(arguments.chains) as handoff:
+        for number, line in enumerate(handoff, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 5 or not fields[0].isdigit() or not fields[1].isdigit():
+                fail(f"{arguments.chains}:{number}: unparsed line: {line.strip()}")
+            rows = expected.setdefault(int(fields[0]), [])
+            if int(fields[1]) != len(rows):
+                fail(f"{arguments.chains}:{number}: position {fields[1]} out of order")
+            rows.append(fields[2])
+except OSError as error:
+    fail(f"cannot read the hand-off: {error}")
+if sorted(expected) != list(range(chain_count)):
+    problems.append(f"{arguments.chains} has chains {min(expected, default='-')} to {max(expected, default='-')}, "
+                    f"the netlist {chain_count}")
+
+for chain, traced in enumerate(chains):
+    if not traced["traced"]:
+        continue
+    found = [name for kind, name, cell in traced["elements"]]
+    wanted = expected.get(chain, [])
+    if found == wanted:
+        continue
+    for position in range(max(len(found), len(wanted))):
+        here = found[position] if position < len(found) else "(end)"
+        there = wanted[position] if position < len(wanted) else "(end)"
+        if here != there:
+            problems.append(f"chain {chain} position {position}: {here} in the netlist, {there} in the hand-off")
+            break
+
+# chain table
+say(f"netlist  {arguments.netlist}")
+say(f"hand-off {arguments.chains}")
+say()
+say("chain  flops  lockups  buffers  inverters  last flop")
+flop_total = 0
+lockup_total = 0
+lengths = []
+on_chains = {}
+for chain, traced in enumerate(chains):
+    flops = [name for kind, name, cell in traced["elements"] if kind == "flop"]
+    lockups = sum(1 for kind, name, cell in traced["elements"] if kind == "lockup")
+    for name in flops:
+        on_chains.setdefault(name, []).append(chain)
+    flop_total += len(flops)
+    lockup_total += lockups
+    if traced["traced"]:
+        lengths.append(len(flops))
+    last = flops[-1] if flops else "-"
+    say(f"{chain:5d}  {len(flops):5d}  {lockups:7d}  {traced['buffers']:7d}  {traced['inverters']:9d}  {last}")
+    if not traced["traced"]:
+        continue
+    if traced["elements"] and traced["elements"][-1][0] != "flop":
+        problems.append(f"chain {chain} ends on lockup latch {traced['elements'][-1][1]}")
+    if flops and fnmatch.fnmatchcase(last, arguments.sync_first):
+        problems.append(f"chain {chain} ends on synchronizer first stage {last}")
+say(f"total  {flop_total:5d}  {lockup_total:7d}")
+say()
+
+# coverage, balance and synchronizers
+scan_flops = sorted(name for name, (cell, nets) in instances.items() if matches(cell, "SDFH", "SDFL"))
+missing = [name for name in scan_flops if name not in on_chains]
+repeated = [name for name, where in on_chains.items() if len(where) > 1]
+say(f"scan flops {len(scan_flops)}, on chains {len(scan_flops) - len(missing)}")
+if missing:
+    problems.append(f"{len(missing)} scan flops on no chain, the first {missing[0]}")
+if repeated:
+    problems.append(f"{len(repeated)} flops on more than one chain, the first {repeated[0]}")
+if lengths and max(lengths) - min(lengths) > 1:
+    problems.append(f"chain lengths run from {min(lengths)} to {max(lengths)} flops")
+first_stages = [name for name in scan_flops if fnmatch.fnmatchcase(name, arguments.sync_first)]
+say(f"synchronizer first stages on the chains: {', '.join(first_stages) or 'none'}")
+if not first_stages:
+    problems.append(f"no scan flop matches {arguments.sync_first}, so the chain-end rule checks nothing")
+
+if problems:
+    finish()
+say(f"scan_report: PASS, {chain_count} chains of {min(lengths)} to {max(lengths)} flops, "
+    f"{lockup_total} lockup latches, in the order of the hand-off")
+finish()

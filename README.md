@@ -43,11 +43,15 @@ database), and the flow through placement, which CI runs. Setup after placement 
 Open, each listed in signoff/pending with its figure: routing, GDS and the whole sign-off run, IR drop, the clock-tree targets at every corner, and hold after the tree. RTL freeze is not
 declared yet.
 
-Known weaknesses: four mutants of the 30 and four of the 20 control mutants survive. One holds the BIST collar's
-compare flag through a core reset (rtl/sram_64x64.v), one inverts bit 8 of a PSN difference in the window's span
-compare (rtl/offset_below.v), one inverts the reset in the scan-mode bypass (rtl/reset_sync.v), and one forces the QP
-match enable (rtl/qp_match.v), which may change no output. A bench case for the scan-mode reset caught its mutant but
-hung the resets run and was taken out. The bench never sends a packet whose opcode is not tracked to an address and QP that match two
+Known weaknesses: the mutant figures above predate the bench cases for the newest slot's end, the scan-mode reset, a
+resend directly behind an allocation and a READ of 2^24 packets. With them, `signoff run --only mutants` leaves two of
+the 30 and two of the 20 control mutants alive. None of the four changed a port in a comparison of every port in
+every cycle of all ten runs, with and without the mutant; that is evidence, not a proof. One holds a window collar's
+compare flag through a core reset (rtl/sram_64x64.v); the failure bit that it can set is cleared by the next run's
+start before done can rise. One forces the QP match enable (rtl/qp_match.v), which gives descriptors other than packets
+a row that reaches only macro read addresses while their enables are low. One sets the P7 region-write flag in reset
+(rtl/lookup_pipeline.v), whose record-valid pulse comes while the P9 stage is still empty. One enables a store bank in
+the BIST cycles without an operation (rtl/sram_256x128.v), and nothing uses those reads. The bench never sends a packet whose opcode is not tracked to an address and QP that match two
 entries, so the multiple-match flag on such a packet is checked by no run. CI is slower than the 20 minutes aimed at:
 run one at a time, its parts took about 5 minutes (bench), 5 (coverage), 11 (mutants), 14 (the flow through global
 placement), 5 (the early run) and 5 (detailed placement for the floorplan check), about 45 minutes in all.
@@ -64,6 +68,10 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/kielder_mra |
 | `make finish` | the flow to GDS, the final netlist, SPEF and the hand-off views |
 | `make signoff` | everything from a clean checkout, then the whole sign-off run and the project's own checks |
+| `make scan-report` | traces every scan chain of the netlist (`NETLIST=`, by default the final one) and compares it with the stitcher's `scan_chains.txt` |
+| `make scan-flush` | shifts a pattern through all 16 chains of the netlist in Icarus Verilog, with cell models made from the kit's Liberty |
+| `make xcheck` | resets the RTL, and the netlist when there is one, and fails on an unknown control output |
+| `make scan-report-fault`, `scan-flush-fault`, `xcheck-fault` | run each check on a spoiled copy of its input, which it must reject |
 
 Make `build` a link to a folder under /var/cache before a long run. Stages rerun when the content of their inputs
 changes.
