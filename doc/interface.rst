@@ -104,8 +104,10 @@ Both streams follow the AXI4-Stream handshake. A beat transfers on a rising edge
 ``m_axis_tvalid`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. The block never drops or repeats an
 accepted descriptor. ``s_axis_tready`` can fall while ``s_axis_tvalid`` is high, and the parser must then hold its beat.
 
-In scan mode (``scan_mode`` high) the functional behaviour is not defined. ``scan_mode`` and ``scan_en`` are low in
-operation.
+In scan mode (``scan_mode`` high) the functional behaviour is not defined, except for the core reset. It bypasses the
+reset synchronizer there, so that the tester controls it. While ``scan_mode`` is high and ``rst_n`` is low, the core is
+in reset from the first rising edge of ``core_clk``, with ``s_axis_tready`` and ``m_axis_tvalid`` low. ``scan_mode``
+and ``scan_en`` are low in operation.
 
 Descriptor format
 -----------------

@@ -114,10 +114,10 @@ scan-flush-fault:
 	$(call require,scan-flush-fault,,$(NETLIST))
 	@mkdir -p $(FAULT_BUILD)
 	sed -e 's/(scan_in\[3\])/(scan_in[4])/' \
-	  -e 's/^\( *\)BUFx2_\(ASAP7_75t_[A-Z]*\) scan_out_buffer_5 /\1INVx2_\2 scan_out_buffer_5 /' \
+	  -e 's/^\( *\)AND2x2_\(ASAP7_75t_[A-Z]*\) scan_out_gate_5 /\1NAND2x2_\2 scan_out_gate_5 /' \
 	  $(NETLIST) > $(FAULT_BUILD)/flush_faults.v
-	@grep -q '^ *INVx2_ASAP7_75t_[A-Z]* scan_out_buffer_5 ' $(FAULT_BUILD)/flush_faults.v \
-	  || { echo "scan-flush-fault: FAIL, scan_out_buffer_5 not found"; exit 1; }
+	@grep -q '^ *NAND2x2_ASAP7_75t_[A-Z]* scan_out_gate_5 ' $(FAULT_BUILD)/flush_faults.v \
+	  || { echo "scan-flush-fault: FAIL, scan_out_gate_5 not found"; exit 1; }
 	$(call expect_failure,scan-flush-fault,scan-flush NETLIST=$(FAULT_BUILD)/flush_faults.v \
 	  CHECK_BUILD=$(FAULT_BUILD),$(FAULT_BUILD)/flush.log,^chain  3 .* [1-9][0-9]* mismatches)
 	@grep -q '^chain  5 .* [1-9][0-9]* mismatches' $(FAULT_BUILD)/flush.log \

@@ -67,11 +67,17 @@ proc measure {corner mode} {
   }
   set mean [expr {$sum / [llength $registers]}]
   set macro_range "-"
+  set latest [lindex $last 0]
+  set earliest [lindex $first 0]
   if {[llength $macros]} {
     set macro_range [format "%.1f..%.1f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    set latest [tcl::mathfunc::max $latest {*}$macros]
+    set earliest [tcl::mathfunc::min $earliest {*}$macros]
   }
-  puts [format "RESULT %s %s %d %.1f %.1f %.1f %s %s %s" $corner $mode [llength $registers] \
-    [lindex $last 0] $mean [expr {[lindex $last 0] - [lindex $first 0]}] $macro_range [lindex $first 1] [lindex $last 1]]
+
+  # the limits hold for the macros' clock pins too, since they hang on the register tree
+  puts [format "RESULT %s %s %d %.1f %.1f %.1f %s %s %s" $corner $mode [expr {[llength $registers] + [llength $macros]}] \
+    $latest $mean [expr {$latest - $earliest}] $macro_range [lindex $first 1] [lindex $last 1]]
 }
 
 if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
@@ -155,7 +161,7 @@ foreach fields $results {
   puts [format "%-3s %-13s %7d %10.1f %8.1f %8.1f %-15s%s" $corner $mode $sinks $insertion $mean $skew $macro_range $verdict]
   puts "    earliest $earliest, latest $latest"
 }
-puts "ps; a register's latency is midway between its early and late arrival, macros are listed apart"
+puts "ps; a sink's latency is midway between its early and late arrival; insertion and skew count the macros, the mean only the registers"
 foreach line $failed {
   puts "clock_report: $line"
 }

@@ -169,6 +169,26 @@ def matches(cell, *prefixes):
     return any(cell.startswith(prefix) for prefix in prefixes)
 
 
+# the other input of a chain's output gate must come from scan_mode
+def from_port(net, port):
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net == port:
+            return True
+        if net in aliases:
+            net = aliases[net]
+            continue
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return False
+        cell, nets = instances[found[0][0]]
+        if not (matches(cell, "BUF", "HB") and found[0][1] == "Y"):
+            return False
+        net = nets.get("A")
+    return False
+
+
 # trace each chain back from scan_out[n]
 chains = []
 for chain in range(chain_count):
@@ -176,6 +196,7 @@ for chain in range(chain_count):
     elements = []
     buffers = 0
     inverters = 0
+    gates = 0
     visited = set()
     failure = None
     while True:
@@ -202,6 +223,12 @@ for chain in range(chain_count):
         elif matches(cell, "DLLx") and pin == "Q" and fnmatch.fnmatchcase(name, "scan_lockup_*"):
             elements.append(("lockup", name, cell))
             net = nets.get("D")
+        elif matches(cell, "AND2") and pin == "Y" and not elements:
+            if not from_port(nets.get("B"), "scan_mode"):
+                failure = f"chain {chain}: output gate {name} is not enabled by scan_mode"
+                break
+            gates += 1
+            net = nets.get("A")
         elif matches(cell, "BUF", "HB") and pin == "Y":
             buffers += 1
             net = nets.get("A")
@@ -217,7 +244,8 @@ for chain in range(chain_count):
     if failure:
         problems.append(failure)
     elements.reverse()
-    chains.append({"elements": elements, "buffers": buffers, "inverters": inverters, "traced": failure is None})
+    chains.append({"elements": elements, "buffers": buffers, "inverters": inverters, "gates": gates,
+                   "traced": failure is None})
 
 # hand-off from the stitcher
 expected = {}

@@ -269,9 +269,9 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] \
   -repair_clock_nets
 set_dont_use $tree_buffers
 
-# Each SRAM takes a buffer of its own beside its clock pins, fed from the leaf net of the register
-# tree whose driver is nearest, so that the macro is clocked with the registers around it and
-# its pins load no leaf with a long wire.
+# Each SRAM takes a buffer of its own beside its clock pins, fed from the net above the leaf
+# buffer nearest to it, so that the macro's buffer stands level with that leaf buffer. Fed
+# from the leaf net itself, the macros ran one buffer late and set the tree's insertion delay.
 set leaf_nets {}
 set waiting $tap_nets
 while {[llength $waiting]} {
@@ -317,11 +317,16 @@ dict for {inst_name mterm_names} $macro_clock_pins {
       set best_distance $distance
     }
   }
-  set net [add_buffer $macro_master clock_macro_$count [list $x $y] $best [$core yMax]]
+  set feed $best
+  set driver [[$best getFirstOutput] getInst]
+  if {![string match clock_tap* [$driver getName]]} {
+    set feed [[$driver findITerm A] getNet]
+  }
+  set net [add_buffer $macro_master clock_macro_$count [list $x $y] $feed [$core yMax]]
   foreach mterm_name $mterm_names {
     [$inst findITerm $mterm_name] connect $net
   }
-  note [format "%s on %s through clock_macro_%d, leaf driver %.1f um away" $inst_name [$best getName] $count [um $best_distance]]
+  note [format "%s on %s through clock_macro_%d, leaf driver %.1f um away" $inst_name [$feed getName] $count [um $best_distance]]
   incr count
 }
 detailed_placement

@@ -80,10 +80,11 @@ proc port_net {name} {
   }
   return [$bterm getNet]
 }
+set scan_mode_net [port_net scan_mode]
 set definition [open $build/scan_chains.txt w]
 puts $definition "# chain position instance cell branch"
 puts $definition "# SI of each element takes QN of the one before, so the shifted data invert at every flop."
-puts $definition "# Chain n runs from scan_in\[n\] to scan_out\[n\], which a BUFx2 drives from the last QN."
+puts $definition "# Chain n runs from scan_in\[n\] to scan_out\[n\], which an AND2x2 drives from the last QN and scan_mode."
 puts $definition "# A lockup row is a DLLx1 latch, transparent while CLK is low, between two branches."
 set summary {}
 set lockups 0
@@ -120,16 +121,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # the scan output, freed of its tie at scan insertion, is driven from the last QN
+  # The scan output, freed of its tie at scan insertion, is gated by scan_mode, so that it stays
+  # low in operation as the RTL ties it, rather than showing a register that has no reset.
   if {[llength [$scan_out getITerms]] > 0} {
     utl::error FLW 32 "scan_out\[$chain\] is already driven"
   }
   set vt_tag [lindex [split [[$previous getMaster] getName] _] end]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt_tag] scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $previous_net
-  [$buffer findITerm Y] connect $scan_out
-  $buffer setLocation {*}[$previous getLocation]
-  $buffer setPlacementStatus PLACED
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_$vt_tag] scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm Y] connect $scan_out
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
 
   set length [llength [lindex $chains $chain]]
   lappend summary [list $chain $length $chain_lockups]
@@ -166,7 +169,7 @@ foreach {grid fanout master} {10 24 BUFx4f 40 12 BUFx8 120 8 BUFx12f} {
     for {set first 0} {$first < [llength $members]} {incr first $fanout} {
       set group [lrange $members $first [expr {$first + $fanout - 1}]]
       set name scan_enable_${level}_$count
-      set buffer [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_$enable_vt] $name]
+      set buffer [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_$enable_vt] ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       set x 0
       set y 0
