@@ -122,7 +122,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # The scan output, freed of its tie at scan insertion, is gated by scan_mode, so that it stays
-  # low in operation as the RTL ties it, rather than showing a register that has no reset.
+  # low in operation as the RTL ties it, rather than showing a register that has no reset. The
+  # gate stands at its port, next to scan_mode's, so that the port-to-port path stays short.
   if {[llength [$scan_out getITerms]] > 0} {
     utl::error FLW 32 "scan_out\[$chain\] is already driven"
   }
@@ -131,7 +132,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_mode_net
   [$gate findITerm Y] connect $scan_out
-  $gate setLocation {*}[$previous getLocation]
+  set port_box [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
+  $gate setLocation [$port_box xMin] [$core yMin]
   $gate setPlacementStatus PLACED
 
   set length [llength [lindex $chains $chain]]
