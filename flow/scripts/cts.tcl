@@ -250,8 +250,9 @@ foreach inst $placed_buffers {
   $inst setPlacementStatus FIRM
 }
 
-# trunk at double width and spacing on its own layers
-create_ndr -name clock_trunk -width [list [join $clock_layers :] *2] -spacing [list [join $clock_layers :] *2]
+# Trunk at three times the width and twice the spacing, on its own layers. The deck forbids an M7
+# wire whose width is an even multiple of the minimum (M7.W.3).
+create_ndr -name clock_trunk -width [list [join $clock_layers :] *3] -spacing [list [join $clock_layers :] *2]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
