@@ -3,6 +3,9 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/kielder_mra.toml
 SIGNOFF_OUT ?= build/signoff
 
+# the signed-off layout: the routed database after its eco
+FINAL ?= $(BUILD)/eco
+
 export BUILD THREADS
 
 .PHONY: all ci bench mutants early signoff ir-bist model model-fault clean
@@ -31,8 +34,8 @@ ci:
 signoff/power_sources.toml: $(BUILD)/2_pdn.odb scripts/power_sources.tcl
 	POWER_DB=$(BUILD)/2_pdn.odb POWER_TOML=$@ openroad -no_init -exit scripts/power_sources.tcl
 
-signoff: finish signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/full; \
+signoff: $(FINAL)/6_final.gds signoff/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
 	for check in clock-report slvt-share scan-report scan-flush xcheck ir-bist; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
@@ -42,10 +45,10 @@ signoff: finish signoff/power_sources.toml
 # IR drop of the all-macro BIST workload, the one that sign-off's own ir check does not run
 BIST_CONFIG := $(BUILD)/kielder_mra_bist.toml
 
-ir-bist: finish signoff/power_sources.toml
-	sed -e 's/^workload = .*/workload = "test=mbist"/' -e '1i name = "kielder_mra_bist"' $(SIGNOFF_CONFIG) > $(BIST_CONFIG)
+ir-bist: $(FINAL)/6_final.gds signoff/power_sources.toml
+	sed -e 's/^workload = .*/workload = "test=mbist"/' -e '1i name = "kielder_mra-bist"' $(SIGNOFF_CONFIG) > $(BIST_CONFIG)
 	grep -q '^workload = "test=mbist"' $(BIST_CONFIG)
-	signoff run $(BIST_CONFIG) -D build=$(BUILD) --only power,ir --out $(SIGNOFF_OUT)/ir-bist
+	signoff run $(BIST_CONFIG) -D build=$(FINAL) --only power,ir --out $(SIGNOFF_OUT)/ir-bist
 
 clean:
 	rm -rf $(BUILD)

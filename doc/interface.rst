@@ -538,6 +538,20 @@ Resets
 the reset leaves. A descriptor accepted in the first cycle after ``s_axis_tready`` rises is processed normally. The TAP
 drives ``tap_tdo_en`` low while it is in reset.
 
+Scan
+----
+
+Every functional flop except the TAP's is on one of 16 scan chains, which run from ``scan_in[n]`` to
+``scan_out[n]`` and differ in length by at most one flop. With ``scan_mode`` and ``scan_en`` high, each rising edge of
+``core_clk`` shifts every chain by one flop. The library's scan flop has only an inverted output, so the data invert at
+every flop, and a chain of n flops delivers its input inverted when n is odd. ``scan_out`` is low while ``scan_mode``
+is low.
+
+The clock tree has branches, and a branch is the set of registers served by one tap of the clock trunk. Where a chain
+passes from one branch to the next, a DLLx1 lockup latch, transparent while ``core_clk`` is low, holds the data for half
+a cycle. The flow writes the chains, in order and with their lockup latches, to the hand-off file
+``scan_chains.txt`` in its build folder.
+
 Test access and memory BIST
 ---------------------------
 
@@ -863,3 +877,33 @@ while ``tap_trst_n`` rises, so that a TCK edge close to the release leaves the c
 
 A BIST run overwrites every SRAM, so it clears the learned flags and the region valid bits when it starts, and the host
 must register its regions again after it. The QP table, the address table and CONTROL keep their contents.
+
+Outline and bumps
+-----------------
+
+The RTL is frozen, and the outline below follows from its netlist of 63,983 cells and 14 macros filling 53% of the
+core at an aspect ratio of 2:1. Later RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 282.42 um by 141.21 um
+   * - Core
+     - 278.10 um by 136.89 um, inset by 2.16 um on every side
+   * - Descriptor pins (``s_axis_``)
+     - west edge
+   * - Record pins (``m_axis_``)
+     - east edge
+   * - Clock, reset, scan and TAP pins
+     - south edge, within 40 um of the southwest corner
+   * - VDD bumps
+     - 15, at (25 + 50i, 25 + 50j) um for i = 0 to 4 and j = 0 to 2
+   * - VSS bumps
+     - 10, at (50 + 50i, 50 + 50j) um for i = 0 to 4 and j = 0 to 1
+
+Bump positions are measured from the die's southwest corner, and the parent places the block on a multiple of 50 um.
+Each bump has a 16 um pad that lies wholly inside the die and feeds every M9 strap of its net under the pad. Signals
+use M1 to M7, and M8 and M9 carry only power.

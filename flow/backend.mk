@@ -33,8 +33,8 @@ HOLD_MARGIN_PS ?= 5
 # routing
 ROUTE_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 
-# eco: sign-off's parasitics, one SPEF a corner, when a run has left them
-ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
+# eco: sign-off's parasitics of the routed database, one SPEF a corner
+ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/eco-parasitics/parasitics
 
 CTS_VARS := CTS_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_LEVELS CTS_GATE_LEVEL CTS_TAP_BUFFER \
   CTS_ROOT_BUFFER CTS_TREE_BUFFERS CTS_TRIM_BUFFER CTS_LEAF_BUFFER CTS_TRIM_PS CTS_TRIM_ROUNDS CTS_LEAF_TRIM_PERCENT \
@@ -106,22 +106,36 @@ $(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(VIEW_SDC)
 	$(call run_stage,view_$*,,FINISH_STEP=view CORNERS=$* SDC=$(VIEW_SDC) INPUT=$< OUTPUT=$@ \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/finish.tcl)
 
-# eco on the final database: repair against sign-off's parasitics, then finish again
-$(BUILD)/eco/5_route.odb: $(BUILD)/6_final.odb $(FLOW_SCRIPTS)/eco.tcl
+# eco on the routed database: sign-off's extraction of it, then repair and a routing patch,
+# then finish again; the layout that is signed off is the eco folder's
+$(BUILD)/eco/parasitics.done: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/eco
-	$(call run_stage,eco,$(ECO_VARS),CORNERS='$(BACKEND_CORNERS)' INPUT=$< OUTPUT=$@ \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only parasitics --out $(SIGNOFF_OUT)/eco-parasitics
+	test -s $(ECO_SPEF_DIR)/SS.spef && test -s $(ECO_SPEF_DIR)/FF.spef
+	touch $@
+
+$(BUILD)/eco.stamp: $(BUILD)/eco/parasitics.done flow-force
+	$(call stamp,$@,$(BUILD)/6_final.odb $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(CONSTRAINTS) \
+	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/common.tcl,$(ECO_VARS) BACKEND_CORNERS)
+
+$(BUILD)/eco/5_route.odb: $(BUILD)/eco.stamp
+	ln -sfn ../1_synth.v $(BUILD)/eco/1_synth.v
+	ln -sfn ../scan_chains.txt $(BUILD)/eco/scan_chains.txt
+	$(call run_stage,eco,$(ECO_VARS),CORNERS='$(BACKEND_CORNERS)' INPUT=$(BUILD)/6_final.odb OUTPUT=$@ \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/eco.tcl)
 
-$(BUILD)/eco/6_final.odb: $(BUILD)/eco/5_route.odb
+$(BUILD)/eco/6_final.odb: $(BUILD)/eco/5_route.odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call run_stage,eco_finish,,CORNERS='$(BACKEND_CORNERS)' INPUT=$< OUTPUT=$@ \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/finish.tcl)
 
-$(BUILD)/eco/6_final.gds: $(BUILD)/eco/6_final.odb
+$(BUILD)/eco/6_final.def $(BUILD)/eco/6_final.v $(BUILD)/eco/6_final.spef: $(BUILD)/eco/6_final.odb
+
+$(BUILD)/eco/6_final.gds: $(BUILD)/eco/6_final.odb $(FLOW_SCRIPTS)/stream.py
 	$(call stream,$(BUILD)/eco/6_final.def,$@,eco_gds)
 
 # own checks on the final layout and netlist
-clock-report: $(BUILD)/6_final.odb
-	LAYOUT=$< SPEF=$(BUILD)/6_final.spef THREADS=$(THREADS) $(OPENROAD) -no_init -exit scripts/clock_report.tcl
+clock-report: $(FINAL)/6_final.odb
+	LAYOUT=$< SPEF=$(FINAL)/6_final.spef THREADS=$(THREADS) $(OPENROAD) -no_init -exit scripts/clock_report.tcl
 
-slvt-share: $(BUILD)/6_final.odb
-	tclsh scripts/slvt_share.tcl $(BUILD)/6_final.v
+slvt-share: $(FINAL)/6_final.odb
+	tclsh scripts/slvt_share.tcl $(FINAL)/6_final.v

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run is named by its build folder and the commit of its RTL and scripts. Slack is at the SS corner with the flow's
-SDC, in ps. Area is OpenROAD's design area, macros included (9,129 um2 of it). The runs in bold decided something and have a record below.
+SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is OpenROAD's design area, macros included (9,129 um2 of it). The runs in bold decided something and have a record below.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,15 @@ SDC, in ps. Area is OpenROAD's design area, macros included (9,129 um2 of it). T
      - 0 at global route
      - not routed
      - 22,031 after the tree (58%)
+   * - **r4**
+     - dd2c53b
+     - GDS and a whole sign-off run
+     - -13.7 sign-off, every mode
+     - -310 sign-off
+     - -8.8 sign-off at FF
+     - 0 at global route
+     - 0 router; 4 M7.W.3 in the deck
+     - 21,569 routed (57.2%)
 
 Records
 -------
@@ -53,3 +62,4 @@ Records
    r1
    r2
    r3
+   r4

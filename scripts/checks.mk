@@ -1,7 +1,7 @@
 # netlist checks
-NETLIST ?= $(BUILD)/6_final.v
+NETLIST ?= $(FINAL)/6_final.v
 SCAN_HANDOFF ?= $(BUILD)/scan_chains.txt
-SCAN_REPORT ?= $(BUILD)/reports/scan_chains_final.txt
+SCAN_REPORT ?= $(FINAL)/scan_chains_final.txt
 CHECK_BUILD ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 IVERILOG ?= iverilog

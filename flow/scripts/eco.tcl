@@ -53,7 +53,42 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# A port must meet a buffer, not logic. The flow inserts none at the ports, and the repairs
+# leave some ports on logic, so each such port gets a buffer that the repairs may not remove.
+# A register or a latch counts as logic there too.
+set port_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set clock_ports {core_clk tap_tck}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer_[llength $port_buffers]
+  lappend port_buffers [$bterm getName]
+}
+puts "eco: [llength $port_buffers] ports buffered: $port_buffers"
+if {[llength $port_buffers]} {
+  set_dont_touch [get_cells port_buffer_*]
+}
+
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+
+# hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
+if {[llength $port_buffers]} {
+  unset_dont_touch [get_cells port_buffer_*]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
 set changed {}
