@@ -52,7 +52,25 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - -8.8 sign-off at FF
      - 0 at global route
      - 0 router; 4 M7.W.3 in the deck
-     - 21,569 routed (57.2%)
+     - 21,787 routed (57%)
+   * - **r4e**
+     - 43959fa (ECO on r4)
+     - ECO, GDS and a whole sign-off run
+     - -0.8 sign-off
+     - -1.6 sign-off
+     - met in sign-off
+     - 0 at global route
+     - 0 router; 2 M7.W.3 in the deck
+     - 21,832 routed (57%)
+   * - **r5**
+     - fc2eca6
+     - GDS and DRC; no ECO or whole sign-off run
+     - -2.68 at global route
+     - -31.6 at global route
+     - +4.29 at global route
+     - 0 at global route
+     - 0 router; none in the deck
+     - not measured
 
 Records
 -------
@@ -63,3 +81,5 @@ Records
    r2
    r3
    r4
+   r4e
+   r5

@@ -6,55 +6,82 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Placed layout of run r2: the macro row along the north edge, the datapath band below it](runs/r2/place.png)
+![Routed layout of run r4: the macro row along the north edge, the datapath band below it](runs/r4/layout.png)
 
-The block is **not signed off**. The RTL is complete at full size and placed with setup nearly met; routing and the
-whole sign-off run are open (see Status).
+The block is **not signed off**. It is routed, streamed to GDS and patched by one ECO round (run r4e), and has had
+whole sign-off runs. Static IR drop misses its limit by a factor of four; setup misses by 0.8 ps on two endpoints and
+slew by 8 ps on two pins. The other misses are listed under Status and in signoff/pending.
 
 ## Targets
 
-Flow figures come from the runs named, whose commits runs/index.rst gives. Bench, coverage and mutant figures come
-from `signoff run --only lock,design,bench,coverage,mutants` at commit ec687d3, where all ten bench runs pass. runs/index.rst has the table of runs.
+Layout figures come from run r4, its ECO (r4e) and run r5, made at the commits that runs/index.rst gives, and from
+`signoff run` on them. Bench, coverage and mutant figures come from the whole run on r4e, where all ten bench runs
+pass on the RTL, on the synthesized netlist and on the final netlist; the bench has not changed since commit 8f4ca5f.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup -12.75 ps at SS after placement, -0.91 ps after the clock tree, with the flow's SDC | runs r2, r3 |
-| Setup SS, hold SS and FF, every mode, 5% OCV | slack 0 or more | not yet measured by sign-off | open |
+| Clock | 1.0625 GHz (0.941 ns) | setup -0.8 ps at SS on 2 endpoints, in every mode but scan shift, extracted, 5% OCV (-13.7 ps on 58 before the ECO) | signoff, r4e |
+| Hold at SS, TT and FF, every mode | 0 or more | met (-8.8 ps at FF before the ECO) | signoff, r4e |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
 | BIST through the TAP | under 50,000 core cycles | 10,797 | bench `test=mbist` |
-| Insertion delay, skew | 350 ps, 80 ps | 322.7 ps and 28.9 ps at SS, 217.0 ps and 19.0 ps at FF, every mode, before routing with placement parasitics; macro clock pins 347 to 374 ps at SS | run r3, `scripts/clock_report.tcl` |
-| SLVT share | 25% of cells or less | 0.2% after synthesis | run r2 |
-| Utilization | 53% at a 2:1 outline | 52.95% planned, 54% placed, die 282.4 x 141.2 um | run r2 |
-| Scan | 16 chains within one flop | 16 of 953 or 954, 4 lockup latches | run r2 |
-| Static IR drop | 2.4% at the workload's power | not run | open |
-| Hold after the tree | 0 or more | -32.2 ps on the descriptor input registers | run r3 |
-| Coverage | 90% of lines and branches | 99.8% and 96.5% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff run --only mutants` |
-| Cells | 65,000 planned, 100,000 ceiling | 63,983 | run r2 |
+| Insertion delay, skew | 350 ps, 80 ps | 385.9 ps and 89.4 ps at SS, SRAM clock pins the latest; 300.3 and 65.8 at TT, 254.9 and 52.8 at FF; r5 gives 365.8 and 66.6 at SS | `make clock-report`, r4e and r5 |
+| SLVT share | 25% of cells or less | 4.6% of 85,038 cells | `make slvt-share`, r4e |
+| Utilization | 53% at a 2:1 outline | 52.95% planned; 57.2% routed, die 282.42 x 141.21 um | floorplan; signoff, r4 |
+| Scan | 16 chains within one flop | 16 of 953 or 954 flops, 4 lockup latches, traced in the final netlist | `make scan-report`, r4 |
+| Static IR drop | 2.4% at the worse workload's power | 9.57% VDD, 12.0% VSS at 152.7 mW (traffic); 9.37% and 11.6% at 138.4 mW (BIST) | signoff, r4 |
+| DRC | no class beyond a stock block's | M7.W.3 on the clock trunk, 4 markers (r4) and 2 (r4e); none on r5 (87 of 435 windows drawn) | signoff, r4, r4e, r5 |
+| Slew | 0.32 ns | 0.328 ns on 2 pins at SS | signoff, r4e |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r4e |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff, r4e |
+| Cells | 65,000 planned, 100,000 ceiling | 63,969 synthesized, 84,416 placed with the tree and repairs | signoff, r4 |
 
 ## Status
 
-Closed: the interface specification, the design plan with its derived sizes, the design review table
-(all under doc/), the two protocol models (`make model`), the full RTL, the bench and reference model with all
-ten runs passing in sign-off, coverage, the constraints of all five modes (the early sign-off run passes on the placed
-database), and the flow through placement, which CI runs. Setup after placement is within 1.4% of the period.
+Closed: the interface specification, the design plan with its derived sizes, the design review table (all under
+doc/), the two protocol models (`make model`), the full RTL, the bench and reference model, coverage and mutants, the
+constraints of all five modes, and the flow from RTL to GDS with its ECO stage. On the r4e layout, sign-off passes the
+bench on the final netlist from four starts, equivalence, structure, crossings, placement, macros, the grid's
+connections, LVS as far as the kit allows, parasitics, corners, power, hold in every mode and corner, and port
+buffers. The sustained-traffic workload draws more power than the all-macro BIST one, so it is the one that sign-off's
+ir check runs, and `make ir-bist` runs the other. The scan chains trace and flush on the final netlist.
 
-Open, each listed in signoff/pending with its figure: routing, GDS and the whole sign-off run, IR drop, the clock-tree targets at every corner, and hold after the tree. RTL freeze is not
-declared yet.
+Open, each in signoff/pending with its figure:
 
-Known weaknesses: the mutant figures above predate the bench cases for the newest slot's end, the scan-mode reset, a
-resend directly behind an allocation and a READ of 2^24 packets. With them, `signoff run --only mutants` leaves two of
-the 30 and two of the 20 control mutants alive. None of the four changed a port in a comparison of every port in
-every cycle of all ten runs, with and without the mutant; that is evidence, not a proof. One holds a window collar's
-compare flag through a core reset (rtl/sram_64x64.v); the failure bit that it can set is cleared by the next run's
-start before done can rise. One forces the QP match enable (rtl/qp_match.v), which gives descriptors other than packets
-a row that reaches only macro read addresses while their enables are low. One sets the P7 region-write flag in reset
-(rtl/lookup_pipeline.v), whose record-valid pulse comes while the P9 stage is still empty. One enables a store bank in
-the BIST cycles without an operation (rtl/sram_256x128.v), and nothing uses those reads. The bench never sends a packet whose opcode is not tracked to an address and QP that match two
-entries, so the multiple-match flag on such a packet is checked by no run. CI is slower than the 20 minutes aimed at:
-run one at a time, its parts took about 5 minutes (bench), 5 (coverage), 11 (mutants), 14 (the flow through global
-placement), 5 (the early run) and 5 (detailed placement for the floorplan check), about 45 minutes in all.
+- Static IR drop, 9.57% on VDD and 12.0% on VSS against 2.4% (r4). Of the 152.7 mW, 111.0 mW is counted for the
+  SRAMs, the fake macros' Liberty power on top of the 43 mW that the requirements give them. Standard cells alone see
+  up to 6.5% and 9.5%, so the grid must be strengthened (M7 straps, the M8 and M9 mesh) in a run from the power grid on.
+- Setup -0.8 ps at SS on two endpoints and slew 0.328 ns on two pins after one ECO round (r4e). A second round was not
+  run.
+- DRC: M7.W.3 on the clock trunk (r4, r4e). The deck finds none on r5, whose trunk is three times the minimum width,
+  in the 87 of 435 windows that it drew.
+- The project's clock report counts the SRAM clock pins: 385.9 ps insertion and 89.4 ps skew at SS on r4e, 365.8 ps
+  and 66.6 ps on r5, against 350 ps and 80 ps. TT and FF meet both.
+- `make xcheck` on the r4e netlist: nine scan outputs are unknown after reset. The r5 netlist, with gated outputs,
+  passes.
+- runs/signoff.csv, which a whole run with `--record` writes.
+
+The flow at the head of the repository differs from the one that made r4 in the scan stitcher (gated scan outputs,
+placed at their ports), the clock tree (macro buffers fed one level up, a trunk at three times the minimum width) and
+the ECO stage. Run r5 is made with it; see runs/index.rst for how far it got.
+
+The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
+outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
+VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing test.
+
+Known weaknesses: two of the 30 and two of the 20 control mutants survive. None of the four changed a port in a
+comparison of every port in every cycle of all ten runs, with and without the mutant; that is evidence, not a proof.
+One holds a window collar's compare flag through a core reset (rtl/sram_64x64.v); the failure bit that it can set is
+cleared by the next run's start before done can rise. One forces the QP match enable (rtl/qp_match.v), which gives
+descriptors other than packets a row that reaches only macro read addresses while their enables are low. One sets the
+P7 region-write flag in reset (rtl/lookup_pipeline.v), whose record-valid pulse comes while the P9 stage is still
+empty. One enables a store bank in the BIST cycles without an operation (rtl/sram_256x128.v), and nothing uses those
+reads. The bench never sends a packet whose opcode is not tracked to an address and QP that match two entries, so the
+multiple-match flag on such a packet is checked by no run. The scan-mode reset case reads the specification as
+stating that the core is in reset from the first edge while `scan_mode` is high and `rst_n` low. The flow inserts no
+port buffers; the ECO stage buffers each port that meets logic. The SRAMs have typical timing views only, so paths
+that touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435 windows. The SDC sets no
+clock-path slew limit, so no clock slew script is needed. CI takes about 45 minutes, not the 20 aimed at.
 
 ## Use
 
@@ -67,7 +94,10 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make model` | both Murphi models (needs Debian's rumur); not in CI |
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/kielder_mra |
 | `make finish` | the flow to GDS, the final netlist, SPEF and the hand-off views |
-| `make signoff` | everything from a clean checkout, then the whole sign-off run and the project's own checks |
+| `make eco` | sign-off's extraction of the routed layout, then repair, port buffers and a routing patch, and the GDS, in build/kielder_mra/eco |
+| `make signoff` | everything from a clean checkout to the ECO's GDS, then the whole sign-off run, `clock-report`, `slvt-share`, the scan and reset checks and `ir-bist` |
+| `make ir-bist` | sign-off's power and ir checks with the all-macro BIST workload |
+| `make clock-report` | insertion delay and skew of `core_clk` at SS, TT and FF in every mode, SRAM clock pins included |
 | `make scan-report` | traces every scan chain of the netlist (`NETLIST=`, by default the final one) and compares it with the stitcher's `scan_chains.txt` |
 | `make scan-flush` | shifts a pattern through all 16 chains of the netlist in Icarus Verilog, with cell models made from the kit's Liberty |
 | `make xcheck` | resets the RTL, and the netlist when there is one, and fails on an unknown control output |
