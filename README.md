@@ -42,8 +42,8 @@ Closed: the interface specification, the design plan with its derived sizes, the
 doc/), the two protocol models (`make model`), the full RTL, the bench and reference model, coverage and mutants, the
 constraints of all five modes, and the flow from RTL to GDS with its ECO stage. On the r4e layout, sign-off passes the
 bench on the final netlist from four starts, equivalence, structure, crossings, placement, macros, the grid's
-connections, LVS as far as the kit allows, parasitics, corners, power, hold in every mode and corner, and port
-buffers. The sustained-traffic workload draws more power than the all-macro BIST one, so it is the one that sign-off's
+connections, routing, LVS as far as the kit allows, parasitics, corners, power, clocks, SDC, exceptions, hold in
+every mode and corner, and port buffers; its figures are recorded in runs/signoff.csv. The sustained-traffic workload draws more power than the all-macro BIST one, so it is the one that sign-off's
 ir check runs, and `make ir-bist` runs the other. The scan chains trace and flush on the final netlist.
 
 Open, each in signoff/pending with its figure:
@@ -59,7 +59,6 @@ Open, each in signoff/pending with its figure:
   and 66.6 ps on r5, against 350 ps and 80 ps. TT and FF meet both.
 - `make xcheck` on the r4e netlist: nine scan outputs are unknown after reset. The r5 netlist, with gated outputs,
   passes.
-- runs/signoff.csv, which a whole run with `--record` writes.
 
 The flow at the head of the repository differs from the one that made r4 in the scan stitcher (gated scan outputs,
 placed at their ports), the clock tree (macro buffers fed one level up, a trunk at three times the minimum width) and
