@@ -21,7 +21,7 @@ pass on the RTL, on the synthesized netlist and on the final netlist; the bench 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0625 GHz (0.941 ns) | setup -0.8 ps at SS on 2 endpoints, in every mode but scan shift, extracted, 5% OCV (-13.7 ps on 58 before the ECO) | signoff, r4e |
-| Hold at SS, TT and FF, every mode | 0 or more | met (-8.8 ps at FF before the ECO) | signoff, r4e |
+| Hold at SS, TT and FF, every mode | 0 or more | +3.9 ps (-8.8 ps at FF before the ECO) | signoff, r4e |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
 | BIST through the TAP | under 50,000 core cycles | 10,797 | bench `test=mbist` |
@@ -62,7 +62,10 @@ Open, each in signoff/pending with its figure:
 
 The flow at the head of the repository differs from the one that made r4 in the scan stitcher (gated scan outputs,
 placed at their ports), the clock tree (macro buffers fed one level up, a trunk at three times the minimum width) and
-the ECO stage. Run r5 is made with it; see runs/index.rst for how far it got.
+the ECO stage. Run r5 is made with it; see runs/index.rst for how far it got. r4e was made stage by stage: the flow
+scripts changed while r4 ran, so its ECO was started by hand with the committed script, and `make signoff` has not
+yet been run from a clean checkout in one go. runs/signoff.csv holds r4e's figures, which a run of the present flow
+will not match within the record's 2%.
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
