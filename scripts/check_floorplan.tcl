@@ -307,6 +307,15 @@ proc next_elements {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D" && [string match scan_lockup* [$inst getName]]} {
         lappend found [list lockup $inst]
+      } elseif {[string match AND2* $master] && $pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+        # the scan output gate passes the chain on only with scan_mode on its other input
+        set enable [[$inst findITerm B] getNet]
+        if {$enable ne "NULL" && [llength [$enable getBTerms]] == 1 \
+              && [[lindex [$enable getBTerms] 0] getName] eq "scan_mode"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } else {
+          lappend found [list ungated $inst]
+        }
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -341,6 +350,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     lassign [lindex $next 0] kind object
+    if {$kind eq "ungated"} {
+      puts "  chain $chain ends at [$object getName], which scan_mode does not gate"
+      set chain_ok 0
+      break
+    }
     if {$kind eq "port"} {
       if {$object ne "scan_out\[$chain\]"} {
         puts "  chain $chain ends at $object"
