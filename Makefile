@@ -2,6 +2,7 @@ BUILD ?= build/kielder_mra
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/kielder_mra.toml
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
 
 # the signed-off layout: the routed database after its eco
 FINAL ?= $(BUILD)/eco
@@ -35,7 +36,7 @@ signoff/power_sources.toml: $(BUILD)/2_pdn.odb scripts/power_sources.tcl
 	POWER_DB=$(BUILD)/2_pdn.odb POWER_TOML=$@ openroad -no_init -exit scripts/power_sources.tcl
 
 signoff: $(FINAL)/6_final.gds signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) --out $(SIGNOFF_OUT)/full; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
 	for check in clock-report slvt-share scan-report scan-flush xcheck ir-bist; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \

@@ -1,8 +1,8 @@
 # Writes the bump feed points of the power grid as a signoff include file.
 # Bumps stand on a 50 um grid from the die origin, VDD at (25 + 50i, 25 + 50j)
 # and VSS at (50 + 50i, 50 + 50j). Each feeds through a 16 um pad, so every M9
-# strap of its net under the pad gets a point at the bump's height. A site
-# counts only when its whole pad lies inside the die.
+# strap of its net under the pad gets points a strap width apart along the part
+# under the pad. A site counts only when its whole pad lies inside the die.
 
 set database $::env(POWER_DB)
 set output $::env(POWER_TOML)
@@ -58,10 +58,15 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
         if {$sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} {
           continue
         }
-        # point at the middle of the strap's part under the pad
+        # points a strap width apart along the strap's part under the pad
         set px [expr {(max($sx0, $x0) + min($sx1, $x1)) / 2}]
-        set py [expr {(max($sy0, $y0) + min($sy1, $y1)) / 2}]
-        lappend points [format {["M9", %.3f, %.3f]} $px $py]
+        set width [expr {$sx1 - $sx0}]
+        set low [expr {max($sy0, $y0)}]
+        set count [expr {max(1, int(floor((min($sy1, $y1) - $low) / $width)))}]
+        for {set index 0} {$index < $count} {incr index} {
+          set py [expr {$low + ($index + 0.5) * $width}]
+          lappend points [format {["M9", %.3f, %.3f]} $px $py]
+        }
         incr under
       }
       if {$under == 0} {

@@ -446,6 +446,42 @@ note [format "%d of %d leaves trimmed, %.1f to %.1f ps against a median of %.1f"
 set_dont_use [list $trim_buffer $leaf_buffer]
 detailed_placement
 
+# An SRAM that still runs later than the latest register takes its buffer's feed from one
+# level further up the tree, a level a round, so that the SRAMs never set the insertion delay.
+estimate_parasitics -placement
+set latest 0
+dict for {branch entries} [register_latencies] {
+  foreach {net value} $entries {
+    set latest [expr {max($latest, $value)}]
+  }
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set moved 0
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [$block findInst clock_macro_$index]
+    set arrival 0
+    foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] {
+      set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    if {$arrival <= $latest} {
+      continue
+    }
+    set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [regexp {^clock_(trunk|split)} [$driver getName]]} {
+      continue
+    }
+    set above [[$driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $above
+    note [format "clock_macro_%d at %.1f ps against %.1f, moved up to %s" $index $arrival $latest [$above getName]]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # timing against the built tree, with port budgets counted from the new clock arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1
