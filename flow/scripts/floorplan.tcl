@@ -157,8 +157,10 @@ foreach column $columns {
 set row_y [expr {floor(($core_uy - $stack_height) / $y_grid + 1e-6) * $y_grid}]
 
 # The pin edge of each macro (west in R0, east in MY) faces a channel, and two pin
-# edges that face each other share a wider one.
-set x $core_lx
+# edges that face each other share a wider one. The row starts MACRO_ROW_OFFSET into the
+# core, which puts the register files astride the first VSS bump column.
+set row_start [expr {ceil(($core_lx + $::env(MACRO_ROW_OFFSET)) / $x_grid - 1e-6) * $x_grid}]
+set x $row_start
 set previous_pins_east 0
 set channels {}
 foreach column $columns {
@@ -174,7 +176,7 @@ foreach column $columns {
     set gap $::env(MACRO_SHARED_CHANNEL)
   } elseif {$previous_pins_east || $pins_west} {
     set gap $::env(MACRO_CHANNEL)
-  } elseif {$x == $core_lx} {
+  } elseif {$x == $row_start} {
     set gap 0
   } else {
     set gap $::env(MACRO_GAP)
