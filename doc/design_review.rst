@@ -75,8 +75,10 @@ First review
    * - R10
      - One feed point per bump gives about 3% drop at this power density, over the 2.4% limit.
      - serious
-     - Each bump feeds through a 16 um pad, given as points on every M9 strap under it.
-     - signoff ``ir`` on the worse workload
+     - Each bump feeds through a 16 um pad, given as points along every M9 strap under it. After the first routed
+       layout missed by a factor of four, each macro got its own straps up to M8, M8 and M9 the widest legal straps,
+       and the macro row a place astride the first VSS bump column.
+     - signoff ``ir`` on the worse workload, ``make ir-bist`` on the other (runs/)
    * - R11
      - An LVT clock network from the southwest corner has about 400 ps of insertion delay at SS with derate.
      - serious

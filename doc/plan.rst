@@ -152,7 +152,10 @@ The 14 macros form one row along the north edge of the core, in data-flow order 
 three 64x64 (window macros 0 to 7 and the sequence state), the four request-store banks, then the region table. All
 are placed R0, so each macro's pins lie on its west edge, with the read data at the south end next to the datapath
 band. Every pin edge faces a channel of at least 12 um that holds the collar and about five hold buffers for each
-input. Soft blockages keep cells out of the channel mouths, where the buses from the band turn north. The 512-bit
+input. The row begins 10.8 um into the core, so that the middle stack of 64x64 macros stands on the VSS bump column
+at x = 50 um and the outer two lie within 21 um of it. These are the densest loads of the block (about 11 mA for
+each 8 by 28 um macro), and with the row at the core's edge the west stack lay 32 um from the nearest VSS bump.
+Soft blockages keep cells out of the channel mouths, where the buses from the band turn north. The 512-bit
 descriptor bus and the record bus run east along the band south of the macro row. The descriptor pins are on the west
 edge, the record pins on the east edge, and the clock, reset, scan and TAP pins on the south edge within 40 um of the
 southwest corner. Signals route on M1 to M7, and M8 and M9 carry power only.
@@ -166,7 +169,10 @@ taps along the band. Below each tap a balanced tree of SLVT buffers is built by 
 with the tree's wire resistance and capacitance set to the trunk's layers. The clock gates of the buffer entries, the
 table entries and the output slice sit at branch roots. The SRAM clock pins are taken off the net before the tree is
 built and joined to nearby leaves of the register tree afterwards, so that the macros are clocked with their
-registers. Leaves that arrive early are delayed by trim buffers towards the latest branch.
+registers. Each macro gets a buffer of its own, fed from the net above the nearest leaf buffer. Leaves that arrive
+early are delayed by trim buffers towards the latest branch. A macro that still arrives later than the latest register
+then takes its buffer's input from one level further up the tree, because the macros would otherwise set the insertion
+delay.
 
 The targets are an insertion delay of 350 ps or less and a skew of 80 ps or less at every corner. An LVT network would
 miss the cap by about 30 ps at SS, so the whole clock network is SLVT. ``scripts/clock_report.tcl`` measures both on the
@@ -175,16 +181,24 @@ final layout at every corner and mode and fails when either is over.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, straps on M5, M6 and M7, and a mesh of 1.6 um straps on M8 and M9 at a pitch of 5.4 um
-for each net on M9. Each macro has its own grid of M5 straps joined to M4 and M6. VDD bumps stand at
-(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die origin, and integration places the block
-on a multiple of 50 um. A bump counts only when its whole 16 um pad lies inside the die, which leaves 15 VDD and 10 VSS
-bumps. Each bump feeds every M9 strap of its net under its pad, 51 points for VDD and 32 for VSS, which
+The grid has M1 and M2 rails, and straps for each net every 5.4 um on M5 and M6 and every 10.8 um on M7. M8 and M9
+carry a mesh of 2 um straps 1 um apart, the widest straps at the smallest spacing that the deck allows for that
+width, so each net has one strap every 6 um on both layers. The pitch of M5 and M6 gives every channel between
+macros a pair of its own. Each macro has its own grid of M5, M6 and M7 straps, joined to its M4 supply bars and to
+the M8 mesh. Without it, a 64x64 macro's current reached the nearest core M7 strap sideways through a few M6
+straps, which gave most of the drop in the first routed layout.
+
+VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die origin, and
+integration places the block on a multiple of 50 um. A bump counts only when its whole 16 um pad lies inside the die,
+which leaves 15 VDD and 10 VSS bumps. Each bump feeds every M9 strap of its net under its pad, at points one strap
+width apart along the part of the strap under the pad. That gives 360 points for VDD and 240 for VSS, which
 ``scripts/power_sources.tcl`` writes into ``signoff/power_sources.toml``.
 
 The requirement is 3% of static drop at 1.25 times the worse of sustained traffic and an all-macro BIST run. Drop is
 linear in current, so the limit at the workload's own power is 3% / 1.25 = 2.4%. The macros are taken as 5 mW for each
-256x128 and 2 mW for each 64x64, 43 mW in all.
+256x128 and 2 mW for each 64x64, 43 mW in all. Sign-off adds these figures to the power that the macros' Liberty
+views give (about 3.0 mW for each 256x128 and 5.9 mW for each 64x64 in the sustained workload, nearly all of it
+clock-pin power), so its ir check counts about 111 mW for the macros.
 
 Test
 ----
