@@ -83,3 +83,5 @@ Records
    r4
    r4e
    r5
+   ir_study
+   r6
