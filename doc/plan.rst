@@ -184,9 +184,10 @@ Power grid
 The grid has M1 and M2 rails, and straps for each net every 5.4 um on M5 and M6 and every 10.8 um on M7. M8 and M9
 carry a mesh of 2 um straps 1 um apart, the widest straps at the smallest spacing that the deck allows for that
 width, so each net has one strap every 6 um on both layers. The pitch of M5 and M6 gives every channel between
-macros a pair of its own. Each macro has its own grid of M5, M6 and M7 straps, joined to its M4 supply bars and to
-the M8 mesh. Without it, a 64x64 macro's current reached the nearest core M7 strap sideways through a few M6
-straps, which gave most of the drop in the first routed layout.
+macros a pair of its own. Each macro has its own grid of M5 and M7 straps, joined to its M4 supply bars, to the core's M6
+straps and to the M8 mesh. Without it, a 64x64 macro's current reached the nearest core M7 strap sideways through a
+few M6 straps, which gave most of the drop in the first routed layout. M6 over the macros carries only the core
+straps, because it is the only horizontal layer there that signals can use.
 
 VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die origin, and
 integration places the block on a multiple of 50 um. A bump counts only when its whole 16 um pad lies inside the die,

@@ -24,12 +24,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAM supply pins are M4 bars across the whole macro. A 64x64 register file draws about
-# 11 mA on 8 by 28 um, so each macro gets its own M6 and M7 straps up to the M8 mesh, rather
-# than reaching the nearest core strap sideways on M6.
+# 11 mA on 8 by 28 um, so each macro gets its own M7 straps down to the core's M6 and up to
+# the M8 mesh, rather than reaching the nearest core M7 strap sideways on M6. M6 over the
+# macros is left to the core straps, because it is the only free horizontal layer there.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.224 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
