@@ -71,6 +71,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 at global route
      - 0 router; none in the deck
      - not measured
+   * - **r6**
+     - 7b60dc4
+     - global route; stopped during repair
+     - -370.7 at global route before repair, -163.1 when stopped
+     - -148,482 at global route before repair
+     - +3.11 after the tree
+     - 0 at global route, after 38 extra iterations
+     - not routed
+     - 20,457 placed
 
 Records
 -------

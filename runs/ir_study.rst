@@ -75,6 +75,14 @@ Worst drop in mV, with the pads fed along the whole strap under them unless mark
      - run r6's placement, with the macro row 10.8 um further east (139.7 mW of r4e's power matched by name)
      - 10.4
      - 16.7
+   * - v11
+     - r6's placement, v6 without the macro grids' M6 straps
+     - 11.5
+     - 17.7
+   * - v10
+     - r6's placement, v6 without the macro grids' M6 and M7 straps
+     - 13.1
+     - 20.2
 
 The v2 to v3 step cleared the channel between store banks 1 and 2. For VSS the worst drop then lay across the west
 register files, 30 to 40 um from the nearest VSS bump. With v6 and the resistance of M8, M9 and V8 cut to a tenth, the
@@ -82,8 +90,9 @@ VSS figure fell from 26.0 to 7.7 mV; with M5 to M7 and V4 to V7 cut to a tenth i
 and V1 to V3 to 22.5 mV. Most of the remaining drop is in the M8 and M9 mesh, whose straps are already the widest the
 deck allows, so the load was moved to the bumps instead: the macro row now starts 10.8 um into the core.
 
-v6 went into the flow, with the macro row offset, from run r6 on. v8's gain did not justify more blockage over the
-macros, and v5's did not justify a second M7 strap pair.
+v6 went into the flow, with the macro row offset, in run r6. Its macro M6 straps then crowded global routing over the
+macro row (see r6), so v11 replaced it from run r7 on. v8's gain did not justify more blockage over the macros, and
+v5's did not justify a second M7 strap pair.
 
 Not settled
 -----------
