@@ -80,6 +80,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 at global route, after 38 extra iterations
      - not routed
      - 20,457 placed
+   * - **r7**
+     - ff23305
+     - final database (finish stage); ECO and whole sign-off run stopped
+     - -269.4 at global route before repair, -62.3 after
+     - -128,599 at global route before repair
+     - -101.0 at global route after repair (scan inputs)
+     - 0 at global route, after 12 extra iterations
+     - 0 router violations
+     - 20,457 placed
 
 Records
 -------
