@@ -8,14 +8,16 @@ about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout of run r4: the macro row along the north edge, the datapath band below it](runs/r4/layout.png)
 
-The block is **not signed off**. It is routed, streamed to GDS and patched by one ECO round (run r4e), and has had
-whole sign-off runs. Static IR drop misses its limit by a factor of four; setup misses by 0.8 ps on two endpoints and
-slew by 8 ps on two pins. The other misses are listed under Status and in signoff/pending.
+The block is **not signed off**. Its last whole sign-off run is on run r4e (r4 and one ECO round): there setup misses
+by 0.8 ps on two endpoints, slew by 8 ps on two pins, and static IR drop by a factor of four. The present flow, with
+a new power grid, made run r7 from a clean checkout: its IR drop is 1.64% on VDD and 2.76% on VSS against 2.4%, but
+its core M6 straps crowd the clock tree's layer, and setup, hold and the clock tree miss by far more than on r4e.
+The misses are listed under Status and in signoff/pending.
 
 ## Targets
 
-Layout figures come from run r4, its ECO (r4e) and run r5, made at the commits that runs/index.rst gives, and from
-`signoff run` on them. Bench, coverage and mutant figures come from the whole run on r4e, where all ten bench runs
+Layout figures come from run r4, its ECO (r4e) and runs r5 and r7, made at the commits that runs/index.rst gives,
+and from `signoff run` on them. Bench, coverage and mutant figures come from the whole run on r4e, where all ten bench runs
 pass on the RTL, on the synthesized netlist and on the final netlist; the bench has not changed since commit 8f4ca5f.
 
 | Target | Limit | Measured | Source |
@@ -25,11 +27,11 @@ pass on the RTL, on the synthesized netlist and on the final netlist; the bench 
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
 | BIST through the TAP | under 50,000 core cycles | 10,797 | bench `test=mbist` |
-| Insertion delay, skew | 350 ps, 80 ps | 385.9 ps and 89.4 ps at SS, SRAM clock pins the latest; 300.3 and 65.8 at TT, 254.9 and 52.8 at FF; r5 gives 365.8 and 66.6 at SS | `make clock-report`, r4e and r5 |
-| SLVT share | 25% of cells or less | 4.6% of 85,038 cells | `make slvt-share`, r4e |
+| Insertion delay, skew | 350 ps, 80 ps | 385.9 ps and 89.4 ps at SS, SRAM clock pins the latest; 300.3 and 65.8 at TT, 254.9 and 52.8 at FF; r5 gives 365.8 and 66.6 at SS; r7 gives 437.3 and 136.6 at SS and 325.8 and 117.9 at FF | `make clock-report`, r4e, r5, r7 |
+| SLVT share | 25% of cells or less | 4.6% of 85,038 cells (r4e), 4.6% of 85,262 (r7) | `make slvt-share`, r4e, r7 |
 | Utilization | 53% at a 2:1 outline | 52.95% planned; 57.2% routed, die 282.42 x 141.21 um | floorplan; signoff, r4 |
 | Scan | 16 chains within one flop | 16 of 953 or 954 flops, 4 lockup latches, traced in the final netlist | `make scan-report`, r4 |
-| Static IR drop | 2.4% at the worse workload's power | 9.57% VDD, 12.0% VSS at 152.7 mW (traffic); 9.37% and 11.6% at 138.4 mW (BIST) | signoff, r4 |
+| Static IR drop | 2.4% at the worse workload's power | 1.64% VDD, 2.76% VSS at 153.9 mW (traffic, r7 before its ECO); r4 gave 9.57% and 12.0% at 152.7 mW, and 9.37% and 11.6% at 138.4 mW with BIST | signoff `--only power,ir`, r7; signoff, r4 |
 | DRC | no class beyond a stock block's | M7.W.3 on the clock trunk, 4 markers (r4) and 2 (r4e); none on r5 (87 of 435 windows drawn) | signoff, r4, r4e, r5 |
 | Slew | 0.32 ns | 0.328 ns on 2 pins at SS | signoff, r4e |
 | Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r4e |
@@ -48,24 +50,24 @@ ir check runs, and `make ir-bist` runs the other. The scan chains trace and flus
 
 Open, each in signoff/pending with its figure:
 
-- Static IR drop, 9.57% on VDD and 12.0% on VSS against 2.4% (r4). Of the 152.7 mW, 111.0 mW is counted for the
-  SRAMs, the fake macros' Liberty power on top of the 43 mW that the requirements give them. Standard cells alone see
-  up to 6.5% and 9.5%, so the grid must be strengthened (M7 straps, the M8 and M9 mesh) in a run from the power grid on.
-- Setup -0.8 ps at SS on two endpoints and slew 0.328 ns on two pins after one ECO round (r4e). A second round was not
-  run.
+- Static IR drop on VSS, 2.76% against 2.4% on r7 (VDD 1.64%). The grid was rebuilt after r4 (9.57% and 12.0%) by a
+  study on r4e's layout (runs/ir_study.rst): each SRAM has its own M7 straps, M8 and M9 carry the widest straps that
+  the deck allows, and the macro row starts 10.8 um into the core, astride the first VSS bump column. Of the power,
+  111 mW is counted for the SRAMs, the fake macros' Liberty power on top of the 43 mW that the requirements give them.
+  The BIST workload has not been run on r7.
+- Setup -0.8 ps at SS on two endpoints and slew 0.328 ns on two pins after one ECO round (r4e). On r7, with the new
+  grid, global-route repair ends at -62.3 ps setup and -101 ps hold on scan inputs (flow SDC), and the ECO and whole
+  sign-off run were stopped. A probe of four grids on r7's clock tree lays most of the loss on the core M6 straps
+  every 5.4 um, since M6 and M7 carry the whole clock tree (runs/r7.rst).
 - DRC: M7.W.3 on the clock trunk (r4, r4e). The deck finds none on r5, whose trunk is three times the minimum width,
   in the 87 of 435 windows that it drew.
 - The project's clock report counts the SRAM clock pins: 385.9 ps insertion and 89.4 ps skew at SS on r4e, 365.8 ps
-  and 66.6 ps on r5, against 350 ps and 80 ps. TT and FF meet both.
-- `make xcheck` on the r4e netlist: nine scan outputs are unknown after reset. The r5 netlist, with gated outputs,
-  passes.
+  and 66.6 ps on r5, and 437.3 ps and 136.6 ps on r7, against 350 ps and 80 ps. On r4e and r5, TT and FF meet both.
 
-The flow at the head of the repository differs from the one that made r4 in the scan stitcher (gated scan outputs,
-placed at their ports), the clock tree (macro buffers fed one level up, a trunk at three times the minimum width) and
-the ECO stage. Run r5 is made with it; see runs/index.rst for how far it got. r4e was made stage by stage: the flow
-scripts changed while r4 ran, so its ECO was started by hand with the committed script, and `make signoff` has not
-yet been run from a clean checkout in one go. runs/signoff.csv holds r4e's figures, which a run of the present flow
-will not match within the record's 2%.
+The flow at the head of the repository is the one that made r7 (commit ff23305). `make signoff` was run from a clean
+checkout for r6 and r7: both reached the routed database, r6 was stopped during repair at global route, and r7's ECO
+and whole sign-off run were stopped before they ended, so no whole sign-off run exists for the present flow, and
+runs/signoff.csv still holds r4e's figures. The bump feed points in signoff/power_sources.toml come from r7's grid.
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
@@ -83,7 +85,9 @@ multiple-match flag on such a packet is checked by no run. The scan-mode reset c
 stating that the core is in reset from the first edge while `scan_mode` is high and `rst_n` low. The flow inserts no
 port buffers; the ECO stage buffers each port that meets logic. The SRAMs have typical timing views only, so paths
 that touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435 windows. The SDC sets no
-clock-path slew limit, so no clock slew script is needed. CI takes about 45 minutes, not the 20 aimed at.
+clock-path slew limit, so no clock slew script is needed. The ir check's power counts each SRAM's Liberty power
+and power.macro_mw together, which is the command's documented reading of that key; the drop at the requirements'
+43 mW of macro power alone was not computed. CI takes about 45 minutes, not the 20 aimed at.
 
 ## Use
 
