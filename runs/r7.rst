@@ -118,5 +118,7 @@ loses 4 to 7 mV, because the macros' M5 straps reach M7 only through the core's 
 straps to their M7 straps by stacked vias, with the core back at r4's pitches, is the next candidate; pdngen refused
 the first attempt (PDN-0179, a channel beside the region table left without M5).
 
-The ECO stage and the whole sign-off run of ``make signoff`` were started on r7 but were stopped unfinished, since
-setup, hold and the clock tree were already known to miss by far more than an ECO round mends.
+The ECO stage of ``make signoff`` read sign-off's own extraction of r7 and found setup at -105.3 ps and hold at
+-68.5 ps across SS and FF. It buffered 24 ports, and its repair reached -38.1 ps of setup on 43 endpoints
+(``p4_bank_start``) and +5.0 ps of hold with 643 hold buffers, by the flow's SDC. The whole sign-off run that follows
+it was not made, since setup and the clock tree were already known to miss by far more than one ECO round mends.
