@@ -4,7 +4,7 @@ Power-grid study after r4
 Run r4's sign-off gave a static drop of 9.57% on VDD and 12.0% on VSS at 152.7 mW, against 2.4%. Before the next run
 the grid was rebuilt on r4e's routed database and solved for each candidate, so that each idea was judged in minutes
 rather than in a full run. ``ir_study/estimate.tcl`` does this with OpenROAD's ``analyze_power_grid``: it rebuilds the
-grid from one of the ``ir_study/grid_*.tcl`` scripts, loads the instance power of sign-off's run on r4e (its
+grid as one of the variants of ``ir_study/grids.tcl``, loads the instance power of sign-off's run on r4e (its
 ``power/instances.tsv``, plus 5 mW for each 256x128 and 2 mW for each 64x64, as sign-off adds them), sets the kit's
 sheet and cut resistances, and feeds each net at its bump pads. ``ir_study/drop_map.py`` turns the voltage file into
 a map of 20 um squares. It is an estimate for choosing a grid, not a sign-off figure: it reads no Liberty, and the
@@ -22,7 +22,8 @@ in the channel between store banks 1 and 2.
 Results
 -------
 
-Worst drop in mV, with the pads fed along the whole strap under them unless marked. Grid scripts are in ir_study/.
+Worst drop in mV, with the pads fed along the whole strap under them unless marked. ``ir_study/grids.tcl`` defines
+each variant by what it changes in r4's grid.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +98,8 @@ v5's did not justify a second M7 strap pair.
 Not settled
 -----------
 
-- Grids v7 and v9 gave VSS twice the M8 straps of VDD. Both left VDD's M4 bars on the register files unconnected
-  (PSM-0069), and v9 gave 32.2 mV on VSS, worse than v6. The cause was not found.
+- Grid v9 gives VSS twice the M8 straps of VDD (a first try did the same on M9 as well). Both left VDD's M4 bars on
+  the register files unconnected (PSM-0069), and v9 gave 32.2 mV on VSS, worse than v6. The cause was not found.
 - A 2.4 um strap on M8 or M9 is refused by pdngen (PDN-0107, 2 um at most).
 - Shifts of 10.8 and 16.2 um were not estimated: removing the cells under the moved macros left pdngen unable to
   repair its channels (PDN-0179). The 10.8 um figure above is from r6's own placement.

@@ -81,7 +81,7 @@ To find which part of the grid costs the routing, r7's clock-tree database was r
      - Wire (um)
      - Setup WNS, TNS
      - Hold WNS
-   * - r4 (grid_r4)
+   * - r4
      - 10.8, 10.8, 21.6
      - M5
      - 878,877

@@ -130,7 +130,46 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: $rerouted nets to route again"
+
+# A wire that ran past a changed cell can now cover the access point of a neighbour's pin,
+# and detailed routing then stops with DRT-1231. So the nets of every cell within a row of
+# a changed one are routed again too.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin_x [expr {round(0.54 * $units)}]
+set margin_y [expr {round(0.27 * $units)}]
+set areas {}
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr neighbours
+    }
+  }
+}
+puts "eco: $rerouted nets to route again, and $neighbours beside changed cells"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/eco_antennas.rpt

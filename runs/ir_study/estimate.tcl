@@ -1,10 +1,10 @@
 # Static drop estimate for power-grid studies, not a sign-off check. It rebuilds the grid of
-# a placed or routed database from a pdn script, loads each instance's power from a sign-off
+# a placed or routed database as one of the study's variants, loads each instance's power from a sign-off
 # power table (power/instances.tsv) plus the macro figures of the requirements, feeds the
 # net at the bump pads, and writes the solver's voltage file.
 #
 # ESTIMATE_DB       database to read
-# ESTIMATE_PDN      pdn script to rebuild the grid with, or "none" to keep the database's grid
+# ESTIMATE_GRID     variant of grids.tcl to rebuild the grid as, or "none" to keep the database's grid
 # ESTIMATE_POWER    power/instances.tsv of a sign-off run
 # ESTIMATE_NET      VDD or VSS
 # ESTIMATE_FEED     "pad" for the strap parts under each pad, "point" for one square a strap
@@ -50,7 +50,7 @@ if {[info exists ::env(ESTIMATE_SHIFT)]} {
 }
 
 # grid
-if {$::env(ESTIMATE_PDN) ne "none"} {
+if {$::env(ESTIMATE_GRID) ne "none"} {
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
       odb::dbSWire_destroy $swire
@@ -58,7 +58,8 @@ if {$::env(ESTIMATE_PDN) ne "none"} {
   }
   set ::env(MACRO_HALO) 1.08
   set_voltage_domain -name CORE -power VDD -ground VSS
-  source $::env(ESTIMATE_PDN)
+  set ::env(GRID) $::env(ESTIMATE_GRID)
+  source [file join [file dirname [info script]] grids.tcl]
   pdngen
   global_connect
 }

@@ -1,17 +1,18 @@
-# Global-route probe of a power grid on a clock-tree database: rebuilds the grid from
-# PROBE_PDN (or keeps it for "none"), routes globally as the route stage does but without
+# Global-route probe of a power grid on a clock-tree database: rebuilds the grid as the
+# variant PROBE_GRID of ir_study/grids.tcl (or keeps it for "none"), routes globally as the route stage does but without
 # pin access, and reports slack at SS and FF against the global-route parasitics.
 source $::env(FLOW_SCRIPTS)/common.tcl
 set ::clock_tree_built 1
 read_checkpoint $::env(INPUT)
 set block [ord::get_db_block]
-if {$::env(PROBE_PDN) ne "none"} {
+if {$::env(PROBE_GRID) ne "none"} {
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] { odb::dbSWire_destroy $swire }
   }
   set ::env(MACRO_HALO) 1.08
   set_voltage_domain -name CORE -power VDD -ground VSS
-  source $::env(PROBE_PDN)
+  set ::env(GRID) $::env(PROBE_GRID)
+  source [file join [file dirname [info script]] .. ir_study grids.tcl]
   pdngen
   global_connect
 }
