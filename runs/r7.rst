@@ -120,5 +120,8 @@ the first attempt (PDN-0179, a channel beside the region table left without M5).
 
 The ECO stage of ``make signoff`` read sign-off's own extraction of r7 and found setup at -105.3 ps and hold at
 -68.5 ps across SS and FF. It buffered 24 ports, and its repair reached -38.1 ps of setup on 43 endpoints
-(``p4_bank_start``) and +5.0 ps of hold with 643 hold buffers, by the flow's SDC. The whole sign-off run that follows
-it was not made, since setup and the clock tree were already known to miss by far more than one ECO round mends.
+(``p4_bank_start``) and +5.0 ps of hold with 643 hold buffers, by the flow's SDC. Its detailed routing then stopped
+with DRT-1231: the D pin of ``descriptor_buffer.entry[6].data[319]_reg``, beside new hold buffers, had lost its access
+point under a wire that the round kept. From commit 12eb178 the ECO also routes again every net of a cell within a
+row of a changed cell. The whole sign-off run was not made, since setup and the clock tree were already known to
+miss by far more than one ECO round mends.

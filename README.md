@@ -56,8 +56,8 @@ Open, each in signoff/pending with its figure:
   111 mW is counted for the SRAMs, the fake macros' Liberty power on top of the 43 mW that the requirements give them.
   The BIST workload has not been run on r7.
 - Setup -0.8 ps at SS on two endpoints and slew 0.328 ns on two pins after one ECO round (r4e). On r7, with the new
-  grid, global-route repair ends at -62.3 ps setup and -101 ps hold on scan inputs (flow SDC), and the ECO and whole
-  sign-off run were stopped. A probe of four grids on r7's clock tree lays most of the loss on the core M6 straps
+  grid, global-route repair ends at -62.3 ps setup and -101 ps hold on scan inputs (flow SDC), and the ECO round on
+  sign-off's extraction repaired -105 ps and -69 ps to -38 ps and +5 ps before its routing stopped. A probe of four grids on r7's clock tree lays most of the loss on the core M6 straps
   every 5.4 um, since M6 and M7 carry the whole clock tree (runs/r7.rst).
 - DRC: M7.W.3 on the clock trunk (r4, r4e). The deck finds none on r5, whose trunk is three times the minimum width,
   in the 87 of 435 windows that it drew.
@@ -65,8 +65,9 @@ Open, each in signoff/pending with its figure:
   and 66.6 ps on r5, and 437.3 ps and 136.6 ps on r7, against 350 ps and 80 ps. On r4e and r5, TT and FF meet both.
 
 The flow at the head of the repository is the one that made r7 (commit ff23305). `make signoff` was run from a clean
-checkout for r6 and r7: both reached the routed database, r6 was stopped during repair at global route, and r7's ECO
-and whole sign-off run were stopped before they ended, so no whole sign-off run exists for the present flow, and
+checkout for r6 and r7. r6 was stopped during repair at global route. r7 reached the routed database, and its ECO
+round stopped in detailed routing on a pin that had lost its access point (DRT-1231); the ECO script now routes the
+nets beside changed cells again (commit 12eb178). No whole sign-off run exists for the present flow, and
 runs/signoff.csv still holds r4e's figures. The bump feed points in signoff/power_sources.toml come from r7's grid.
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
