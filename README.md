@@ -64,7 +64,7 @@ Open, each in signoff/pending with its figure:
 - The project's clock report counts the SRAM clock pins: 385.9 ps insertion and 89.4 ps skew at SS on r4e, 365.8 ps
   and 66.6 ps on r5, and 437.3 ps and 136.6 ps on r7, against 350 ps and 80 ps. On r4e and r5, TT and FF meet both.
 
-The flow at the head of the repository is the one that made r7 (commit ff23305). `make signoff` was run from a clean
+The flow at the head of the repository is the one that made r7 (commit ff23305), with a later ECO script. `make signoff` was run from a clean
 checkout for r6 and r7. r6 was stopped during repair at global route. r7 reached the routed database, and its ECO
 round stopped in detailed routing on a pin that had lost its access point (DRT-1231); the ECO script now routes the
 nets beside changed cells again (commit 12eb178). No whole sign-off run exists for the present flow, and
