@@ -103,3 +103,4 @@ Records
    r5
    ir_study
    r6
+   r7
