@@ -123,5 +123,6 @@ The ECO stage of ``make signoff`` read sign-off's own extraction of r7 and found
 (``p4_bank_start``) and +5.0 ps of hold with 643 hold buffers, by the flow's SDC. Its detailed routing then stopped
 with DRT-1231: the D pin of ``descriptor_buffer.entry[6].data[319]_reg``, beside new hold buffers, had lost its access
 point under a wire that the round kept. From commit 12eb178 the ECO also routes again every net of a cell within a
-row of a changed cell. The whole sign-off run was not made, since setup and the clock tree were already known to
+row of a changed cell (11,021 nets on r7's round, found in 13 s); a rerun of the round with it was stopped
+unfinished, so it has not yet been seen to route. The whole sign-off run was not made, since setup and the clock tree were already known to
 miss by far more than one ECO round mends.

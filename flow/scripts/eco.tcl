@@ -137,6 +137,7 @@ foreach inst $locked {
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set margin_x [expr {round(0.54 * $units)}]
 set margin_y [expr {round(0.27 * $units)}]
+set bucket [expr {5 * $units}]
 set areas {}
 foreach name [dict keys $changed] {
   set inst [$block findInst $name]
@@ -144,18 +145,31 @@ foreach name [dict keys $changed] {
     continue
   }
   set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+  set area [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
     [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+  lassign $area x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      dict lappend areas $bx,$by $area
+    }
+  }
 }
 set neighbours 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set near 0
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      set near 1
-      break
+  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket && !$near} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket && !$near} {incr by} {
+      if {![dict exists $areas $bx,$by]} {
+        continue
+      }
+      foreach area [dict get $areas $bx,$by] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set near 1
+          break
+        }
+      }
     }
   }
   if {!$near} {

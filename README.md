@@ -66,8 +66,9 @@ Open, each in signoff/pending with its figure:
 
 The flow at the head of the repository is the one that made r7 (commit ff23305), with a later ECO script. `make signoff` was run from a clean
 checkout for r6 and r7. r6 was stopped during repair at global route. r7 reached the routed database, and its ECO
-round stopped in detailed routing on a pin that had lost its access point (DRT-1231); the ECO script now routes the
-nets beside changed cells again (commit 12eb178). No whole sign-off run exists for the present flow, and
+round stopped in detailed routing on a pin that had lost its access point (DRT-1231). The ECO script now routes
+the nets of every cell beside a changed one again (about 11,000 nets on r7); a rerun of r7's ECO with it was started
+but stopped unfinished, so the fix has not yet been seen to route. No whole sign-off run exists for the present flow, and
 runs/signoff.csv still holds r4e's figures. The bump feed points in signoff/power_sources.toml come from r7's grid.
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
