@@ -77,7 +77,8 @@ First review
      - serious
      - Each bump feeds through a 16 um pad, given as points along every M9 strap under it. After the first routed
        layout missed by a factor of four, each macro got its own straps up to M8, M8 and M9 the widest legal straps,
-       and the macro row a place astride the first VSS bump column.
+       the macro row a place astride the first VSS bump column, and the 64x64 macros stacks of two between the VSS
+       bump rows.
      - signoff ``ir`` on the worse workload, ``make ir-bist`` on the other (runs/)
    * - R11
      - An LVT clock network from the southwest corner has about 400 ps of insertion delay at SS with derate.

@@ -148,13 +148,16 @@ The die is a 2:1 rectangle sized so that cells and macros fill 53% of the core. 
 needs 38,033 um2. With a 2.16 um margin, (2h - 2m)(h - 2m) = 38,033 um2 gives a die of about 282.4 um by 141.2 um,
 rounded up to whole rows. The floorplan script prints this derivation.
 
-The 14 macros form one row along the north edge of the core, in data-flow order from west to east: three stacks of
-three 64x64 (window macros 0 to 7 and the sequence state), the four request-store banks, then the region table. All
-are placed R0, so each macro's pins lie on its west edge, with the read data at the south end next to the datapath
-band. Every pin edge faces a channel of at least 12 um that holds the collar and about five hold buffers for each
-input. The row begins 10.8 um into the core, so that the middle stack of 64x64 macros stands on the VSS bump column
-at x = 50 um and the outer two lie within 21 um of it. These are the densest loads of the block (about 11 mA for
-each 8 by 28 um macro), and with the row at the core's edge the west stack lay 32 um from the nearest VSS bump.
+The 14 macros form one row along the north edge of the core, in data-flow order from west to east: four stacks of
+two 64x64 and one alone (window macros 0 to 7 and the sequence state), the four request-store banks, then the region
+table. All are placed R0, so each macro's pins lie on its west edge, with the read data at the south end next to the
+datapath band. Every pin edge faces a channel of at least 12 um that holds the collar and about five hold buffers for
+each input. The 64x64 macros are the densest loads of the block (about 11 mA for each 8 by 28 um macro). Stacked
+three high and packed into the row's first 50 um, they set the worst static drop on VSS, 30 to 40 um from the
+nearest VSS bump (power-grid study and run r7). Stacked two high they spread over the row's first 100 um and stand
+between y = 54 and 110 um, between the two VSS bump rows at 50 and 100 um; the row begins 10.8 um into the core. The
+estimate on the placed layout put the worst VSS drop at 11.8 mV against 17.7 mV for three-high stacks (run r8's
+placement, record r8). The pockets above the short stacks hold cells like the channels.
 Soft blockages keep cells out of the channel mouths, where the buses from the band turn north. The 512-bit
 descriptor bus and the record bus run east along the band south of the macro row. The descriptor pins are on the west
 edge, the record pins on the east edge, and the clock, reset, scan and TAP pins on the south edge within 40 um of the

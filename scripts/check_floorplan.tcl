@@ -13,7 +13,7 @@ set clock_corner_span 5.0
 set test_port_span 50.0
 set chain_target 16
 set top_signal_layer M7
-set stack_depth 3
+set stack_depth 2
 
 set failures 0
 proc verdict {ok item detail} {
