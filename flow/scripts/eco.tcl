@@ -131,60 +131,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# A wire that ran past a changed cell can now cover the access point of a neighbour's pin,
-# and detailed routing then stops with DRT-1231. So the nets of every cell within a row of
-# a changed one are routed again too.
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set margin_x [expr {round(0.54 * $units)}]
-set margin_y [expr {round(0.27 * $units)}]
-set bucket [expr {5 * $units}]
-set areas {}
-foreach name [dict keys $changed] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
-  lassign $area x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
-      dict lappend areas $bx,$by $area
-    }
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket && !$near} {incr bx} {
-    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket && !$near} {incr by} {
-      if {![dict exists $areas $bx,$by]} {
-        continue
-      }
-      foreach area [dict get $areas $bx,$by] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-          set near 1
-          break
-        }
-      }
-    }
-  }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr neighbours
-    }
-  }
-}
-puts "eco: $rerouted nets to route again, and $neighbours beside changed cells"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# Detailed routing on top of the old wires stopped with DRT-1231 (a pin without access point)
+# on a net that was not touched, also with the nets of every cell beside a changed one routed
+# again (run r7). So every signal wire goes, and the router lays them all again along the
+# global routes, which stay as they were.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: $rerouted nets globally routed again, $cleared nets to route in detail"
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
