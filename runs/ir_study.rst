@@ -95,6 +95,45 @@ v6 went into the flow, with the macro row offset, in run r6. Its macro M6 straps
 macro row (see r6), so v11 replaced it from run r7 on. v8's gain did not justify more blockage over the macros, and
 v5's did not justify a second M7 strap pair.
 
+Macro stacks of two
+-------------------
+
+With r7's grid (v11) and placement, and the instance power of sign-off's own run on r7 (its ``power/instances.tsv``),
+the estimate gives 11.6 mV on VDD and 17.7 mV on VSS, where sign-off gave 11.5 and 19.3 mV on the same layout: the
+estimate reads VSS about 1.6 mV low. The worst VSS squares all lay on the three-high stacks of 64x64 macros in the
+row's first 50 um, up to y = 138 um, while the VSS bumps stand in rows at y = 50 and 100 um.
+
+The flow was then run to placement with ``MACRO_STACK_DEPTH = 2`` (the placement of run r8): the nine 64x64 macros
+stand in four stacks of two and one alone, from x = 25 to 116 um and y = 54 to 110 um. Estimated on that placement
+with r7's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Placement
+     - VDD
+     - VSS
+   * - v11
+     - r7 (stacks of three)
+     - 11.6
+     - 17.7
+   * - v11
+     - r8 (stacks of two)
+     - 10.7
+     - 11.8
+   * - v12
+     - r8 (stacks of two)
+     - 17.9
+     - 18.4
+
+Stacks of two cut the VSS estimate by 5.9 mV, which leaves about 3 mV of margin under the limit of 16.8 mV once the
+estimate's offset is added. Core M6 at 10.8 um (v12) still costs 6 to 7 mV, so v11 stays. Placed setup also improved,
+from -16.2 ps WNS and -238 ps TNS to -1.8 ps and -5.6 ps (flow SDC, SS), so stacks of two became the flow's default
+from commit 32ac96a. Each figure is one run of ``ir_study/estimate.tcl`` (``ESTIMATE_GRID`` none, the database's own
+grid v11, or v12; ``ESTIMATE_FEED`` pad; 2 threads) on the placed database, and the maps in ``ir_study/maps/`` are
+``ir_study/drop_map.py``'s output for each, north row first.
+
 Not settled
 -----------
 
