@@ -236,6 +236,15 @@ for {set i 0} {$i <= $repeaters} {incr i} {
 set tap_nets {}
 set gate_nets {}
 set gate_level [expr {min($::env(CTS_GATE_LEVEL), $::env(CTS_TAP_LEVELS))}]
+# At CTS_GATE_LEVEL -1 the clock gates take a tap of their own on the clock root, beside the
+# trunk's first buffer, because a gated register lies a gate and a second tree further down
+# than an ungated one and otherwise sets the insertion delay.
+if {$gate_level < 0 && [llength $gate_sinks]} {
+  set gate_point [list [expr {$start_x + 4 * [$tap_master getWidth]}] $start_y]
+  set gate_net [add_buffer $tap_master clock_tap_root_gates $gate_point $core_root]
+  move_sinks $gate_sinks $gate_net
+  lappend gate_nets $gate_net
+}
 build_split $layout $net 0
 note [format "trunk of %d buffers over %.1f um from %.1f %.1f to %.1f %.1f, %d taps" \
   [expr {$repeaters + 1}] [um $length] [um $start_x] [um $start_y] [um $end_x] [um $end_y] [llength $taps]]
