@@ -51,6 +51,14 @@ foreach net [$block getNets] {
   }
 }
 
+# the route stage's layers and adjustments, so that the nets routed again here follow the same rules
+set clock_layers $::env(CTS_LAYERS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 remove_fillers
 global_route -start_incremental
 
