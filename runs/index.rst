@@ -90,6 +90,25 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 router violations
      - 20,457 placed
 
+   * - **r7e**
+     - 6d6a22a (ECO on r7)
+     - ECO, GDS and a whole sign-off run
+     - -161.7 sign-off
+     - -8,598 sign-off
+     - +3.2 sign-off
+     - not run again (incremental)
+     - 0 router; none in the deck's judged rules (87 windows)
+     - 12,576 cell area, sign-off
+   * - **r8**
+     - 32ac96a, ECO at 4470cfc
+     - see record r8
+     - -90.6 at global route before repair, -26.9 after
+     - -103,014 at global route before repair, -168 after
+     - +2.2 at global route after repair
+     - 0 at global route, after 7 extra iterations
+     - 0 router violations
+     - 20,401 placed
+
 Records
 -------
 
@@ -104,3 +123,4 @@ Records
    ir_study
    r6
    r7
+   r8

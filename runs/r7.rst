@@ -126,3 +126,38 @@ point under a wire that the round kept. From commit 12eb178 the ECO also routes 
 row of a changed cell (11,021 nets on r7's round, found in 13 s); a rerun of the round with it was stopped
 unfinished, so it has not yet been seen to route. The whole sign-off run was not made, since setup and the clock tree were already known to
 miss by far more than one ECO round mends.
+
+r7e: the ECO round and the whole sign-off run
+---------------------------------------------
+
+From commit 6d6a22a the ECO clears every signal wire after its incremental global route and routes them all again
+along the kept global routes: the nets of the cells beside the changed ones had been routed again in a first rerun
+(commit def5727), and detailed routing still stopped with DRT-1231 on the same pin, so a covered access point was not
+the cause. r7's folder then ran ``make signoff MACRO_STACK_DEPTH=3 THREADS=6`` at that commit (r7e), from the ECO on;
+the earlier stages' inputs were unchanged, so their stamps held. The round repaired, as before, to -38.1 ps of setup
+and +5.0 ps of hold (643 hold buffers, 278 cells resized, 24 ports buffered) by the flow's SDC, routed 83,843 nets in
+61 minutes at 6 threads with no violation, and the ECO stage took 4,976 s.
+
+The whole sign-off run (66 minutes; verdict FAIL) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r7e
+   * - slack
+     - setup -161.7 ps at SS on 233 endpoints (8.6 ns in all) in func, capture, mbist and tap; hold +3.2 ps
+   * - electrical
+     - slew over 0.32 ns on 16 clock-tree pins at SS, worst 0.358 ns at FF on ``clkbuf_4_10_0_clock_tap_t00_registers_out/A``
+   * - ir
+     - VSS 2.76% (19.3 mV) at ``clock_macro_7``, VDD passes
+   * - drc
+     - no marker in the judged rules on 87 of 435 windows; failed only because the pending row was left in
+   * - every other check
+     - pass, or not applicable (lock: the clean clone has no lock folder beside it)
+
+The worst setup path's launch clock crosses ``clknet_2_2_0_clock_tap_t00_registers_out``, which carries two SRAM
+clock buffers moved up the tree besides four tree buffers: 57 fF, and 0.35 ns of slew at the next buffer, whose stage
+takes 150 ps. That net's wiring is the same before and after the round (r7's final DEF and r7e's), so the loss comes
+from r7's tree, not from the ECO's routing. ``make clock-report`` on r7e: 435.1 ps and 136.4 ps at SS, 360.2 and 121.8
+at TT, 323.9 and 119.1 at FF. SLVT share 4.5%, and the scan trace passes.

@@ -1,0 +1,79 @@
+r8: 64x64 macros in stacks of two
+==================================
+
+Run r8 is ``make`` from a clean checkout of commit 32ac96a, whose only change to the flow of r7 is
+``MACRO_STACK_DEPTH = 2``: the nine 64x64 macros stand in four stacks of two and one alone, between y = 54 and 110
+um, instead of three stacks of three up to the core's top edge. Its build folder began with r7's synthesis result and
+stamp, whose inputs are the same; every later stage ran in r8's folder, at 8 threads. The ECO and the whole sign-off
+run were made by ``make signoff`` at commit 4470cfc, whose ECO script routes every signal wire again (see below).
+
+Why
+---
+
+The power-grid study's estimate put r7's worst VSS drop on the three-high stacks in the row's first 50 um, and an
+estimate on this run's placement gave 11.8 mV against 17.7 mV (ir_study, "Macro stacks of two").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r7
+     - r8
+   * - placed setup WNS, TNS (flow SDC, SS)
+     - -16.2 ps, -238 ps
+     - -1.8 ps, -5.6 ps
+   * - clock tree: trunk, latest register at the tree's estimate
+     - 2 buffers over 183 um, 350.1 ps
+     - 3 buffers over 209 um, 382 ps
+   * - after the tree's repair: setup WNS, hold WNS, hold buffers
+     - -4.76 ps, +3.11 ps, 7,046
+     - -6.05 ps, +3.97 ps, 9,006
+   * - global route: extra iterations, wire
+     - 12, 917,978 um
+     - 7, 895,476 um
+   * - setup WNS and TNS at global route, before repair
+     - -269.4 ps, -128.6 ns
+     - -90.6 ps, -103.0 ns
+   * - after repair at global route: setup WNS, TNS; hold WNS
+     - -62.3 ps, not recorded; -101.0 ps (RSZ-0064)
+     - -26.9 ps, -168 ps; +2.2 ps (692 hold buffers)
+
+Global routing used 35% of M6 and 5% of M7, with no overflow on any layer.
+
+Clock-tree trial
+----------------
+
+r8's tree sets an insertion delay of 355.7 ps at SS already at the tree's own estimate (r8/cts_trials.txt). Its
+latest registers are gated: the gates' tap hung behind the three trunk buffers, four tree levels spread it to 135
+gates, and each gate drives a second tree. Two trials of the tree script on r8's placement, with no repair, moved the
+gates' tap onto the clock root beside the trunk's first buffer (A), and then also set a trunk repeater every 110 um,
+so that the 209 um trunk has two buffers (B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - SS insertion, skew
+     - TT
+     - FF
+   * - r8
+     - 355.7 ps, 25.6 ps
+     - 279.0, 20.2
+     - 240.1, 18.9
+   * - A
+     - 338.6, 32.9
+     - 262.0, 23.6
+     - 223.6, 23.4
+   * - B
+     - 314.0, 24.1
+     - 246.3, 21.1
+     - 211.7, 21.8
+
+B became the flow's tree from commit e94f122. r8 itself keeps its own tree; B has not yet been routed.
+
+Routing
+-------
+
+The route stage took 5,647 s at 8 threads and ended with no router violation, 727,857 um of wire and 920,210 vias.
+``r8/layout.png`` is r8's final database before the ECO (``scripts/layout_picture.py`` on its DEF): the four stacks of
+two and the lone 64x64 macro west of the five 256x128 macros.
