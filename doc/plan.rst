@@ -170,15 +170,17 @@ Clock tree
 buffers runs east from the clock pin on M6 and M7, with a non-default rule of double width and spacing, and feeds four
 taps along the band. Below each tap a balanced tree of SLVT buffers is built by ``clock_tree_synthesis -clk_nets``,
 with the tree's wire resistance and capacitance set to the trunk's layers. The clock gates of the buffer entries, the
-table entries and the output slice sit at branch roots, and all of them hang on one tap of their own on the clock
-root, beside the trunk's first buffer: a gated register lies a gate and a second tree further down than an ungated
-one, and with the gates' tap behind the trunk the gated branches set the insertion delay. A repeater stands every 110
-um of trunk. On run r8's placement these two changes took the tree's insertion delay at SS from 355.7 ps to 314.0 ps,
-before routing (record r8). The SRAM clock pins are taken off the net before the tree is built and joined to nearby
-leaves of the register tree afterwards, so that the macros are clocked with their registers. Each macro gets a buffer
-of its own, fed from the net above the nearest leaf buffer. Leaves that arrive early are delayed by trim buffers
-towards the latest branch. A macro that still arrives later than the latest register then takes its buffer's input
-from one level further up the tree, because the macros would otherwise set the insertion delay.
+table entries and the output slice sit at branch roots, on a tap of their own behind the trunk, with a trunk repeater
+every 100 um. The tree script can also hang the gates' tap on the clock root beside the trunk's first buffer
+(``CTS_GATE_LEVEL = -1``), since the gated branches set the insertion delay: on run r8's placement that and a repeater
+every 110 um took the tree's insertion delay at SS from 355.7 ps to 314.0 ps before routing, but a global-route probe
+without repair gave -119.3 ps of setup and -54.6 ps of hold against -90.5 ps and -13.9 ps for r8's own tree, so the
+default stays r8's tree until a routed run decides (record r8). The SRAM clock pins are taken off the net before the
+tree is built and joined to nearby leaves of the register tree afterwards, so that the macros are clocked with their
+registers. Each macro gets a buffer of its own, fed from the net above the nearest leaf buffer. Leaves that arrive
+early are delayed by trim buffers towards the latest branch. A macro that still arrives later than the latest register
+then takes its buffer's input from one level further up the tree, because the macros would otherwise set the insertion
+delay.
 
 The targets are an insertion delay of 350 ps or less and a skew of 80 ps or less at every corner. An LVT network would
 miss the cap by about 30 ps at SS, so the whole clock network is SLVT. ``scripts/clock_report.tcl`` measures both on the

@@ -69,7 +69,32 @@ so that the 209 um trunk has two buffers (B):
      - 246.3, 21.1
      - 211.7, 21.8
 
-B became the flow's tree from commit e94f122. r8 itself keeps its own tree; B has not yet been routed.
+B became the flow's tree at commit e94f122. A global-route probe (``r7/grid_probe.tcl``, no pin access, no repair,
+3 threads; r8/grt_probe.txt) then routed r8's own clock-tree database and the flow's tree stage run with B's settings
+on r8's placement (4 threads, 9,277 hold buffers, setup -6.9 ps and hold +4.0 ps after its repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Setup WNS, TNS (SS)
+     - Hold WNS (FF)
+   * - r8
+     - -90.5 ps, -15.4 ns
+     - -13.9 ps
+   * - B
+     - -119.3 ps, -21.3 ns
+     - -54.6 ps
+
+r8's figure matches its route stage's own before repair (-90.6 ps). Under B the worst setup path runs through a
+buffer with 96 loads and 280 ps of slew, and the worst hold path is a scan input whose capture clock comes 90 ps after
+its launch clock. B's lower insertion delay did not come with better timing at global route, so the default went back
+to r8's tree at the next commit, with B kept as ``CTS_GATE_LEVEL = -1`` and ``CTS_TRUNK_STEP = 110``. Only a routed
+run can decide between them.
+
+Both of r8's and B's trees move SRAM clock buffers up onto second-level tree nets (10 macros on r8, 11 on B). On r7e
+such a net, ``clknet_2_2_0_clock_tap_t00_registers_out``, carried 57 fF with 0.35 ns of slew and set the worst setup
+path (record r7); the move-up step adds the wire from a tree buffer to a macro to a net high in the tree.
 
 Routing
 -------
