@@ -100,14 +100,23 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 router; none in the deck's judged rules (87 windows)
      - 12,576 cell area, sign-off
    * - **r8**
-     - 32ac96a, ECO at 4470cfc
-     - see record r8
+     - 32ac96a
+     - routed database
      - -90.6 at global route before repair, -26.9 after
      - -103,014 at global route before repair, -168 after
      - +2.2 at global route after repair
      - 0 at global route, after 7 extra iterations
      - 0 router violations
      - 20,401 placed
+   * - **r8e**
+     - 4470cfc (ECO on r8)
+     - ECO, GDS and a whole sign-off run
+     - -8.7 sign-off
+     - -29 sign-off
+     - +1.2 sign-off
+     - not run again (incremental)
+     - 0 router; none in the deck's judged rules (87 windows)
+     - 12,590 cell area, sign-off
 
 Records
 -------

@@ -5,7 +5,7 @@ Run r8 is ``make`` from a clean checkout of commit 32ac96a, whose only change to
 ``MACRO_STACK_DEPTH = 2``: the nine 64x64 macros stand in four stacks of two and one alone, between y = 54 and 110
 um, instead of three stacks of three up to the core's top edge. Its build folder began with r7's synthesis result and
 stamp, whose inputs are the same; every later stage ran in r8's folder, at 8 threads. The ECO and the whole sign-off
-run were made by ``make signoff`` at commit 4470cfc, whose ECO script routes every signal wire again (see below).
+run (r8e) were made by ``make signoff`` at commit 4470cfc, whose ECO script routes every signal wire again.
 
 Why
 ---
@@ -39,6 +39,51 @@ estimate on this run's placement gave 11.8 mV against 17.7 mV (ir_study, "Macro 
      - -26.9 ps, -168 ps; +2.2 ps (692 hold buffers)
 
 Global routing used 35% of M6 and 5% of M7, with no overflow on any layer.
+
+r8e: the ECO round and the whole sign-off run
+---------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit 4470cfc took r8's folder on from the routed database. The
+pending list that the run read was the one of commit b055f87, copied into the clone beside the run. Sign-off's own
+extraction of r8 gave -48.3 ps of setup and -7.1 ps of hold by the flow's SDC. The ECO buffered 24 ports, resized 106
+cells and inserted 602 hold buffers, reaching +0.26 ps of setup and +5.0 ps of hold by its own reckoning; it then
+routed all 85,000 signal nets again, with no violation left.
+
+The whole sign-off run took 59 minutes and read SIGNOFF FAIL: 24 checks passed, the slack and electrical checks were
+open under their pending rows, and the clocks check failed, since its row was added afterwards (r8/signoff_excerpt.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r7e
+     - r8e
+   * - setup, worst at SS
+     - -161.7 ps, 233 endpoints
+     - -8.7 ps, 9 endpoints (29 ps in all); mbist -2.1 ps on 3
+   * - hold, worst
+     - +3.2 ps
+     - +1.2 ps at FF
+   * - static IR drop, sustained traffic
+     - VDD passes, VSS 2.76% (19.3 mV)
+     - VDD 1.54% (10.8 mV), VSS 1.75% (12.3 mV) at 153.7 mW
+   * - slew over 0.32 ns
+     - 16 clock-tree pins at SS, 6 at TT and FF
+     - 25 data pins at SS, worst 0.357 ns; TT and FF pass
+   * - clock-pin slew over 60 ps
+     - none
+     - 15 pins at TT, worst 110.8 ps on ``egress.group[3].skid_data[30]_reg/CLK``
+   * - DRC in the judged rules (87 windows)
+     - none
+     - none
+   * - clock report at SS, insertion and skew
+     - 435.1 ps, 136.4 ps
+     - 379.7 ps, 44.1 ps (TT 305.6 and 40.5, FF 267.9 and 39.9)
+
+The worst setup path runs from a QP match row's valid flag to the read address of window macro 0, whose register
+file sits at the row's west end; the worst mbist path leaves the sequence-state macro. The SLVT share is 4.6%, and the
+scan trace passes on the final netlist (r8/clock_report.txt holds the clock report). The three misses are each within
+what one more ECO round could mend; that round was not made.
 
 Clock-tree trial
 ----------------

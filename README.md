@@ -6,70 +6,63 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r4: the macro row along the north edge, the datapath band below it](runs/r4/layout.png)
+![Routed layout of run r8 before its ECO: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r8/layout.png)
 
-The block is **not signed off**. Its last whole sign-off run is on run r4e (r4 and one ECO round): there setup misses
-by 0.8 ps on two endpoints, slew by 8 ps on two pins, and static IR drop by a factor of four. The present flow, with
-a new power grid, made run r7 from a clean checkout: its IR drop is 1.64% on VDD and 2.76% on VSS against 2.4%, but
-its core M6 straps crowd the clock tree's layer, and setup, hold and the clock tree miss by far more than on r4e.
-The misses are listed under Status and in signoff/pending.
+The block is **not signed off**. Its last whole sign-off run is on run r8e (run r8, made by `make signoff` from a
+clean checkout, and its ECO round): every check passes but three. Setup misses by 8.7 ps on 9 endpoints at SS, data
+slew by 37 ps on 25 pins at SS, and clock-pin slew at TT by 51 ps on 15 pins. The static IR drop, which missed by a
+factor of four on r4 and was 2.76% on r7, is 1.54% on VDD and 1.75% on VSS. The misses are listed under Status and in
+signoff/pending; r8e's verdict reads FAIL, not OPEN, because the clock-pin slew row was added after the run.
 
 ## Targets
 
-Layout figures come from run r4, its ECO (r4e) and runs r5 and r7, made at the commits that runs/index.rst gives,
-and from `signoff run` on them. Bench, coverage and mutant figures come from the whole run on r4e, where all ten bench runs
-pass on the RTL, on the synthesized netlist and on the final netlist; the bench has not changed since commit 8f4ca5f.
+Layout and sign-off figures come from run r8e unless marked: r8 was made at commit 32ac96a, its ECO and the whole
+sign-off run by `make signoff` at commit 4470cfc (runs/index.rst, runs/r8.rst). Bench, coverage and mutant figures
+come from that whole run, where all ten bench runs pass on the RTL, on the synthesized netlist and on the final
+netlist; the bench has not changed since commit 8f4ca5f.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup -0.8 ps at SS on 2 endpoints, in every mode but scan shift, extracted, 5% OCV (-13.7 ps on 58 before the ECO) | signoff, r4e |
-| Hold at SS, TT and FF, every mode | 0 or more | +3.9 ps (-8.8 ps at FF before the ECO) | signoff, r4e |
+| Clock | 1.0625 GHz (0.941 ns) | setup -8.7 ps at SS on 9 endpoints in func, scan capture and tap, -2.1 ps on 3 in mbist; TT, FF and scan shift pass; extracted, 5% OCV | signoff, r8e |
+| Hold at SS, TT and FF, every mode | 0 or more | +1.2 ps at FF | signoff, r8e |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
 | BIST through the TAP | under 50,000 core cycles | 10,797 | bench `test=mbist` |
-| Insertion delay, skew | 350 ps, 80 ps | 385.9 ps and 89.4 ps at SS, SRAM clock pins the latest; 300.3 and 65.8 at TT, 254.9 and 52.8 at FF; r5 gives 365.8 and 66.6 at SS; r7 gives 437.3 and 136.6 at SS and 325.8 and 117.9 at FF | `make clock-report`, r4e, r5, r7 |
-| SLVT share | 25% of cells or less | 4.6% of 85,038 cells (r4e), 4.6% of 85,262 (r7) | `make slvt-share`, r4e, r7 |
-| Utilization | 53% at a 2:1 outline | 52.95% planned; 57.2% routed, die 282.42 x 141.21 um | floorplan; signoff, r4 |
-| Scan | 16 chains within one flop | 16 of 953 or 954 flops, 4 lockup latches, traced in the final netlist | `make scan-report`, r4 |
-| Static IR drop | 2.4% at the worse workload's power | 1.64% VDD, 2.76% VSS at 153.9 mW (traffic, r7 before its ECO); r4 gave 9.57% and 12.0% at 152.7 mW, and 9.37% and 11.6% at 138.4 mW with BIST | signoff `--only power,ir`, r7; signoff, r4 |
-| DRC | no class beyond a stock block's | M7.W.3 on the clock trunk, 4 markers (r4) and 2 (r4e); none on r5 (87 of 435 windows drawn) | signoff, r4, r4e, r5 |
-| Slew | 0.32 ns | 0.328 ns on 2 pins at SS | signoff, r4e |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r4e |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff, r4e |
-| Cells | 65,000 planned, 100,000 ceiling | 63,969 synthesized, 84,416 placed with the tree and repairs | signoff, r4 |
+| Insertion delay, skew | 350 ps, 80 ps | 379.7 ps and 44.1 ps at SS (insertion over), 305.6 and 40.5 at TT, 267.9 and 39.9 at FF, SRAM clock pins counted; sign-off's own clock figures are 353.7 ps of latency and 72.1 ps of skew | `make clock-report`, r8e |
+| Clock-pin slew | 60 ps | 110.8 ps at TT on 15 of 15,457 clock pins; SS and FF pass | signoff `clocks`, r8e |
+| SLVT share | 25% of cells or less | 4.6% of the final netlist's cells | `make slvt-share`, r8e |
+| Utilization | 53% at a 2:1 outline | 53.5% planned; 57.6% routed, die 282.42 x 141.21 um | floorplan check; signoff, r8e |
+| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 4 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r8e |
+| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.3 mV) at 153.7 mW of sustained traffic; the BIST workload: IRBIST | signoff; `make ir-bist`, r8e |
+| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows | signoff, r8e |
+| Slew | 0.32 ns | 0.357 ns on 25 pins at SS; TT and FF pass | signoff, r8e |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r8e |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff, r8e |
+| Cells | 65,000 planned, 100,000 ceiling | 63,969 synthesized, 86,486 placed with the tree and repairs | signoff, r8e |
 
 ## Status
 
 Closed: the interface specification, the design plan with its derived sizes, the design review table (all under
 doc/), the two protocol models (`make model`), the full RTL, the bench and reference model, coverage and mutants, the
-constraints of all five modes, and the flow from RTL to GDS with its ECO stage. On the r4e layout, sign-off passes the
-bench on the final netlist from four starts, equivalence, structure, crossings, placement, macros, the grid's
-connections, routing, LVS as far as the kit allows, parasitics, corners, power, clocks, SDC, exceptions, hold in
-every mode and corner, and port buffers; its figures are recorded in runs/signoff.csv. The sustained-traffic workload draws more power than the all-macro BIST one, so it is the one that sign-off's
-ir check runs, and `make ir-bist` runs the other. The scan chains trace and flush on the final netlist.
+constraints of all five modes, and the flow from RTL to GDS with its ECO stage. `make signoff` ran from a clean
+checkout to the ECO's GDS and a whole sign-off run in every mode and corner (r8e). There sign-off passes the bench on
+the final netlist from four starts, equivalence, structure, crossings, placement, macros, the grid's connections,
+routing, LVS as far as the kit allows, DRC on its sampled windows, parasitics, corners, power, static IR drop, SDC,
+exceptions, constraints, hold in every mode and corner, and port buffers; its figures are in runs/signoff.csv. The
+sustained-traffic workload draws more power than the all-macro BIST one, so it is the one that sign-off's ir check
+runs, and `make ir-bist` runs the other.
 
 Open, each in signoff/pending with its figure:
 
-- Static IR drop on VSS, 2.76% against 2.4% on r7 (VDD 1.64%). The grid was rebuilt after r4 (9.57% and 12.0%) by a
-  study on r4e's layout (runs/ir_study.rst): each SRAM has its own M7 straps, M8 and M9 carry the widest straps that
-  the deck allows, and the macro row starts 10.8 um into the core, astride the first VSS bump column. Of the power,
-  111 mW is counted for the SRAMs, the fake macros' Liberty power on top of the 43 mW that the requirements give them.
-  The BIST workload has not been run on r7.
-- Setup -0.8 ps at SS on two endpoints and slew 0.328 ns on two pins after one ECO round (r4e). On r7, with the new
-  grid, global-route repair ends at -62.3 ps setup and -101 ps hold on scan inputs (flow SDC), and the ECO round on
-  sign-off's extraction repaired -105 ps and -69 ps to -38 ps and +5 ps before its routing stopped. A probe of four grids on r7's clock tree lays most of the loss on the core M6 straps
-  every 5.4 um, since M6 and M7 carry the whole clock tree (runs/r7.rst).
-- DRC: M7.W.3 on the clock trunk (r4, r4e). The deck finds none on r5, whose trunk is three times the minimum width,
-  in the 87 of 435 windows that it drew.
-- The project's clock report counts the SRAM clock pins: 385.9 ps insertion and 89.4 ps skew at SS on r4e, 365.8 ps
-  and 66.6 ps on r5, and 437.3 ps and 136.6 ps on r7, against 350 ps and 80 ps. On r4e and r5, TT and FF meet both.
+- Setup at SS: -8.7 ps on 9 endpoints (r8e), the worst into window macro 0's read address; -2.1 ps in mbist.
+- Data slew at SS: 0.357 ns on 25 pins against 0.32 ns (r8e).
+- Clock-pin slew at TT: 110.8 ps against 60 ps on 15 clock pins, the worst on the egress skid registers (r8e).
+- The project's clock report: insertion delay 379.7 ps at SS against 350 ps (r8e); skew, and TT and FF, pass.
 
-The flow at the head of the repository is the one that made r7 (commit ff23305), with a later ECO script. `make signoff` was run from a clean
-checkout for r6 and r7. r6 was stopped during repair at global route. r7 reached the routed database, and its ECO
-round stopped in detailed routing on a pin that had lost its access point (DRT-1231). The ECO script now routes
-the nets of every cell beside a changed one again (about 11,000 nets on r7); a rerun of r7's ECO with it was started
-but stopped unfinished, so the fix has not yet been seen to route. No whole sign-off run exists for the present flow, and
-runs/signoff.csv still holds r4e's figures. The bump feed points in signoff/power_sources.toml come from r7's grid.
+Each of the first three is small enough for one more ECO round on r8e's database, which was not made in this pass.
+The head of the repository differs from r8e's flow in two ways that no run has yet used: the ECO sets the route
+stage's layers and adjustments for its incremental global route (commit 699172b), and the tree script can hang the
+clock gates' tap on the clock root (`CTS_GATE_LEVEL = -1`, off by default; record r8 gives its trial and its probe).
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
@@ -87,9 +80,14 @@ multiple-match flag on such a packet is checked by no run. The scan-mode reset c
 stating that the core is in reset from the first edge while `scan_mode` is high and `rst_n` low. The flow inserts no
 port buffers; the ECO stage buffers each port that meets logic. The SRAMs have typical timing views only, so paths
 that touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435 windows. The SDC sets no
-clock-path slew limit, so no clock slew script is needed. The ir check's power counts each SRAM's Liberty power
-and power.macro_mw together, which is the command's documented reading of that key; the drop at the requirements'
-43 mW of macro power alone was not computed. CI takes about 45 minutes, not the 20 aimed at.
+clock-path slew limit, so no clock slew script is needed; sign-off's own clocks check judges clock-pin slew. The ir
+check's power counts each SRAM's Liberty power and power.macro_mw together, which is the command's documented reading
+of that key; the drop at the requirements' 43 mW of macro power alone was not computed. The ECO routes every signal
+wire again (its detailed routing on top of the old wires stopped with DRT-1231 on r7), which takes about an hour at 8
+threads. The tree script moves SRAM clock buffers up onto second-level tree nets when they run late; on r7e one such
+net carried 57 fF with 0.35 ns of slew and set the worst setup path. The whole sign-off runs from a clean clone report
+the lock check as not applicable, since the clone has no lock folder beside it; the lock check passes in CI. CI takes
+about 25 minutes.
 
 ## Use
 
