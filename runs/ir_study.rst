@@ -130,7 +130,8 @@ with r7's power:
 Stacks of two cut the VSS estimate by 5.9 mV, which leaves about 3 mV of margin under the limit of 16.8 mV once the
 estimate's offset is added. Core M6 at 10.8 um (v12) still costs 6 to 7 mV, so v11 stays. Placed setup also improved,
 from -16.2 ps WNS and -238 ps TNS to -1.8 ps and -5.6 ps (flow SDC, SS), so stacks of two became the flow's default
-from commit 32ac96a. Each figure is one run of ``ir_study/estimate.tcl`` (``ESTIMATE_GRID`` none, the database's own
+from commit 32ac96a. Sign-off on the routed layout after its ECO (r8e) gave 10.8 mV on VDD and 12.3 mV on VSS, 1.54%
+and 1.75%. Each figure is one run of ``ir_study/estimate.tcl`` (``ESTIMATE_GRID`` none, the database's own
 grid v11, or v12; ``ESTIMATE_FEED`` pad; 2 threads) on the placed database, and the maps in ``ir_study/maps/`` are
 ``ir_study/drop_map.py``'s output for each, north row first.
 

@@ -33,7 +33,7 @@ netlist; the bench has not changed since commit 8f4ca5f.
 | SLVT share | 25% of cells or less | 4.6% of the final netlist's cells | `make slvt-share`, r8e |
 | Utilization | 53% at a 2:1 outline | 53.5% planned; 57.6% routed, die 282.42 x 141.21 um | floorplan check; signoff, r8e |
 | Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 4 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r8e |
-| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.3 mV) at 153.7 mW of sustained traffic; the BIST workload: IRBIST | signoff; `make ir-bist`, r8e |
+| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.3 mV) at 153.7 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD (10.5 mV) and 1.70% VSS (11.9 mV) at 139.0 mW | signoff; `make ir-bist`, r8e |
 | DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows | signoff, r8e |
 | Slew | 0.32 ns | 0.357 ns on 25 pins at SS; TT and FF pass | signoff, r8e |
 | Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r8e |
