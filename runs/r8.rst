@@ -80,11 +80,12 @@ open under their pending rows, and the clocks check failed, since its row was ad
      - 435.1 ps, 136.4 ps
      - 379.7 ps, 44.1 ps (TT 305.6 and 40.5, FF 267.9 and 39.9)
 
-The worst setup path runs from a QP match row's valid flag to the read address of window macro 0, whose register
-file sits at the row's west end; the worst mbist path leaves the sequence-state macro. ``make ir-bist`` gives 1.50% on VDD (10.5 mV) and 1.70% on VSS (11.9 mV) at 139.0 mW with the all-macro BIST
-workload. The SLVT share is 4.6%, the four-state reset check passes on the RTL and the final netlist, and the scan
-trace and the flush of all 16 chains pass on the final netlist (r8/clock_report.txt holds the clock report). The three misses are each within
-what one more ECO round could mend; that round was not made.
+The worst setup path runs from a QP match row's valid flag to the read address of window macro 0, whose register file
+sits at the row's west end; the worst mbist path leaves the sequence-state macro. ``make ir-bist`` gives 1.50% on VDD
+(10.5 mV) and 1.70% on VSS (11.9 mV) at 139.0 mW with the all-macro BIST workload. The SLVT share is 4.6%, the
+four-state reset check passes on the RTL and the final netlist, and the scan trace and the flush of all 16 chains pass
+on the final netlist (r8/clock_report.txt holds the clock report). The three misses are each within what one more ECO
+round could mend; that round was not made.
 
 Clock-tree trial
 ----------------
