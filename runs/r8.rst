@@ -87,6 +87,12 @@ four-state reset check passes on the RTL and the final netlist, and the scan tra
 on the final netlist (r8/clock_report.txt holds the clock report). The three misses are each within what one more ECO
 round could mend; that round was not made.
 
+``r8/path_classes.txt`` gives the worst slack of each path class (register to register, macro pins, ports, scan inputs,
+crossings between core_clk and tck) in every mode and corner, from sign-off's timing tables, written by
+``r8/path_classes.py``. At SS in func the classes read: macro pins -8.7 ps, registers -0.9 ps, ports +25.9 ps, scan
+inputs +208.1 ps and crossings +528.4 ps for setup; at FF, scan inputs +1.2 ps, registers +5.0 ps, macro pins +5.3 ps,
+ports +5.8 ps and crossings +61.7 ps for hold.
+
 Clock-tree trial
 ----------------
 
