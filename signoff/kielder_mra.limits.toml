@@ -92,3 +92,10 @@ max = 12
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 49999
+
+# outline fixed at RTL freeze: 282.42 um by 141.21 um, the 2:1 die at which the frozen netlist fills 53% of the core
+
+[[goal]]
+figure = "die_area_um2"
+min = 39880.0
+max = 39881.0
