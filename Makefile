@@ -4,8 +4,8 @@ SIGNOFF_CONFIG := signoff/kielder_mra.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-# the signed-off layout: the routed database after its eco
-FINAL ?= $(BUILD)/eco
+# the signed-off layout: the routed database after its second eco round
+FINAL ?= $(BUILD)/eco2
 
 export BUILD THREADS
 

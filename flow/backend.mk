@@ -33,14 +33,20 @@ HOLD_MARGIN_PS ?= 5
 # routing
 ROUTE_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 
-# eco: sign-off's parasitics of the routed database, one SPEF a corner
+# eco: sign-off's parasitics of the routed database, one SPEF a corner, for each round
 ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/eco-parasitics/parasitics
+ECO2_SPEF_DIR ?= $(SIGNOFF_OUT)/eco2-parasitics/parasitics
+ECO_SETUP_MARGIN_PS ?= 10
+ECO_SLEW_MARGIN ?= 10
+ECO_CLOCK_SLEW_PS ?= 50
+ECO_ROUTE ?= incremental
 
 CTS_VARS := CTS_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_LEVELS CTS_GATE_LEVEL CTS_TAP_BUFFER \
   CTS_ROOT_BUFFER CTS_TREE_BUFFERS CTS_TRIM_BUFFER CTS_LEAF_BUFFER CTS_TRIM_PS CTS_TRIM_ROUNDS CTS_LEAF_TRIM_PERCENT \
   SETUP_MARGIN_PS HOLD_MARGIN_PS
 ROUTE_VARS := CTS_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ECO_VARS := CTS_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SPEF_DIR
+ECO_VARS := CTS_LAYERS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SPEF_DIR \
+  ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_CLOCK_SLEW_PS ECO_ROUTE
 
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -63,7 +69,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN_TOP)_$(corner).lib)
-eco: $(BUILD)/eco/6_final.gds
+eco: $(FINAL)/6_final.gds
 
 # clock tree, repair and detailed placement
 $(BUILD)/cts.stamp: $(PLACE_ODB) flow-force
@@ -106,8 +112,8 @@ $(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(VIEW_SDC)
 	$(call run_stage,view_$*,,FINISH_STEP=view CORNERS=$* SDC=$(VIEW_SDC) INPUT=$< OUTPUT=$@ \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/finish.tcl)
 
-# eco on the routed database: sign-off's extraction of it, then repair and a routing patch,
-# then finish again; the layout that is signed off is the eco folder's
+# eco rounds on the routed database: sign-off's extraction of the layout before the round, then
+# repair and a routing patch, then finish again; the layout that is signed off is the last round's
 $(BUILD)/eco/parasitics.done: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/eco
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only parasitics --out $(SIGNOFF_OUT)/eco-parasitics
@@ -132,6 +138,32 @@ $(BUILD)/eco/6_final.def $(BUILD)/eco/6_final.v $(BUILD)/eco/6_final.spef: $(BUI
 
 $(BUILD)/eco/6_final.gds: $(BUILD)/eco/6_final.odb $(FLOW_SCRIPTS)/stream.py
 	$(call stream,$(BUILD)/eco/6_final.def,$@,eco_gds)
+
+# a second round on the first round's layout, with the same script and its own extraction
+$(BUILD)/eco2/parasitics.done: $(BUILD)/eco/6_final.odb
+	@mkdir -p $(BUILD)/eco2
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)/eco --only parasitics --out $(SIGNOFF_OUT)/eco2-parasitics
+	test -s $(ECO2_SPEF_DIR)/SS.spef && test -s $(ECO2_SPEF_DIR)/FF.spef
+	touch $@
+
+$(BUILD)/eco2.stamp: $(BUILD)/eco2/parasitics.done flow-force
+	$(call stamp,$@,$(BUILD)/eco/6_final.odb $(ECO2_SPEF_DIR)/SS.spef $(ECO2_SPEF_DIR)/FF.spef $(CONSTRAINTS) \
+	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/common.tcl,$(ECO_VARS) ECO2_SPEF_DIR BACKEND_CORNERS)
+
+$(BUILD)/eco2/5_route.odb: $(BUILD)/eco2.stamp
+	ln -sfn ../1_synth.v $(BUILD)/eco2/1_synth.v
+	ln -sfn ../scan_chains.txt $(BUILD)/eco2/scan_chains.txt
+	$(call run_stage,eco2,$(ECO_VARS) ECO2_SPEF_DIR,ECO_SPEF_DIR=$(ECO2_SPEF_DIR) CORNERS='$(BACKEND_CORNERS)' \
+	  INPUT=$(BUILD)/eco/6_final.odb OUTPUT=$@ $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/eco.tcl)
+
+$(BUILD)/eco2/6_final.odb: $(BUILD)/eco2/5_route.odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call run_stage,eco2_finish,,CORNERS='$(BACKEND_CORNERS)' INPUT=$< OUTPUT=$@ \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/finish.tcl)
+
+$(BUILD)/eco2/6_final.def $(BUILD)/eco2/6_final.v $(BUILD)/eco2/6_final.spef: $(BUILD)/eco2/6_final.odb
+
+$(BUILD)/eco2/6_final.gds: $(BUILD)/eco2/6_final.odb $(FLOW_SCRIPTS)/stream.py
+	$(call stream,$(BUILD)/eco2/6_final.def,$@,eco2_gds)
 
 # own checks on the final layout and netlist
 clock-report: $(FINAL)/6_final.odb

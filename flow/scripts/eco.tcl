@@ -3,7 +3,8 @@ set ::clock_tree_built 1
 read_checkpoint $::env(INPUT)
 set_wire_rc -clock -layers $::env(CTS_LAYERS)
 set block [ord::get_db_block]
-file mkdir $build/reports
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
 
 # Sign-off's own parasitics when a run has left them, one file a corner, else a fresh extraction.
 # A flat layout's SPEF may use another divider, since a slash is part of its names.
@@ -62,12 +63,51 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 remove_fillers
 global_route -start_incremental
 
+# A leaf clock buffer that legalization left far from its registers, such as one on the far side
+# of a macro, gives its clock pins a slew over the limit. Such a buffer moves to the middle of
+# its loads, and both of its nets are routed again. Times here are in ps, as in the SDC.
+set moved {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  set x 0.0
+  set y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr loads
+  }
+  if {$driver eq "" || $loads == 0 || $worst <= $::env(ECO_CLOCK_SLEW_PS) || [$driver getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$driver getBBox]
+  set x [expr {round($x / $loads - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round($y / $loads - ([$box yMax] - [$box yMin]) / 2.0)}]
+  puts [format "eco: %s moves to (%.2f, %.2f), clock slew %.1f ps on %s" [$driver getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] $worst [$net getName]]
+  $driver setLocation $x $y
+  lappend moved [$driver getName]
+}
+puts "eco: [llength $moved] clock buffers moved"
+
 # A port must meet a buffer, not logic. The flow inserts none at the ports, and the repairs
 # leave some ports on logic, so each such port gets a buffer that the repairs may not remove.
 # A register or a latch counts as logic there too.
 set port_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
 set clock_ports {core_clk tap_tck}
 set port_buffers {}
+set port_buffer_base [llength [get_cells -quiet port_buffer_*]]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
@@ -82,19 +122,19 @@ foreach bterm [$block getBTerms] {
   if {!$logic} {
     continue
   }
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer_[llength $port_buffers]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer_[expr {$port_buffer_base + [llength $port_buffers]}]
   lappend port_buffers [$bterm getName]
 }
 puts "eco: [llength $port_buffers] ports buffered: $port_buffers"
-if {[llength $port_buffers]} {
+if {[llength [get_cells -quiet port_buffer_*]]} {
   set_dont_touch [get_cells port_buffer_*]
 }
 
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
 
 # hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
-if {[llength $port_buffers]} {
+if {[llength [get_cells -quiet port_buffer_*]]} {
   unset_dont_touch [get_cells port_buffer_*]
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
@@ -106,7 +146,10 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-puts "eco: [dict size $changed] cells added or resized"
+foreach name $moved {
+  dict set changed $name 1
+}
+puts "eco: [dict size $changed] cells added, resized or moved"
 
 # A net loses its wires when its pins changed, or when one of them sits on a changed cell.
 set rerouted 0
@@ -127,6 +170,7 @@ foreach net [$block getNets] {
   }
 }
 
+# New cells keep a site free on each side, so that none lands on a neighbour's pin access.
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -134,27 +178,41 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -instances [get_cells [dict keys $changed]] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells [dict keys $changed]] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# Detailed routing on top of the old wires stopped with DRT-1231 (a pin without access point)
-# on a net that was not touched, also with the nets of every cell beside a changed one routed
-# again (run r7). So every signal wire goes, and the router lays them all again along the
-# global routes, which stay as they were.
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+# Incremental detailed routing stopped with DRT-1231 (a pin without access point) beside new
+# cells on run r7. ECO_ROUTE = full routes every signal wire again along the kept global routes;
+# clock wires stay unless their pins changed.
+proc clear_signal_wires {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
+  return $cleared
 }
-puts "eco: $rerouted nets globally routed again, $cleared nets to route in detail"
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $build/reports/eco_antennas.rpt
+puts "eco: $rerouted nets globally routed again"
+if {$::env(ECO_ROUTE) eq "full"} {
+  puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
+}
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+  if {$::env(ECO_ROUTE) ne "incremental" || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: incremental detailed routing stopped ($message), every signal net is routed again"
+  puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/eco_antennas.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
