@@ -7,6 +7,7 @@ CHECK_TIMEOUT ?= 1800
 IVERILOG ?= iverilog
 VVP ?= vvp
 MACRO_MODELS := model/fakeram_256x128.v model/fakeregfile_64x64.v
+REGISTER_MAP ?= doc/register_map.rst
 
 # cell models, made from the kit's Liberty at each run
 CELL_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -23,7 +24,7 @@ XCHECK_NETLIST ?= $(if $(filter file,$(origin NETLIST)),$(wildcard $(NETLIST)),$
 
 FAULT_BUILD = $(CHECK_BUILD)/fault
 
-.PHONY: scan-report scan-flush xcheck scan-report-fault scan-flush-fault xcheck-fault
+.PHONY: scan-report scan-flush xcheck register-map scan-report-fault scan-flush-fault xcheck-fault register-map-fault
 
 define require
 	@for tool in $(2); do command -v $$tool > /dev/null || { echo "$(1): FAIL, $$tool not found"; exit 1; }; done
@@ -88,6 +89,11 @@ else
 	@echo "xcheck: no netlist at $(NETLIST), RTL only"
 endif
 
+# tap and bist tables of the register map against the rtl
+register-map:
+	$(call require,register-map,python3,$(REGISTER_MAP) $(RTL_FILES))
+	python3 scripts/register_map.py --map $(REGISTER_MAP) --rtl rtl
+
 # each run spoils a copy of an input and must fail for that reason
 scan-report-fault:
 	$(call require,scan-report-fault,perl,$(NETLIST) $(SCAN_HANDOFF))
@@ -131,3 +137,11 @@ xcheck-fault:
 	$(call expect_failure,xcheck-fault,xcheck XCHECK_NETLIST= CHECK_BUILD=$(FAULT_BUILD) \
 	  XCHECK_RTL="$(patsubst rtl/ingress.v,$(FAULT_BUILD)/ingress.v,$(XCHECK_RTL))",\
 	  $(FAULT_BUILD)/xcheck.log,^s_axis_tready unknown)
+
+register-map-fault:
+	@mkdir -p $(FAULT_BUILD)
+	sed '/^   \* - 7$$/,/^   \* - 8$$/ s/^     - 64$$/     - 65/' $(REGISTER_MAP) > $(FAULT_BUILD)/register_map.rst
+	@! cmp -s $(REGISTER_MAP) $(FAULT_BUILD)/register_map.rst \
+	  || { echo "register-map-fault: FAIL, macro 7's FAIL bit not found"; exit 1; }
+	$(call expect_failure,register-map-fault,register-map REGISTER_MAP=$(FAULT_BUILD)/register_map.rst,\
+	  $(FAULT_BUILD)/register_map.log,macro 7 FAIL bit: the map gives 65)
