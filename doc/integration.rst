@@ -1,0 +1,536 @@
+Kielder-MRA integration notes
+=============================
+
+Kielder-MRA is the RoCEv2 memory-region attributor of the RDMA protocol analyzer, one instance for each of the eight
+200GbE monitor ports. It is a flat ASAP7 hard block, ``kielder_mra``, clocked at 1.0625 GHz. Descriptors from the
+header parser enter on the west edge, and descriptors with their attribution records leave for the capture writer on
+the east edge, one per cycle and 11 cycles later. Fourteen SRAM macros stand in one row along the north edge, and the
+datapath runs east through the band below them. The clock, reset, scan and TAP pins are on the south edge near the
+southwest corner, where ``core_clk`` enters.
+
+Ports, formats, registers and behaviour are specified in the Kielder-MRA interface specification, and the TAP and
+BIST registers are listed in the Kielder-MRA TAP and BIST register map. This document gives what the chip needs to
+place, supply, clock, constrain and test the block.
+
+The figures come from run r8e, which is run r8 (commit 32ac96a) with its ECO round and the whole sign-off run of
+``make signoff`` at commit 4470cfc. Every measured figure is in one of the tables marked with its source, so that a
+later run replaces them there. The block is not signed off, and its open items are listed at the end. The SRAM macros
+(``fakeram_256x128`` and ``fakeregfile_64x64``) have typical views only, so the power, the IR drop and every timing
+figure on a path through a macro are estimates.
+
+Outline
+-------
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 282.42 um by 141.21 um (39,880.5 um2), origin at the southwest corner
+   * - Core
+     - 278.10 um by 136.89 um, inset by 2.16 um on every side
+   * - Placement in the chip
+     - on a multiple of 50 um, so that the block's bump sites fall on the chip's bump grid
+   * - Macros
+     - one row with its base at y = 54.0 um: four stacks of two ``fakeregfile_64x64`` (8.36 um by 28 um) from
+       x = 25.1 um, one more at x = 108.0 um, then five ``fakeram_256x128`` (16.72 um by 84 um) from x = 128.7 um
+       to 261.2 um, all R0
+   * - Signal layers
+     - M1 to M7 (routing M2 to M7)
+   * - Power layers
+     - M8 and M9 only, over the whole die
+
+No chip-level signal may cross the block, since it uses every signal layer up to M7 and carries its power mesh on M8
+and M9.
+
+Pins
+----
+
+Every pin lies on the die edge. Positions are pin centres in the routed layout of r8e, measured from the die's
+southwest corner. The bits of a bus are spread over the range in the order that the pin placer chose, which the LEF
+abstract gives bit by bit.
+
+.. list-table:: Pins, r8e
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+     - Position (um)
+   * - ``s_axis_tdata[511:0]``
+     - west
+     - M4, M6
+     - y = 37.21 to 52.91
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - west
+     - M6
+     - y = 46.99, 50.64
+   * - ``m_axis_tdata[511:0]``
+     - east
+     - M4, M6
+     - y = 63.90 to 78.93
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - east
+     - M4
+     - y = 63.95, 64.00
+   * - ``core_clk``
+     - south
+     - M5
+     - x = 3.13
+   * - ``scan_in[15:0]``
+     - south
+     - M5
+     - x = 4.19 to 4.91
+   * - ``rst_n``, ``tap_trst_n``, ``tap_tms``, ``tap_tdo_en``, ``tap_tdo``, ``tap_tdi``, ``tap_tck``
+     - south
+     - M5
+     - x = 41.00 to 41.29, in that order from west to east
+   * - ``scan_out[15:0]``
+     - south
+     - M5
+     - x = 41.34 to 42.06
+   * - ``scan_mode``, ``scan_en``
+     - south
+     - M5
+     - x = 42.11, 42.16
+
+The floorplan script (``flow/scripts/floorplan.tcl``) keeps the south pins within 40 um of the core's southwest corner,
+which is 42.16 um from the die's corner. The interface specification states 40 um from the southwest corner, so the
+25 pins from ``rst_n`` eastwards lie up to 2.2 um beyond that figure if it is read from the die's corner.
+
+Supplies and bumps
+------------------
+
+The block has one supply domain, VDD and VSS, with M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9
+(``flow/scripts/pdn.tcl``). The chip feeds it through bumps on a 50 um grid measured from the die origin. A bump site
+counts only when its whole 16 um pad lies inside the die.
+
+.. list-table:: Bumps and top straps
+   :header-rows: 1
+
+   * - Item
+     - VDD
+     - VSS
+   * - Bump sites
+     - 15, at (25 + 50i, 25 + 50j) um for i = 0 to 4 and j = 0 to 2
+     - 10, at (50 + 50i, 50 + 50j) um for i = 0 to 4 and j = 0 to 1
+   * - M9 straps (vertical, 2 um wide)
+     - 46, centred at x = 6.24 + 6k um, from y = 2.15 to 139.06 um
+     - 47, centred at x = 3.24 + 6k um, same extent
+   * - M8 straps (horizontal, 2 um wide)
+     - 23, centred at y = 6.24 + 6k um
+     - 23, centred at y = 3.24 + 6k um
+   * - Feed points in sign-off
+     - 360 on the M9 straps under the pads
+     - 240 on the M9 straps under the pads
+
+Each pad covers three M9 straps of its net. The feed points are written by ``scripts/power_sources.tcl`` from
+the power grid into ``signoff/power_sources.toml``, and sign-off's static IR analysis holds them at the ideal supply.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge 3.1 um from the southwest corner and runs east on an SLVT trunk on M6 and M7 to a
+balanced tree. ``tap_tck`` is asynchronous to ``core_clk`` in every mode, and the only logic between the two clocks is
+the BIST request and done handshake with its two-stage synchronizers.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.941 ns, and 10 ns in scan shift
+     - setup uncertainty 28 ps, hold 8 ps, 5% OCV
+   * - ``tck``
+     - ``tap_tck``
+     - 40 ns
+     - same uncertainties, may stop while ``tap_trst_n`` is low
+
+The parser's and writer's port registers must be balanced with the block's own. Port budgets count from the mean arrival
+of the clock at the block's registers, so the chip must deliver ``core_clk`` to the parser's and writer's registers at
+that mean arrival, measured from the block's ``core_clk`` pin.
+
+.. list-table:: Clock arrival, r8e
+   :header-rows: 1
+
+   * - Corner
+     - Latest register (insertion)
+     - Mean
+     - Skew
+     - SRAM clock pins
+     - Port register skew
+     - ``tck`` mean
+     - Source
+   * - SS
+     - 379.7 ps
+     - 353.7 ps
+     - 44.1 ps
+     - 340.8 to 356.7 ps
+     - 14.7 ps
+     - 144.5 ps
+     - ``make clock-report``; port registers and ``tck`` from sign-off
+   * - TT
+     - 305.6 ps
+     - 279.1 ps
+     - 40.5 ps
+     - 268.5 to 281.1 ps
+     - 11.2 ps
+     - 109.2 ps
+     - as above
+   * - FF
+     - 267.9 ps
+     - 240.1 ps
+     - 39.9 ps
+     - 230.2 to 241.4 ps
+     - 9.6 ps
+     - 92.8 ps
+     - as above
+
+The figures are the same in every mode, and SRAM clock pins are counted. The port register skew is sign-off's, over
+the 916 registers at the ``core_clk`` ports in the functional mode. The specification's limits are 350 ps of insertion
+delay and 80 ps of skew, so the insertion delay at SS is over (see Open items).
+
+Port budgets
+------------
+
+A budget is the part of the period that lies outside the block. Every input is driven by ``BUFx4f_ASAP7_75t_R`` in
+sign-off, clocks included, and every port has a minimum delay of 0, so the chip must hold data for 0 ps after the
+mean clock arrival. Every input is captured, and every output driven, by a register at its pin edge. The sign-off
+constraints are ``constraints/func.sdc``, ``scan_shift.sdc``, ``scan_capture.sdc``, ``mbist.sdc`` and ``tap.sdc``,
+which share ``ports.sdc``, ``reset.sdc`` and ``crossings.sdc``.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - descriptor, parser adjacent
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``
+     - ``core_clk``
+     - 376 ps
+     - 376 ps
+     - 4 fF
+   * - record, across a channel to the writer
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+     - 10 fF
+   * - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 40% of the period (376.4 ps, 4,000 ps in shift)
+     - 40% of the period
+     - 4 fF
+   * - TAP
+     - ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``
+     - ``tck``
+     - 16,000 ps
+     - 16,000 ps
+     - 4 fF
+   * - core reset
+     - ``rst_n``
+     - none
+     - ``set_max_delay`` of one core period of the mode, no hold check
+     -
+     -
+   * - TAP reset
+     - ``tap_trst_n``
+     - none
+     - ``set_max_delay`` 941 ps, no hold check
+     -
+     -
+
+``tap_tdo`` and ``tap_tdo_en`` are launched on the falling edge of ``tck``, so 4,000 ps of the half period is left
+inside the block.
+
+.. list-table:: Port timing, r8e
+   :header-rows: 1
+
+   * - Check
+     - Worst
+     - Path
+     - Source
+   * - setup, ports, SS
+     - +25.9 ps
+     - ``m_axis_tready`` to the output slice's clock gate
+     - sign-off timing tables, ``runs/r8/path_classes.txt``
+   * - hold, ports, FF
+     - +5.8 ps
+     - ``s_axis_tdata[291]`` to its input register
+     - as above
+
+Resets
+------
+
+The two resets are independent, and either may be asserted alone. ``rst_n`` is sampled by ``core_clk`` through a
+two-stage synchronizer, because the library's scan flops have no reset pin, so ``core_clk`` must run while ``rst_n``
+is low. ``scan_mode`` bypasses the synchronizer, so that the tester drives the core reset directly.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves
+   * - ``rst_n`` low
+     - 4 cycles of ``core_clk``
+     - every descriptor in the block, the address and QP tables, the learned flags, the region valid bits, CONTROL,
+       the BIST engine and its done level
+     - the TAP, the SRAM contents
+   * - ``tap_trst_n`` low
+     - 40 ns (one ``tap_tck`` period), with ``tap_tms`` high while it rises
+     - the TAP controller (IDCODE selected) and the BIST request
+     - the core and its traffic, except that a running BIST stops
+   * - five ``tap_tck`` cycles with ``tap_tms`` high
+     - five cycles
+     - as ``tap_trst_n``
+     - as ``tap_trst_n``
+
+At power-up both resets are held low while the clocks start. ``tap_trst_n`` and ``rst_n`` may then be released in
+either order. ``s_axis_tready`` rises within four cycles after ``rst_n`` rises, and a descriptor accepted in the first
+cycle after that is processed normally. The host then loads the address table, the QP table and the regions, and sets
+CONTROL.ENABLE. The functional mode was signed off with ``tap_trst_n`` held low, and the ``tap`` mode covers the TAP
+running alongside traffic, so either use is timed.
+
+The BIST engine acts only on a request that it has seen low since the core reset ended. A core reset during a run
+therefore needs the TAP to drop the request and raise it again before a new run starts.
+
+Scan
+----
+
+Every functional flop except the TAP's is on one of 16 chains from ``scan_in[n]`` to ``scan_out[n]``. The scan flop
+of the library has an inverted output only, so the data invert at every flop. A ``DLLx1`` lockup latch, transparent
+while ``core_clk`` is low, sits wherever a chain passes from one clock-tree branch to another, and adds no shift
+cycle. ``scan_out`` is low while ``scan_mode`` is low. The flow writes the chains in order, with their lockup
+latches, to ``scan_chains.txt`` in its build folder.
+
+.. list-table:: Scan settings
+   :header-rows: 1
+
+   * - Use
+     - ``scan_mode``
+     - ``scan_en``
+     - ``core_clk``
+   * - operation
+     - 0
+     - 0
+     - 1.0625 GHz
+   * - shift
+     - 1
+     - 1
+     - 100 MHz at most
+   * - capture, at speed
+     - 1
+     - 0
+     - 1.0625 GHz
+   * - core reset in test
+     - 1
+     - 0
+     - ``rst_n`` low resets the core from the first rising edge
+
+.. list-table:: Scan chains, r8e final netlist
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Output
+     - Source
+   * - 0 to 14
+     - 954 each
+     - one each on chains 1, 4, 7 and 12
+     - the input as shifted in
+     - ``make scan-report``
+   * - 15
+     - 953
+     - none
+     - the input inverted
+     - ``make scan-report``
+   * - all 16
+     - 15,263
+     - 4
+     -
+     - ``make scan-report``
+
+The chains were traced in the final netlist against the hand-off file, and a pattern was shifted through all 16
+chains in simulation (``make scan-flush``).
+
+TAP chaining
+------------
+
+Each instance has its own IEEE 1149.1 controller, and the eight instances can share ``tap_tck``, ``tap_tms`` and
+``tap_trst_n`` and be chained from ``tap_tdo`` to the next ``tap_tdi``. ``tap_tdo`` changes on the falling edge of
+``tck``, and ``tap_tdo_en`` is high only in Shift-IR and Shift-DR, so it can steer a chip-level multiplexer or
+tristate driver. The register map gives every code and field.
+
+.. list-table:: TAP of one instance
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Instruction register
+     - 4 bits, captures ``0001``
+   * - BYPASS
+     - 1 bit, opcode ``1111`` and every unassigned opcode
+   * - IDCODE
+     - 32 bits, ``0x14B4D001``, the same in every instance
+   * - BIST_CONTROL, BIST_STATUS
+     - opcodes ``0100`` and ``0101``, 1 and 127 bits
+   * - Boundary scan
+     - none
+
+A chain of eight instances therefore has a 32-bit instruction path, and a chain in BYPASS adds one bit per instance.
+Because every instance returns the same IDCODE, the chip's test software tells the instances apart by their position
+in the chain.
+
+Memory BIST
+-----------
+
+March C- runs on all 14 macros at once at speed, started and read through the TAP. A run proceeds as follows:
+
+1. Reset the TAP by five ``tap_tms`` ones and enter Run-Test/Idle.
+2. Load BIST_CONTROL and shift in 1. The request rises at Update-DR, ``s_axis_tready`` falls, the lookup pipeline
+   drains and the engine takes the macros.
+3. Load BIST_STATUS and poll DONE, bit 0. A poll may leave Shift-DR after the first bit.
+4. When DONE reads 1, capture BIST_STATUS again and shift all 127 bits. A macro passed when its FAIL bit is 0.
+5. Load BIST_CONTROL and shift in 0. The engine releases the macros and traffic resumes.
+
+A run overwrites every SRAM, so it clears the learned flags and the region valid bits when it starts. The host must
+register its regions again afterwards, while the QP table, the address table and CONTROL keep their contents.
+
+.. list-table:: BIST run length
+   :header-rows: 1
+
+   * - Part
+     - Length
+     - Source
+   * - request synchronization and start decision
+     - 3 core cycles
+     - RTL
+   * - drain of the lookup pipeline
+     - 16 core cycles
+     - RTL
+   * - March C-, 10 operations at each of 256 addresses
+     - 2,560 core cycles
+     - RTL
+   * - last compare
+     - 1 core cycle
+     - RTL
+   * - done to the TAP
+     - 2 or 3 ``tck`` cycles
+     - RTL
+   * - first ``tck`` edge to the last status bit (TAP reset, IDCODE read, request, polls every 8 ``tck`` cycles,
+       full status read)
+     - 10,797 core cycles, against the specification's 50,000
+     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run r8e
+
+Power
+-----
+
+Power is averaged over each testbench workload at TT in the functional mode. The activity comes from a simulation
+without cell delays, so glitch power is left out. The macro figures add the specification's 5 mW for each 256x128 and 2 mW for each 64x64 (43 mW in all)
+to the power of the macros' own Liberty views, which is how sign-off reads its macro power setting.
+
+.. list-table:: Power, r8e (estimates)
+   :header-rows: 1
+
+   * - Workload
+     - Total
+     - Standard cells
+     - Macros
+     - Leakage, included
+     - Source
+   * - sustained traffic (``test=workload``)
+     - 153.7 mW
+     - 42.7 mW (clock 12.5, registers 13.4, logic 16.8)
+     - 111.0 mW (68.0 from their views, 43.0 added)
+     - 2.0 mW
+     - sign-off ``power``
+   * - all-macro BIST (``test=mbist``)
+     - 139.0 mW
+     - 28.3 mW (clock 10.4, registers 9.5, logic 8.3)
+     - 110.7 mW (67.7 from their views, 43.0 added)
+     - 2.0 mW
+     - ``make ir-bist``
+
+IR drop
+-------
+
+Static IR drop is computed by sign-off from the supplies held ideal at the feed points under the bumps. The figures
+are therefore the block's own share of a chip's IR budget. The drop of the chip's bumps, package and grid down to
+those feed points adds to them, because the drops of the levels add up, and the chip's budget must keep room for the
+block's share.
+
+.. list-table:: Static IR drop, r8e (estimates)
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - VDD
+     - VSS
+     - Scaled to 1.25 times the power
+     - Source
+   * - sustained traffic
+     - 153.7 mW
+     - 1.54% (10.8 mV)
+     - 1.75% (12.3 mV)
+     - 1.92% VDD, 2.19% VSS
+     - sign-off ``ir``
+   * - all-macro BIST
+     - 139.0 mW
+     - 1.50% (10.5 mV)
+     - 1.70% (11.9 mV)
+     - 1.87% VDD, 2.13% VSS
+     - ``make ir-bist``
+
+The worst VDD drop is at request window macro 7 and the worst VSS drop at request window macro 1, both in the upper
+64x64 stacks at the west end of the macro row. The specification allows 3% per rail at 1.25 times the worse workload's
+power, which is 2.4% at the workload's own power. Drop is linear in current, so the scaled column is the measured drop
+times 1.25, and it is the block's share at the power that the specification states. No dynamic IR drop analysis was
+run.
+
+Open items
+----------
+
+The last whole sign-off run, r8e, reads SIGNOFF FAIL. Each miss stands in ``signoff/pending`` with its figure, and each
+is small enough for one more ECO round, which has not been made.
+
+.. list-table:: Open items, r8e
+   :header-rows: 1
+
+   * - Item
+     - Measured
+     - Limit
+     - Where
+   * - setup at SS
+     - -8.7 ps on 9 endpoints in ``func``, ``scan_capture`` and ``tap``, the worst into window macro 0's read
+       address; -2.1 ps on 3 endpoints in ``mbist``
+     - 0 ps
+     - sign-off ``slack``
+   * - data slew at SS
+     - 0.357 ns on 25 pins
+     - 0.32 ns
+     - sign-off ``electrical``
+   * - clock-pin slew at TT
+     - 110.8 ps on 15 of 15,457 clock pins, the worst on the egress output slice
+     - 60 ps
+     - sign-off ``clocks``
+   * - insertion delay at SS
+     - 379.7 ps
+     - 350 ps
+     - ``make clock-report``
+
+Sign-off's DRC ran on 87 of the die's 435 windows, and its LVS traced the metal and vias to the cells' pins, since
+the kit has no LVS deck. Both took the SRAM macros as black boxes of their LEF pins. The SRAM timing, the power and the
+IR drop rest on the macros' typical views.

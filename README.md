@@ -107,7 +107,8 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make scan-report` | traces every scan chain of the netlist (`NETLIST=`, by default the final one) and compares it with the stitcher's `scan_chains.txt` |
 | `make scan-flush` | shifts a pattern through all 16 chains of the netlist in Icarus Verilog, with cell models made from the kit's Liberty |
 | `make xcheck` | resets the RTL, and the netlist when there is one, and fails on an unknown control output |
-| `make scan-report-fault`, `scan-flush-fault`, `xcheck-fault` | run each check on a spoiled copy of its input, which it must reject |
+| `make register-map` | compares every code, length and bit position of doc/register_map.rst with the RTL |
+| `make scan-report-fault`, `scan-flush-fault`, `xcheck-fault`, `register-map-fault` | run each check on a spoiled copy of its input, which it must reject |
 
 Make `build` a link to a folder under /var/cache before a long run. Stages rerun when the content of their inputs
 changes.
@@ -122,6 +123,6 @@ changes.
 | flow/ | one Tcl script per stage, and their make rules |
 | scripts/ | the project's own checks and generators |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, plan, review table, model check |
+| doc/ | specification, plan, review table, model check, register map, integration notes |
 | runs/ | the table of runs, their records and report excerpts |
 | tests/cases/ | test inputs written by the project |
