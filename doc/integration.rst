@@ -391,8 +391,6 @@ tristate driver. The register map gives every code and field.
      - none
 
 A chain of eight instances therefore has a 32-bit instruction path, and a chain in BYPASS adds one bit per instance.
-Because every instance returns the same IDCODE, the chip's test software tells the instances apart by their position
-in the chain.
 
 Memory BIST
 -----------
