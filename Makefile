@@ -38,7 +38,7 @@ signoff/power_sources.toml: $(BUILD)/2_pdn.odb scripts/power_sources.tcl
 signoff: $(FINAL)/6_final.gds signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
-	for check in clock-report slvt-share scan-report scan-flush xcheck ir-bist; do \
+	for check in clock-report slvt-share scan-report scan-flush xcheck ir-bist register-map; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
