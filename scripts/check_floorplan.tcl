@@ -10,7 +10,7 @@ set min_channel 10.0
 set min_halo 1.0
 set hold_buffers_per_input 5
 set clock_corner_span 5.0
-set test_port_span 50.0
+set test_port_span 40.0
 set chain_target 16
 set top_signal_layer M7
 set stack_depth 2
@@ -259,7 +259,7 @@ foreach bterm [$block getBTerms] {
   } elseif {$name eq "core_clk"} {
     set expected [expr {$edge eq "south" && $x - $core_lx < $clock_corner_span}]
   } elseif {[string match scan_* $name] || [string match tap_* $name]} {
-    set expected [expr {$edge eq "south" && $x - $core_lx < $test_port_span}]
+    set expected [expr {$edge eq "south" && $x - [um [$die xMin]] < $test_port_span}]
   } elseif {$name eq "rst_n"} {
     set expected [expr {$edge eq "south"}]
   } else {

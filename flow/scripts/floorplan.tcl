@@ -233,7 +233,7 @@ proc ports {pattern} {
   lsort -dictionary $names
 }
 set band_top [expr {$row_y - $halo}]
-set south_end [expr {$core_lx + 40.0}]
+set south_end 40.0
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $core_ly $band_top] -pin_names [ports s_axis_*]
 set_io_pin_constraint -region [format "right:%.3f-%.3f" $core_ly $core_uy] -pin_names [ports m_axis_*]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$core_lx - 1.0}] [expr {$core_lx + 1.0}]] \
