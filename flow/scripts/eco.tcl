@@ -63,9 +63,10 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 remove_fillers
 global_route -start_incremental
 
-# A leaf clock buffer that legalization left far from its registers, such as one on the far side
-# of a macro, gives its clock pins a slew over the limit. Such a buffer moves to the middle of
-# its loads, and both of its nets are routed again. Times here are in ps, as in the SDC.
+# A leaf clock buffer that legalization left away from its registers, such as one on the far
+# side of a macro, gives their clock pins a slew over the limit. Such a buffer moves to the
+# middle of its registers, and both of its nets are routed again. Nets that feed buffers, clock
+# gates or a macro's clock pin stay, since moving them shifts whole branches. Times are in ps.
 set moved {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -76,10 +77,15 @@ foreach net [$block getNets] {
   set x 0.0
   set y 0.0
   set loads 0
+  set inner 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ([regexp {^(BUF|ICG|INV)} [$master getName]] && ![string match clkload* [[$iterm getInst] getName]])} {
+      set inner 1
     }
     set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
     set worst [expr {max($worst, $slew)}]
@@ -88,10 +94,14 @@ foreach net [$block getNets] {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
     incr loads
   }
-  if {$driver eq "" || $loads == 0 || $worst <= $::env(ECO_CLOCK_SLEW_PS) || [$driver getPlacementStatus] ne "PLACED"} {
+  if {$driver eq "" || $inner || $loads == 0 || $worst <= $::env(ECO_CLOCK_SLEW_PS) || [$driver getPlacementStatus] ne "PLACED"} {
     continue
   }
   set box [$driver getBBox]
+  set distance [expr {hypot($x / $loads - ([$box xMin] + [$box xMax]) / 2.0, $y / $loads - ([$box yMin] + [$box yMax]) / 2.0)}]
+  if {$distance < $::env(ECO_CLOCK_MOVE_UM) * [$block getDbUnitsPerMicron]} {
+    continue
+  }
   set x [expr {round($x / $loads - ([$box xMax] - [$box xMin]) / 2.0)}]
   set y [expr {round($y / $loads - ([$box yMax] - [$box yMin]) / 2.0)}]
   puts [format "eco: %s moves to (%.2f, %.2f), clock slew %.1f ps on %s" [$driver getName] \
