@@ -34,11 +34,15 @@ early_checks() {
     verdict $out/ci-early.log
 }
 
+# the function checks and the flow share no file, so they run side by side
 mkdir -p $out
-step function function_checks
+function_checks > $out/ci-function.out 2>&1 &
+function_job=$!
 step place make ci-place
 step early early_checks
 step floorplan make check-floorplan
+step function wait $function_job
+cat $out/ci-function.out
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
