@@ -1386,6 +1386,21 @@ module kielder_mra_tb;
     d = request(WRITE_ONLY, 24'h00DD01, 0, 24'h123456, va + 64'h3000, key_a, 32'd8);
     expect_record(d, ALL_MASK, {flags(1, 0, 0, 1) | {22'd0, key_a, va + 64'h3000, 6'd20, 4'd0}},
                   "R1 double QP entry takes the lowest");
+    d = request(8'h64, 24'h00DD01, 0, 24'h123457, 64'd0, 32'd0, 32'd0);
+    expect_record(d, ALL_MASK, flags(0, 0, 0, 1), "R1 double QP entry, UD opcode");
+    d = request(8'h15, 24'h00DD01, 0, 24'h123457, 64'd0, 32'd0, 32'd0);
+    expect_record(d, ALL_MASK, flags(0, 0, 0, 1), "R1 double QP entry, first untracked opcode");
+
+    // a double entry whose rows meet only at the last level of the priority tree
+    set_qp(18, 24'h00DE01, 1, 23, 1);
+    set_qp(60, 24'h00DE01, 1, 23, 1);
+    d = request(8'h81, 24'h00DE01, 1, 24'h000200, 64'd0, 32'd0, 32'd0);
+    expect_record(d, ALL_MASK, flags(0, 0, 0, 1), "R1 far double QP entry, CNP opcode");
+    d = request(WRITE_ONLY, 24'h00DE01, 1, 24'h000200, va + 64'h4000, key_a, 32'd8);
+    expect_record(d, ALL_MASK, {flags(1, 0, 0, 1) | {22'd0, key_a, va + 64'h4000, 6'd18, 4'd0}},
+                  "R1 far double QP entry takes the lowest");
+    d = request(8'hFF, 24'h00DE01, 1, 24'h000201, 64'd0, 32'd0, 32'd0);
+    expect_record(d, ALL_MASK, flags(0, 0, 0, 1), "R1 far double QP entry, opcode 0xFF");
     d = request(WRITE_ONLY, 24'h00DD02, 0, 24'h000001, va, key_a, 32'd8);
     expect_untracked(d, 0, "R1 second address entry never matches");
     drain(500);
