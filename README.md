@@ -19,7 +19,10 @@ signoff/pending; r8e's verdict reads FAIL, not OPEN, because the clock-pin slew 
 Layout and sign-off figures come from run r8e unless marked: r8 was made at commit 32ac96a, its ECO and the whole
 sign-off run by `make signoff` at commit 4470cfc (runs/index.rst, runs/r8.rst). Bench, coverage and mutant figures
 come from that whole run, where all ten bench runs pass on the RTL, on the synthesized netlist and on the final
-netlist; the bench has not changed since commit 8f4ca5f.
+netlist; the bench then was that of commit 8f4ca5f. Commit cfbbe22 adds packets with untracked opcodes on double QP
+entries to the review run. Sign-off's design, bench, coverage and mutants checks on that commit pass all ten runs on
+the RTL, with the same coverage (884 of 886 lines, 383 of 395 branches) and the same four surviving mutants.
+Gate-level runs of that bench have not been made.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -68,26 +71,31 @@ The RTL is frozen (see the specification's section on the outline and bumps): th
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
 VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing test.
 
-Known weaknesses: two of the 30 and two of the 20 control mutants survive. None of the four changed a port in a
-comparison of every port in every cycle of all ten runs, with and without the mutant; that is evidence, not a proof.
-One holds a window collar's compare flag through a core reset (rtl/sram_64x64.v); the failure bit that it can set is
-cleared by the next run's start before done can rise. One forces the QP match enable (rtl/qp_match.v), which gives
-descriptors other than packets a row that reaches only macro read addresses while their enables are low. One sets the
-P7 region-write flag in reset (rtl/lookup_pipeline.v), whose record-valid pulse comes while the P9 stage is still
-empty. One enables a store bank in the BIST cycles without an operation (rtl/sram_256x128.v), and nothing uses those
-reads. The bench never sends a packet whose opcode is not tracked to an address and QP that match two entries, so the
-multiple-match flag on such a packet is checked by no run. The scan-mode reset case reads the specification as
-stating that the core is in reset from the first edge while `scan_mode` is high and `rst_n` low. The flow inserts no
-port buffers; the ECO stage buffers each port that meets logic. The SRAMs have typical timing views only, so paths
-that touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435 windows. The SDC sets no
-clock-path slew limit, so no clock slew script is needed; sign-off's own clocks check judges clock-pin slew. The ir
-check's power counts each SRAM's Liberty power and power.macro_mw together, which is the command's documented reading
-of that key; the drop at the requirements' 43 mW of macro power alone was not computed. The ECO routes every signal
-wire again (its detailed routing on top of the old wires stopped with DRT-1231 on r7), which takes about an hour at 8
-threads. The tree script moves SRAM clock buffers up onto second-level tree nets when they run late; on r7e one such
-net carried 57 fF with 0.35 ns of slew and set the worst setup path. The whole sign-off runs from a clean clone report
-the lock check as not applicable, since the clone has no lock folder beside it; the lock check passes in CI. CI takes
-about 25 minutes.
+Known weaknesses: two of the 30 and two of the 20 control mutants survive in the default draw. Each changes a
+register that no port can show under the inputs that the specification allows, for the reasons in the table below,
+and none changed a port in a comparison of every port in every cycle of all ten runs, with and without the mutant.
+That is an argument with evidence, not a proof, and sign-off's own proof of each ran out of time.
+
+| Mutant | Change | Why no port shows it |
+|---|---|---|
+| 13 | The compare flag of window macro 7's collar (rtl/sram_64x64.v) loads in reset instead of clearing. | The BIST engine is reset on the same edge, so the flag differs only after the first edge of a core reset. The core reset lasts at least four cycles and clears the failure bit on every edge, so the bit never takes the flag. BIST_STATUS would show the bit only after a new run, whose start clears it. |
+| 28 | The QP match enable (rtl/qp_match.v) is forced, so descriptors other than packets, and idle cycles, match the one-hot of descriptor bits 21:16 as a QP write or read does. | The row that this selects reaches the sequence and window macro read addresses while their read enables are low, and row compares whose results only that descriptor uses. It tracks nothing and writes nothing. One hit never sets multiple-match, the row-clear write needs a QP write, whose match is unchanged, and the QP read data reach a reply only for a QP read. |
+| 96 | The P7 region-write flag (rtl/lookup_pipeline.v) is set in reset. | It gives a record-valid pulse two cycles after the reset ends, when no descriptor can be in P9. The descriptor buffer loads a record, or passes it to the head, only for a descriptor in P9. |
+| 109 | Store bank 2 (rtl/sram_256x128.v) is enabled whenever the BIST engine holds the macros. | The engine holds them without an operation only after its last read and until the request drops. The extra reads of address 255 are not compared, since the collar needs a read operation, and the pipeline is empty and held meanwhile, so no descriptor takes their data. |
+
+Coverage misses 12 branches, all in the TAP's next-state logic (rtl/jtag_tap.v) around the Pause and Exit2 states,
+which the bench's TAP sequences seldom or never enter. The scan-mode reset case reads the specification as stating
+that the core is in reset from the first edge while `scan_mode` is high and `rst_n` low. The flow inserts no port
+buffers; the ECO stage buffers each port that meets logic. The SRAMs have typical timing views only, so paths that
+touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435 windows. The SDC sets no clock-path
+slew limit, so no clock slew script is needed; sign-off's own clocks check judges clock-pin slew. The ir check's power
+counts each SRAM's Liberty power and power.macro_mw together, which is the command's documented reading of that key;
+the drop at the requirements' 43 mW of macro power alone was not computed. The ECO routes every signal wire again (its
+detailed routing on top of the old wires stopped with DRT-1231 on r7), which takes about an hour at 8 threads. The
+tree script moves SRAM clock buffers up onto second-level tree nets when they run late; on r7e one such net carried 57
+fF with 0.35 ns of slew and set the worst setup path. The whole sign-off runs from a clean clone report the lock check
+as not applicable, since the clone has no lock folder beside it; the lock check passes in CI. CI takes about 25
+minutes.
 
 ## Use
 
