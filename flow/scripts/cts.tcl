@@ -497,6 +497,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 report_clock_latency -include_internal_latency
 report_clock_skew
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 if {!$trial} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
