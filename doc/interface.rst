@@ -547,10 +547,11 @@ Every functional flop except the TAP's is on one of 16 scan chains, which run fr
 every flop, and a chain of n flops delivers its input inverted when n is odd. ``scan_out`` is low while ``scan_mode``
 is low.
 
-The clock tree has branches, and a branch is the set of registers served by one tap of the clock trunk. Where a chain
-passes from one branch to the next, a DLLx1 lockup latch, transparent while ``core_clk`` is low, holds the data for half
-a cycle. The flow writes the chains, in order and with their lockup latches, to the hand-off file
-``scan_chains.txt`` in its build folder.
+The chains follow the clock tree: the flops driven by one leaf net of the tree follow each other on a chain. Where a
+chain passes between two leaves whose clocks can arrive far enough apart to break hold, a DLLx1 lockup latch,
+transparent while ``core_clk`` is low and clocked with the flop before it, holds the data for half a cycle. The flow
+writes the chains, in order and with their lockup latches, to the hand-off file ``scan_chains.txt`` in its build
+folder.
 
 Test access and memory BIST
 ---------------------------

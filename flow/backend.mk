@@ -27,7 +27,7 @@ CTS_TRIM_ROUNDS ?= 8
 CTS_LEAF_TRIM_PERCENT ?= 5
 
 # scan chains ordered again on the built tree, leaf by leaf (0 keeps the placement's order)
-SCAN_REORDER ?= 0
+SCAN_REORDER ?= 1
 
 # repair margins in ps
 SETUP_MARGIN_PS ?= 0

@@ -104,7 +104,7 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make signoff` | everything from a clean checkout to the ECO's GDS, then the whole sign-off run, `clock-report`, `slvt-share`, the scan and reset checks and `ir-bist` |
 | `make ir-bist` | sign-off's power and ir checks with the all-macro BIST workload |
 | `make clock-report` | insertion delay and skew of `core_clk` at SS, TT and FF in every mode, SRAM clock pins included |
-| `make scan-report` | traces every scan chain of the netlist (`NETLIST=`, by default the final one) and compares it with the stitcher's `scan_chains.txt` |
+| `make scan-report` | traces every scan chain of the netlist (`NETLIST=`, by default the final one) and compares it with the hand-off `scan_chains.txt`, which the clock-tree stage writes again when it reorders the chains |
 | `make scan-flush` | shifts a pattern through all 16 chains of the netlist in Icarus Verilog, with cell models made from the kit's Liberty |
 | `make xcheck` | resets the RTL, and the netlist when there is one, and fails on an unknown control output |
 | `make scan-report-fault`, `scan-flush-fault`, `xcheck-fault` | run each check on a spoiled copy of its input, which it must reject |
