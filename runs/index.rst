@@ -117,6 +117,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not run again (incremental)
      - 0 router; none in the deck's judged rules (87 windows)
      - 12,590 cell area, sign-off
+   * - **r9_scan**
+     - a8ce90e (``SCAN_REORDER=1`` on r8's placement)
+     - clock tree
+     - -6.05 after the tree
+     - -236.6 after the tree
+     - +5.08 after the tree
+     - not routed
+     - not routed
+     - 21,297 after the tree (56%)
 
 Records
 -------
@@ -133,3 +142,4 @@ Records
    r6
    r7
    r8
+   r9_scan
