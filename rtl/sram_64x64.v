@@ -57,7 +57,10 @@ always @(posedge clk) begin
   check_address <= bist_address;
 end
 
-wire mismatch = check & (read_data != {64{expected}});
+// Synthesis merges the expected flops of all 14 collars into one, so the
+// pattern only picks between the two reductions of the word instead of
+// entering every bit's compare across the macro row.
+wire mismatch = check & (expected ? ~&read_data : |read_data);
 
 always @(posedge clk) begin
   if (rst | bist_clear) begin
