@@ -80,6 +80,12 @@ set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 set height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $needed)) / 4}]
 set rows [expr {int(ceil(($height - 2 * $margin) / $row_height))}]
+
+# The outline is fixed since RTL freeze, so a netlist a few um2 larger keeps the die.
+if {$::env(CORE_ROWS) ne ""} {
+  note [format "rows               %d fixed, %d from the utilization" $::env(CORE_ROWS) $rows]
+  set rows $::env(CORE_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
