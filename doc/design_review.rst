@@ -139,3 +139,58 @@ Second review
      - serious
      - The 256 valid bits are flops cleared by core reset and by BIST.
      - bench ``test=review``: region withdrawn across a core reset
+
+Sign-off findings
+-----------------
+
+These rows come from the sign-off reports of routed runs rather than from a reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Run r8e misses setup at SS by 0.9 ps in mbist and func from the region-table collar's pattern flop to a
+       request-store collar's fail address. Synthesis merges the identical pattern flops of the 14 collars into one,
+       which fed every bit's compare along the macro row.
+     - minor
+     - Each collar reduces the word read by AND and by OR, and the pattern selects between the two.
+     - bench ``test=mbist`` with a defect in each macro type; sign-off timing of run r9
+   * - T2
+     - Run r8e misses clock-pin slew at TT on 12 egress skid registers (110.8 ps against 60 ps). Their leaf buffer
+       stands 28 um away on the far side of a request-store macro, and the net runs 90 um around the macro on M2 to M5.
+     - serious
+     - The ECO moves a leaf clock buffer whose registers see more than 50 ps of slew at SS, and which stands 8 um or
+       more from their centre, to that centre, and routes its two nets again.
+     - sign-off ``clocks`` of run r8e2
+   * - T3
+     - Run r8e misses data slew at SS on 25 pins (up to 0.357 ns against 0.32 ns), most of them INVx1 cells driving
+       output ports through the first ECO round's full reroute.
+     - minor
+     - The ECO repairs slew with a 10% margin.
+     - sign-off ``electrical`` of run r8e2
+   * - T4
+     - The flow inserts 9,006 hold buffers after the clock tree of run r8, 7,346 of them on scan inputs, because the
+       chains are stitched in placement order before the tree exists and consecutive flops sit on different branches.
+     - serious
+     - The chains are ordered again after the tree, leaf by leaf, with a lockup latch on each link between leaves whose
+       hold slack at FF is under the hold margin. The tree stage on r8's placement then inserts 1,682 hold buffers.
+     - ``make scan-report`` and ``make scan-flush`` on the final netlist; runs/r9_scan.rst
+   * - T5
+     - The first ECO round's incremental detailed routing stops with DRT-1231 (a pin without access point) beside a new
+       hold buffer on run r7.
+     - minor
+     - New and resized cells keep one free site on each side during the ECO's legalization. The second round on r8e
+       routed incrementally without the error. A full reroute remains the fallback.
+     - run r8e2
+   * - T6
+     - The reset, scan and TAP pins run to 42.16 um from the die's southwest corner, beyond the interface
+       specification's 40 um, because the floorplan measured from the core's corner.
+     - minor
+     - The pins are placed within 40 um of the die's corner, and the floorplan check measures from there.
+     - ``make check-floorplan``; run r9
