@@ -146,7 +146,8 @@ Floorplan
 The die is a 2:1 rectangle sized so that cells and macros fill 53% of the core. The scan-inserted cell area is
 10,311 um2, the macros take 9,129 um2, and five hold buffers on each of the 1,968 macro inputs add 717 um2, so the core
 needs 38,033 um2. With a 2.16 um margin, (2h - 2m)(h - 2m) = 38,033 um2 gives a die of about 282.4 um by 141.2 um,
-rounded up to whole rows. The floorplan script prints this derivation.
+rounded up to whole rows. The floorplan script prints this derivation. Since RTL freeze the outline is fixed at 507
+rows, so a later netlist keeps the die even where its area would round to another row.
 
 The 14 macros form one row along the north edge of the core, in data-flow order from west to east: four stacks of
 two 64x64 and one alone (window macros 0 to 7 and the sequence state), the four request-store banks, then the region
@@ -229,6 +230,10 @@ clock path that its two flops do not share, so the latches fall where two leaves
 
 March C- runs on all 14 macros at once at speed, one operation per cycle, started and read through the TAP. The 64-word
 macros ignore addresses 64 to 255, so they see the same algorithm over their own words.
+
+Each collar compares the word read with the pattern of that read. Synthesis merges the identical pattern flops of the
+14 collars into one, so the pattern only selects between an AND and an OR reduction of the word, and that flop drives
+one select in each collar rather than every bit's compare along the macro row.
 
 Timing constraints
 ------------------
