@@ -109,6 +109,10 @@ scan-report-fault:
 	$(call expect_failure,scan-report-fault,scan-report NETLIST=$(FAULT_BUILD)/sync_end.v \
 	  SCAN_HANDOFF=$(FAULT_BUILD)/sync_end_chains.txt SCAN_REPORT=$(FAULT_BUILD)/sync_end.txt,\
 	  $(FAULT_BUILD)/sync_end.log,chain 7 ends on synchronizer first stage)
+	perl -pe 's/\.SE\(scan_enable_\w+\)/.SE(scan_mode)/ && $$moved++ unless $$moved' $(NETLIST) \
+	  > $(FAULT_BUILD)/mode_enable.v
+	$(call expect_failure,scan-report-fault,scan-report NETLIST=$(FAULT_BUILD)/mode_enable.v \
+	  SCAN_REPORT=$(FAULT_BUILD)/mode_enable.txt,$(FAULT_BUILD)/mode_enable.log,SE of 1 flop not driven from scan_en)
 
 scan-flush-fault:
 	$(call require,scan-flush-fault,,$(NETLIST))

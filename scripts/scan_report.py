@@ -7,6 +7,8 @@ parser = argparse.ArgumentParser(description="trace the scan chains of a flat ne
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True, help="the stitcher's scan_chains.txt")
 parser.add_argument("--report", help="also write the report here")
+parser.add_argument("--def", dest="def_file", help="write the traced chains here as a DEF SCANCHAINS section")
+parser.add_argument("--table", help="write the traced chains here as a plain table")
 parser.add_argument("--sync-first", default="*sync*.stage1*",
                     help="names of synchronizer first stages, which must not end a chain")
 arguments = parser.parse_args()
@@ -197,6 +199,7 @@ for chain in range(chain_count):
     buffers = 0
     inverters = 0
     gates = 0
+    unshifted = []
     visited = set()
     failure = None
     while True:
@@ -219,6 +222,8 @@ for chain in range(chain_count):
         cell, nets = instances[name]
         if matches(cell, "SDFH", "SDFL") and pin == "QN":
             elements.append(("flop", name, cell))
+            if not from_port(nets.get("SE"), "scan_en"):
+                unshifted.append(name)
             net = nets.get("SI")
         elif matches(cell, "DLLx") and pin == "Q" and fnmatch.fnmatchcase(name, "scan_lockup_*"):
             elements.append(("lockup", name, cell))
@@ -243,6 +248,10 @@ for chain in range(chain_count):
             break
     if failure:
         problems.append(failure)
+    if unshifted:
+        count = len(unshifted)
+        problems.append(f"chain {chain}: SE of {count} flop{'s' if count > 1 else ''} not driven from scan_en, "
+                        f"the first {unshifted[-1]}")
     elements.reverse()
     chains.append({"elements": elements, "buffers": buffers, "inverters": inverters, "gates": gates,
                    "traced": failure is None})
@@ -328,6 +337,43 @@ if not first_stages:
 
 if problems:
     finish()
+
+# Chain definitions for the integrator, from the trace alone. Every chain shifts on the rising edge of
+# core_clk, so all share one partition, which OpenROAD's DEF reader needs although DEF makes it optional.
+scan_pins = {"flop": ("SI", "QN"), "lockup": ("D", "Q")}
+
+
+def write_definitions():
+    if arguments.def_file:
+        with open(arguments.def_file, "w") as section:
+            section.write(f"SCANCHAINS {chain_count} ;\n")
+            for chain, traced in enumerate(chains):
+                section.write(f"  - chain_{chain}\n")
+                section.write("    + PARTITION core_clk_rising\n")
+                section.write(f"    + START PIN scan_in[{chain}]\n")
+                section.write("    + ORDERED\n")
+                for kind, name, cell in traced["elements"]:
+                    scan_in, scan_out = scan_pins[kind]
+                    escaped = re.sub(r"([\[\]])", r"\\\1", name)
+                    section.write(f"      {escaped} ( IN {scan_in} ) ( OUT {scan_out} )\n")
+                section.write(f"    + STOP PIN scan_out[{chain}] ;\n")
+            section.write("END SCANCHAINS\n")
+    if arguments.table:
+        with open(arguments.table, "w") as table:
+            table.write("# shift with scan_mode = 1 and scan_en = 1, one flop a rising edge of core_clk\n")
+            table.write("# scan_mode opens the AND2 gate in front of each scan_out, and scan_en selects SI at every flop\n")
+            table.write("# chain scan_in scan_out flops lockups\n")
+            for chain, traced in enumerate(chains):
+                flops = sum(1 for kind, name, cell in traced["elements"] if kind == "flop")
+                lockups = len(traced["elements"]) - flops
+                table.write(f"{chain} scan_in[{chain}] scan_out[{chain}] {flops} {lockups}\n")
+            table.write("# chain position instance cell kind\n")
+            for chain, traced in enumerate(chains):
+                for position, (kind, name, cell) in enumerate(traced["elements"]):
+                    table.write(f"{chain} {position} {name} {cell} {kind}\n")
+
+
+write_definitions()
 say(f"scan_report: PASS, {chain_count} chains of {min(lengths)} to {max(lengths)} flops, "
-    f"{lockup_total} lockup latches, in the order of the hand-off")
+    f"{lockup_total} lockup latches, in the order of the hand-off, every flop shifted by scan_en")
 finish()
