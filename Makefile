@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # function checks on the RTL
 bench:
@@ -35,9 +36,11 @@ ci:
 signoff/power_sources.toml: $(BUILD)/2_pdn.odb scripts/power_sources.tcl
 	POWER_DB=$(BUILD)/2_pdn.odb POWER_TOML=$@ openroad -no_init -exit scripts/power_sources.tcl
 
+# the views come first, so that sign-off's rebuilt check judges this run's package
 signoff: $(FINAL)/6_final.gds signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; \
-	status=$$?; \
+	status=0; \
+	$(MAKE) views || { echo "signoff: views failed"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in clock-report slvt-share scan-report scan-flush xcheck ir-bist; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

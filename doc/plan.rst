@@ -390,6 +390,7 @@ The registers named in these exceptions are found by name, and the queries are k
 
 Each query fails when it matches nothing, so register names must survive synthesis.
 
-The Liberty timing model is written from ``tap.sdc``, the functional mode in which the TAP also runs, so that the TAP
-ports have arcs too. ``::timing_model`` is set for it, which leaves out the port drivers, because the parent times
-them once at its own level.
+The Liberty timing models are written from ``tap.sdc``, the functional mode in which the TAP also runs, so that the TAP
+ports have arcs too. ``::timing_model`` is set for it, which leaves out the port drivers, and the SDC that the models
+are written under keeps only the clocks, the case analysis and the port budgets, because the parent applies drivers,
+loads, derates and exceptions once at its own level.

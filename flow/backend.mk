@@ -4,12 +4,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT ?= klayout
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-# corners: repair at the slow and fast ones, views at all three
+# corners: repair at the slow and fast ones
 BACKEND_CORNERS ?= ss ff
-VIEW_CORNERS ?= ss tt ff
-
-# the TAP runs in this mode, so the timing model has arcs on its ports too
-VIEW_SDC ?= constraints/tap.sdc
 
 # clock tree
 CTS_LAYERS ?= M6 M7
@@ -57,12 +53,11 @@ define stream
 	  || { tail -n 20 $(BUILD)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: cts cts-trial route finish views eco clock-report slvt-share
+.PHONY: cts cts-trial route finish eco clock-report slvt-share
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.gds
-views: $(BUILD)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN_TOP)_$(corner).lib)
 eco: $(BUILD)/eco/6_final.gds
 
 # clock tree, repair and detailed placement
@@ -100,11 +95,6 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.l
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW_SCRIPTS)/stream.py
 	$(call stream,$(BUILD)/6_final.def,$@,gds)
-
-# Liberty views, one session a corner
-$(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(VIEW_SDC)
-	$(call run_stage,view_$*,,FINISH_STEP=view CORNERS=$* SDC=$(VIEW_SDC) INPUT=$< OUTPUT=$@ \
-	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/finish.tcl)
 
 # eco on the routed database: sign-off's extraction of it, then repair and a routing patch,
 # then finish again; the layout that is signed off is the eco folder's

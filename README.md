@@ -99,18 +99,70 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on it, and the floorplan check |
 | `make model` | both Murphi models (needs Debian's rumur); not in CI |
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/kielder_mra |
-| `make finish` | the flow to GDS, the final netlist, SPEF and the hand-off views |
+| `make finish` | the flow to GDS, the final netlist and SPEF |
 | `make eco` | sign-off's extraction of the routed layout, then repair, port buffers and a routing patch, and the GDS, in build/kielder_mra/eco |
-| `make signoff` | everything from a clean checkout to the ECO's GDS, then the whole sign-off run, `clock-report`, `slvt-share`, the scan and reset checks and `ir-bist` |
+| `make signoff` | everything from a clean checkout to the ECO's GDS, then `views`, the whole sign-off run, `clock-report`, `slvt-share`, the scan and reset checks and `ir-bist` |
+| `make views` | the hand-off package of the signed-off layout (`FINAL`, by default build/kielder_mra/eco) in its folder package/; `RUN=` names the run in its manifest |
+| `make views-commit` | `make views`, then copies its LEF and Liberty models to views/ |
 | `make ir-bist` | sign-off's power and ir checks with the all-macro BIST workload |
 | `make clock-report` | insertion delay and skew of `core_clk` at SS, TT and FF in every mode, SRAM clock pins included |
 | `make scan-report` | traces every scan chain of the netlist (`NETLIST=`, by default the final one) and compares it with the stitcher's `scan_chains.txt` |
 | `make scan-flush` | shifts a pattern through all 16 chains of the netlist in Icarus Verilog, with cell models made from the kit's Liberty |
 | `make xcheck` | resets the RTL, and the netlist when there is one, and fails on an unknown control output |
-| `make scan-report-fault`, `scan-flush-fault`, `xcheck-fault` | run each check on a spoiled copy of its input, which it must reject |
+| `make scan-report-fault`, `scan-flush-fault`, `xcheck-fault`, `views-check-fault` | run each check on a spoiled copy of its input, which it must reject |
 
 Make `build` a link to a folder under /var/cache before a long run. Stages rerun when the content of their inputs
 changes.
+
+## Hand-off package
+
+`make views` builds the hand-off package from the layout that is signed off, `FINAL` (by default
+build/kielder_mra/eco), into the folder package/ beside it. The package sits with its layout because sign-off's
+rebuilt check finds it through the same build variable that names the layout. MANIFEST lists every file with its
+SHA-256, and names the commit, whether tracked files had uncommitted changes, the run (`RUN=`, written as `unnamed`
+when it is not given) and the layout folder.
+
+| File | Holds |
+|---|---|
+| kielder_mra.gds | the block's GDS, a copy of the layout's 6_final.gds |
+| kielder_mra.lef | the abstract: size, signal pins on their edges and layers, VDD and VSS on M9, obstructions over every layer in use |
+| kielder_mra_ss.lib, kielder_mra_tt.lib, kielder_mra_ff.lib | Liberty timing models: setup and hold at the inputs and clock-to-output at the outputs against `core_clk` and `tck`, clock latency, pin capacitances and the die area |
+| kielder_mra_view.sdc | the SDC of clocks, case analysis and port budgets that the models are written and checked under |
+| kielder_mra.v, kielder_mra_pg.v | the final netlist without supply pins and without the cells that have no function, and the netlist with VDD and VSS on every cell, all cells kept |
+| kielder_mra_ss.spef, kielder_mra_tt.spef, kielder_mra_ff.spef | sign-off's extraction of the layout |
+| constraints/ | the SDC of every mode, copied from the repository |
+| clock_insertion.txt | `core_clk` latency at SS, TT and FF in func mode, from the project's clock report |
+| scan_chains.def, scan_chains.txt | the 16 chains traced through the final netlist, as a DEF SCANCHAINS section and as a table of ports, lengths, flops and lockup latches in order, with `scan_mode` and `scan_en` for shift |
+| views_check.txt | the models against the netlist at every port, and the abstract's pins |
+
+The models are written from tap.sdc, the functional mode in which the TAP also runs, so that the TAP ports have arcs
+too. Each corner has an OpenROAD session of its own, because with several corners loaded the fast model gets the slow
+corner's clock-to-output. The view SDC keeps the clocks, the mode's case analysis and its port budgets, without the
+budgets' reference pins. It leaves out drivers, loads, derates and exceptions, which the parent applies:
+write_timing_model counts a driving cell or a load into the arcs, and an exception that ignores clock latency can't
+hold on a model whose arcs include that latency. The models rest on sign-off's SPEF, from a sign-off run with
+`--only parasitics` on the same database. That run times every mode, so it takes about as long as sign-off's timing,
+and `VIEW_SPEF_DIR=` can name the parasitics folder of a whole run instead. The SRAMs have typical views only, so the
+SS and FF models are estimates wherever a port path meets an SRAM. The mode SDCs source sign-off's port-budget helper
+(/opt/signoff/sdc.tcl), which an integrator who reads them needs too.
+
+The check in views_check.txt times every port under the view SDC at each corner twice: on the netlist with its SPEF,
+and in OpenSTA on the model alone, in a wrapper with the block's ports. Setup at every port and hold at every input
+must agree within 1 ps (`VIEW_TOLERANCE_PS`). The model's clock-to-output arcs hold the latest arrival alone, so hold
+at an output reads better on the model than on the netlist. The check allows 30 ps there (`VIEW_OUTPUT_HOLD_PS`), and
+the parent must time hold at the block's outputs with the margin that views_check.txt gives for each corner. The
+check also fails on an abstract pin that is not on the die's edge, a port without a pin, VDD or VSS off M9, a missing
+file or an unparsed line. `make views-check-fault` gives it a copy of the TT model with one setup arc 20 ps longer,
+which it must reject.
+
+On r8e the models agree with the netlist within 0.01 ps in setup at every port and in hold at every input, at all
+three corners. Hold at the outputs reads up to 25.2 ps better on the SS model, 17.6 ps on TT and 13.6 ps on FF (all
+on `m_axis_tdata[172]`). `make views -j 2` took 5 min 41 s with sign-off's SPEF already at hand, most of it in the
+three model sessions (100 s each) and the three clock report sessions.
+
+`make views-commit` copies the abstract and the three models to views/. Sign-off's rebuilt check compares them with
+the package of its own run, so `make signoff` builds the package before the sign-off run. The committed views are
+r8e's.
 
 ## Layout of the repository
 
@@ -122,6 +174,7 @@ changes.
 | flow/ | one Tcl script per stage, and their make rules |
 | scripts/ | the project's own checks and generators |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
+| views/ | the LEF abstract and Liberty models, as `make views-commit` copies them from a package |
 | doc/ | specification, plan, review table, model check |
 | runs/ | the table of runs, their records and report excerpts |
 | tests/cases/ | test inputs written by the project |
