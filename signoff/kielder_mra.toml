@@ -42,6 +42,15 @@ sdc = ["constraints/tap.sdc"]
 mode = "func"
 workload = "test=workload"
 
+# committed views against those that make views builds from the same layout
+[[rebuilt]]
+committed = "views/kielder_mra.lef"
+built = "$build/package/kielder_mra.lef"
+
+[[rebuilt]]
+committed = "views/kielder_mra_*.lib"
+built = "$build/package/kielder_mra_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
