@@ -157,8 +157,9 @@ which it must reject.
 
 On r8e the models agree with the netlist within 0.01 ps in setup at every port and in hold at every input, at all
 three corners. Hold at the outputs reads up to 25.2 ps better on the SS model, 17.6 ps on TT and 13.6 ps on FF (all
-on `m_axis_tdata[172]`). `make views -j 2` took 5 min 41 s with sign-off's SPEF already at hand, most of it in the
-three model sessions (100 s each) and the three clock report sessions.
+on `m_axis_tdata[172]`). From nothing, `make views THREADS=2` took 52 min, 41 of them in sign-off's parasitics run;
+with sign-off's SPEF already at hand, `make views -j 2` took 5 min 41 s, most of it in the three model sessions
+(100 s each) and the three clock report sessions.
 
 `make views-commit` copies the abstract and the three models to views/. Sign-off's rebuilt check compares them with
 the package of its own run, so `make signoff` builds the package before the sign-off run. The committed views are
