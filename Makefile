@@ -4,8 +4,8 @@ SIGNOFF_CONFIG := signoff/kielder_mra.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-# the signed-off layout: the routed database after its second eco round
-FINAL ?= $(BUILD)/eco2
+# the signed-off layout: the routed database after its last eco round
+FINAL ?= $(BUILD)/$(word $(ECO_ROUNDS),$(ECO_FOLDERS))
 
 export BUILD THREADS
 

@@ -32,9 +32,9 @@ HOLD_MARGIN_PS ?= 5
 # routing
 ROUTE_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 
-# eco: sign-off's parasitics of the routed database, one SPEF a corner, for each round
-ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/eco-parasitics/parasitics
-ECO2_SPEF_DIR ?= $(SIGNOFF_OUT)/eco2-parasitics/parasitics
+# eco rounds, each on the layout of the round before
+ECO_ROUNDS ?= 3
+ECO_FOLDERS := eco eco2 eco3 eco4 eco5
 ECO_SETUP_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_CLOCK_SLEW_PS ?= 50
@@ -45,7 +45,7 @@ CTS_VARS := CTS_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_LEVELS CTS_GATE_L
   CTS_ROOT_BUFFER CTS_TREE_BUFFERS CTS_TRIM_BUFFER CTS_LEAF_BUFFER CTS_TRIM_PS CTS_TRIM_ROUNDS CTS_LEAF_TRIM_PERCENT \
   SETUP_MARGIN_PS HOLD_MARGIN_PS SCAN_REORDER SCAN_NO_CHAIN_END
 ROUTE_VARS := CTS_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ECO_VARS := CTS_LAYERS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SPEF_DIR \
+ECO_VARS := CTS_LAYERS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_ROUTE
 
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -107,58 +107,33 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.l
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW_SCRIPTS)/stream.py
 	$(call stream,$(BUILD)/6_final.def,$@,gds)
 
-# eco rounds on the routed database: sign-off's extraction of the layout before the round, then
-# repair and a routing patch, then finish again; the layout that is signed off is the last round's
-$(BUILD)/eco/parasitics.done: $(BUILD)/6_final.odb
-	@mkdir -p $(BUILD)/eco
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only parasitics --out $(SIGNOFF_OUT)/eco-parasitics
-	test -s $(ECO_SPEF_DIR)/SS.spef && test -s $(ECO_SPEF_DIR)/FF.spef
-	touch $@
+# eco rounds on the routed database: repair and a routing patch on the layout of the round before,
+# timed with that layout's extraction, then finish again; the layout that is signed off is the
+# last round's. The finish stage's SPEF equals sign-off's own extraction of the same database
+# (run r8e2, all but the date line), so no round waits for a sign-off run.
+define eco_round
+$(2).stamp: $(1)/6_final.odb flow-force
+	$$(call stamp,$$@,$(1)/6_final.odb $(1)/6_final.spef $$(CONSTRAINTS) $$(FLOW_SCRIPTS)/eco.tcl \
+	  $$(FLOW_SCRIPTS)/common.tcl,$$(ECO_VARS) BACKEND_CORNERS)
 
-$(BUILD)/eco.stamp: $(BUILD)/eco/parasitics.done flow-force
-	$(call stamp,$@,$(BUILD)/6_final.odb $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(CONSTRAINTS) \
-	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/common.tcl,$(ECO_VARS) BACKEND_CORNERS)
+$(2)/5_route.odb: $(2).stamp
+	@mkdir -p $(2)
+	ln -sfn ../1_synth.v $(2)/1_synth.v
+	ln -sfn ../scan_chains.txt $(2)/scan_chains.txt
+	$$(call run_stage,$(3),$$(ECO_VARS),ECO_SPEF=$(1)/6_final.spef CORNERS='$$(BACKEND_CORNERS)' \
+	  INPUT=$(1)/6_final.odb OUTPUT=$$@ $$(OPENROAD) -no_init -threads $$(THREADS) -exit $$(FLOW_SCRIPTS)/eco.tcl)
 
-$(BUILD)/eco/5_route.odb: $(BUILD)/eco.stamp
-	ln -sfn ../1_synth.v $(BUILD)/eco/1_synth.v
-	ln -sfn ../scan_chains.txt $(BUILD)/eco/scan_chains.txt
-	$(call run_stage,eco,$(ECO_VARS),CORNERS='$(BACKEND_CORNERS)' INPUT=$(BUILD)/6_final.odb OUTPUT=$@ \
-	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/eco.tcl)
+$(2)/6_final.odb: $(2)/5_route.odb $$(FLOW_SCRIPTS)/finish.tcl
+	$$(call run_stage,$(3)_finish,,CORNERS='$$(BACKEND_CORNERS)' INPUT=$$< OUTPUT=$$@ \
+	  $$(OPENROAD) -no_init -threads $$(THREADS) -exit $$(FLOW_SCRIPTS)/finish.tcl)
 
-$(BUILD)/eco/6_final.odb: $(BUILD)/eco/5_route.odb $(FLOW_SCRIPTS)/finish.tcl
-	$(call run_stage,eco_finish,,CORNERS='$(BACKEND_CORNERS)' INPUT=$< OUTPUT=$@ \
-	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/finish.tcl)
+$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb
 
-$(BUILD)/eco/6_final.def $(BUILD)/eco/6_final.v $(BUILD)/eco/6_final.spef: $(BUILD)/eco/6_final.odb
+$(2)/6_final.gds: $(2)/6_final.odb $$(FLOW_SCRIPTS)/stream.py
+	$$(call stream,$(2)/6_final.def,$$@,$(3)_gds)
+endef
 
-$(BUILD)/eco/6_final.gds: $(BUILD)/eco/6_final.odb $(FLOW_SCRIPTS)/stream.py
-	$(call stream,$(BUILD)/eco/6_final.def,$@,eco_gds)
-
-# a second round on the first round's layout, with the same script and its own extraction
-$(BUILD)/eco2/parasitics.done: $(BUILD)/eco/6_final.odb
-	@mkdir -p $(BUILD)/eco2
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)/eco --only parasitics --out $(SIGNOFF_OUT)/eco2-parasitics
-	test -s $(ECO2_SPEF_DIR)/SS.spef && test -s $(ECO2_SPEF_DIR)/FF.spef
-	touch $@
-
-$(BUILD)/eco2.stamp: $(BUILD)/eco2/parasitics.done flow-force
-	$(call stamp,$@,$(BUILD)/eco/6_final.odb $(ECO2_SPEF_DIR)/SS.spef $(ECO2_SPEF_DIR)/FF.spef $(CONSTRAINTS) \
-	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/common.tcl,$(ECO_VARS) ECO2_SPEF_DIR BACKEND_CORNERS)
-
-$(BUILD)/eco2/5_route.odb: $(BUILD)/eco2.stamp
-	ln -sfn ../1_synth.v $(BUILD)/eco2/1_synth.v
-	ln -sfn ../scan_chains.txt $(BUILD)/eco2/scan_chains.txt
-	$(call run_stage,eco2,$(ECO_VARS) ECO2_SPEF_DIR,ECO_SPEF_DIR=$(ECO2_SPEF_DIR) CORNERS='$(BACKEND_CORNERS)' \
-	  INPUT=$(BUILD)/eco/6_final.odb OUTPUT=$@ $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/eco.tcl)
-
-$(BUILD)/eco2/6_final.odb: $(BUILD)/eco2/5_route.odb $(FLOW_SCRIPTS)/finish.tcl
-	$(call run_stage,eco2_finish,,CORNERS='$(BACKEND_CORNERS)' INPUT=$< OUTPUT=$@ \
-	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/finish.tcl)
-
-$(BUILD)/eco2/6_final.def $(BUILD)/eco2/6_final.v $(BUILD)/eco2/6_final.spef: $(BUILD)/eco2/6_final.odb
-
-$(BUILD)/eco2/6_final.gds: $(BUILD)/eco2/6_final.odb $(FLOW_SCRIPTS)/stream.py
-	$(call stream,$(BUILD)/eco2/6_final.def,$@,eco2_gds)
+$(foreach round,$(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5),$(eval $(call eco_round,$(if $(filter 1,$(round)),$(BUILD),$(BUILD)/$(word $(round),- $(ECO_FOLDERS))),$(BUILD)/$(word $(round),$(ECO_FOLDERS)),$(word $(round),$(ECO_FOLDERS)))))
 
 # own checks on the final layout and netlist
 clock-report: $(FINAL)/6_final.odb

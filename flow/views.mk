@@ -7,12 +7,6 @@ RUN ?=
 # the TAP runs in this mode, so the timing model has arcs on its ports too
 VIEW_SDC ?= constraints/tap.sdc
 
-# Sign-off's own extraction of the layout, one SPEF a corner. Its parasitics check times every mode,
-# so this run takes about as long as sign-off's timing. After a whole run, VIEW_SPEF_DIR can name
-# that run's parasitics folder instead.
-VIEW_PARASITICS ?= $(SIGNOFF_OUT)/views-parasitics
-VIEW_SPEF_DIR ?= $(VIEW_PARASITICS)/parasitics
-
 # Port slack of the model against the netlist, in ps. The model's clock-to-output arcs hold the
 # latest arrival alone, so hold at an output reads better on the model by up to the spread of
 # arrivals at that output.
@@ -53,20 +47,16 @@ views-commit: views
 	@mkdir -p views
 	cp $(VIEW_TOP).lef $(VIEW_LIBS) views/
 
-VIEW_SIGNOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/parasitics/$(call upper,$(corner)).spef)
-
-$(VIEW_SIGNOFF_SPEFS) &: $(FINAL)/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) --only parasitics -j $(THREADS) --out $(VIEW_PARASITICS)
-	$(foreach spef,$(VIEW_SIGNOFF_SPEFS),test -s $(spef) &&) true
-
 # copies
 $(VIEW_TOP).gds: $(FINAL)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_SPEFS) &: $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(call upper,$(corner)).spef)
+# The finish stage's extraction equals sign-off's of the same layout, which also uses one
+# SPEF at every corner.
+$(VIEW_SPEFS) &: $(FINAL)/6_final.spef
 	@mkdir -p $(PACKAGE)
-	$(foreach corner,$(VIEW_CORNERS),cp $(VIEW_SPEF_DIR)/$(call upper,$(corner)).spef $(VIEW_TOP)_$(corner).spef;)
+	$(foreach corner,$(VIEW_CORNERS),cp $< $(VIEW_TOP)_$(corner).spef;)
 
 $(PACKAGE)/constraints/%: constraints/%
 	@mkdir -p $(@D)

@@ -6,32 +6,13 @@ set block [ord::get_db_block]
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
 
-# Sign-off's own parasitics when a run has left them, one file a corner, else a fresh extraction.
-# A flat layout's SPEF may use another divider, since a slash is part of its names.
-proc read_parasitics {file corner} {
-  set divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  sta::set_path_divider $divider
-  read_spef -corner $corner $file
-  sta::set_path_divider /
-}
-set signoff_spef [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-set extracted ""
+# the layout's own extraction at every corner, as sign-off reads it
+set divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
+sta::set_path_divider $divider
 foreach corner $corners {
-  set file $signoff_spef/[string toupper $corner].spef
-  if {$signoff_spef ne "" && [file exists $file]} {
-    puts "eco: $corner from $file"
-  } else {
-    if {$extracted eq ""} {
-      set extracted $build/eco_extracted.spef
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-      write_spef $extracted
-    }
-    set file $extracted
-    puts "eco: $corner from a fresh extraction"
-  }
-  read_parasitics $file $corner
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
+sta::set_path_divider /
 read_sdc $::env(SDC)
 report_worst_slack -max
 report_worst_slack -min

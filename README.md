@@ -149,9 +149,8 @@ too. Each corner has an OpenROAD session of its own, because with several corner
 corner's clock-to-output. The view SDC keeps the clocks, the mode's case analysis and its port budgets, without the
 budgets' reference pins. It leaves out drivers, loads, derates and exceptions, which the parent applies:
 write_timing_model counts a driving cell or a load into the arcs, and an exception that ignores clock latency can't
-hold on a model whose arcs include that latency. The models rest on sign-off's SPEF, from a sign-off run with
-`--only parasitics` on the same database. That run times every mode, so it takes about as long as sign-off's timing,
-and `VIEW_SPEF_DIR=` can name the parasitics folder of a whole run instead. The SRAMs have typical views only, so the
+hold on a model whose arcs include that latency. The models rest on the finish stage's SPEF, which equals sign-off's
+own extraction of the same database but for its date line (run r8e2). The SRAMs have typical views only, so the
 SS and FF models are estimates wherever a port path meets an SRAM. The mode SDCs source sign-off's port-budget helper
 (/opt/signoff/sdc.tcl), which an integrator who reads them needs too.
 
