@@ -155,3 +155,59 @@ Routing
 The route stage took 5,647 s at 8 threads and ended with no router violation, 727,857 um of wire and 920,210 vias.
 ``r8/layout.png`` is r8's final database before the ECO (``scripts/layout_picture.py`` on its DEF): the four stacks of
 two and the lone 64x64 macro west of the five 256x128 macros.
+
+r8e2: the second ECO round
+--------------------------
+
+The second round ran on r8e's layout with the ECO script of commit 129dc8d, started as
+``make -o build/kielder_mra/eco/6_final.odb -o build/kielder_mra/eco2/parasitics.done build/kielder_mra/eco2/6_final.gds``
+so that the first round, whose script has changed since, was not made again. Its parasitics were the SPEF of r8e's whole
+sign-off run, linked into the round's folder, which is sign-off's extraction of the same database.
+
+The round moved two leaf clock buffers to the middle of their registers: the egress skid buffer on the far side of a
+request-store macro (112.5 ps of clock slew at SS on its 12 registers) and one QP-entry buffer (66.7 ps). Slew repair
+with a 10% margin resized 25 cells and inserted 26 buffers on 56 nets. Setup repair with a 10 ps margin started from
+253 endpoints and ended at +2.35 ps by its own reckoning. Hold repair inserted 109 buffers. The 240 new, resized and
+moved cells kept a free site on each side, and incremental detailed routing then ran without DRT-1231:
+
+.. code-block:: text
+
+   eco: 2 clock buffers moved
+   [INFO RSZ-0038] Inserted 26 buffers in 56 nets.
+   [INFO RSZ-0032] Inserted 109 hold buffers.
+   eco: 240 cells added, resized or moved
+   eco: 362 nets globally routed again
+       Completing 100% with 0 violations.
+
+Detailed routing still walks the whole die twice (15 and 13 minutes for the 0th and 1st iterations, 1,485 violations
+after the 0th), so the round took 50 minutes against 64 for r8e's full reroute. A round that takes minutes would
+need the changed nets routed on their own, with every other net held, which is not built.
+
+The whole sign-off run on this layout was stopped after 66 minutes, before its verdict, when the command that started it
+closed its output pipe. Its timing tables and slew reports were complete and were read directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r8e
+     - r8e2
+   * - setup at SS, func, scan_capture and tap
+     - -8.7 ps on 9 endpoints, into window macro 0's read address
+     - -4.3 ps on 3 endpoints, p3_psn[1] to p4_bank_start
+   * - setup at SS, mbist
+     - -2.1 ps on 3 endpoints
+     - -4.3 ps, the same 3 endpoints
+   * - hold, worst at FF
+     - +1.2 ps
+     - -0.86 ps on 1 endpoint, a scan input behind a moved skid register
+   * - data slew over 0.32 ns at SS
+     - 25 pins, worst 0.357 ns
+     - 1 pin, 0.3245 ns (an INVx1 driving ``m_axis_tdata[62]`` over 40 um)
+   * - clock-pin slew at TT
+     - 110.8 ps on 15 pins
+     - none over 55 ps (the project's query on sign-off's TT SPEF)
+
+The hold miss follows from the move: the skid registers now see an earlier clock, and the round's hold repair timed the
+moved nets with their old parasitics. The checks that had not finished (clocks, electrical, DRC and the rest) were
+not read. A third round on this layout followed (r8e3).
