@@ -122,7 +122,9 @@ if {[llength [get_cells -quiet port_buffer_*]]} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
+# Rebuffering needs a net's global route, which an incremental detailed route can leave
+# incomplete (RSZ-0074 on r8e2's layout); rounds r8e and r8e2 inserted no setup buffer anyway.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
 
 # hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
 if {[llength [get_cells -quiet port_buffer_*]]} {
@@ -195,13 +197,13 @@ puts "eco: $rerouted nets globally routed again"
 if {$::env(ECO_ROUTE) eq "full"} {
   puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
 }
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1} message]} {
   if {$::env(ECO_ROUTE) ne "incremental" || ![string match *DRT-1231* $message]} {
     error $message
   }
   puts "eco: incremental detailed routing stopped ($message), every signal net is routed again"
   puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 
