@@ -41,7 +41,10 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The global routes are made again first, since an incremental detailed route can leave a net's
+# guides short of its pins, and the resizer then stops on that net (RSZ-0074 on r8e2's layout).
 remove_fillers
+global_route -congestion_report_file $reports/congestion_eco_start.rpt
 global_route -start_incremental
 
 # A leaf clock buffer that legalization left away from its registers, such as one on the far
