@@ -125,9 +125,13 @@ if {[llength [get_cells -quiet port_buffer_*]]} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-# Rebuffering needs a net's global route, which an incremental detailed route can leave
-# incomplete (RSZ-0074 on r8e2's layout); rounds r8e and r8e2 inserted no setup buffer anyway.
+# The scan enable tree is timed at the functional period only by the flow's SDC, where scan_en
+# is free, and a net of it with a broken global route stopped setup repair on r8e2's layout
+# (RSZ-0074), so setup repair leaves it alone. Rounds r8e and r8e2 inserted no setup buffer.
+set scan_enable_nets [get_nets -quiet scan_enable*]
+set_dont_touch $scan_enable_nets
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
+unset_dont_touch $scan_enable_nets
 
 # hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
 if {[llength [get_cells -quiet port_buffer_*]]} {
