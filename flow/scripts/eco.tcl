@@ -128,10 +128,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # The scan enable tree is timed at the functional period only by the flow's SDC, where scan_en
 # is free, and a net of it with a broken global route stopped setup repair on r8e2's layout
 # (RSZ-0074), so setup repair leaves it alone. Rounds r8e and r8e2 inserted no setup buffer.
-set scan_enable_nets [get_nets -quiet scan_enable*]
-set_dont_touch $scan_enable_nets
+set scan_enable [concat [get_nets -quiet scan_enable*] [get_cells -quiet scan_enable*]]
+set_dont_touch $scan_enable
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
-unset_dont_touch $scan_enable_nets
+unset_dont_touch $scan_enable
 
 # hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
 if {[llength [get_cells -quiet port_buffer_*]]} {
