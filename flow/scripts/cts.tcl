@@ -112,6 +112,40 @@ foreach iterm [input_loads $core_root] {
 }
 note "[llength $register_sinks] register and [llength $gate_sinks] clock gate pins on core_clk"
 
+# registers and macros behind a net, through buffers, inverters and further gates
+proc registers_below {net} {
+  set count 0
+  foreach iterm [input_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [is_register $master]} {
+      incr count
+      continue
+    }
+    foreach below [output_nets [$iterm getInst]] {
+      incr count [registers_below $below]
+    }
+  }
+  return $count
+}
+
+# A gate with more than CTS_LARGE_GATE registers behind it needs a deeper tree of its own than
+# the other gates, so such gates leave the split for a tap of their own near them, fed from the
+# end of the trunk. Otherwise they set the insertion delay and every other branch is padded up to them.
+set large_gates {}
+if {$::env(CTS_LARGE_GATE) > 0} {
+  set small_gates {}
+  foreach iterm $gate_sinks {
+    set behind [registers_below [lindex [output_nets [$iterm getInst]] 0]]
+    if {$behind > $::env(CTS_LARGE_GATE)} {
+      lappend large_gates $iterm
+    } else {
+      lappend small_gates $iterm
+    }
+  }
+  set gate_sinks $small_gates
+  note "[llength $large_gates] clock gates with more than $::env(CTS_LARGE_GATE) registers on a tap of their own"
+}
+
 # Balanced split: each level cuts its sinks at the median x, since the band runs west to east,
 # and each split buffer stands midway between its two halves, so both wires are equally long.
 proc split_sinks {sinks levels path} {
@@ -246,6 +280,20 @@ if {$gate_level < 0 && [llength $gate_sinks]} {
   lappend gate_nets $gate_net
 }
 build_split $layout $net 0
+if {[llength $large_gates]} {
+  set x 0
+  set y 0
+  foreach iterm $large_gates {
+    lassign [center [$iterm getInst]] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set large_point [list [expr {$x / [llength $large_gates]}] [expr {$y / [llength $large_gates]}]]
+  set large_net [add_buffer $tap_master clock_tap_large_gates $large_point $net]
+  move_sinks $large_gates $large_net
+  lappend gate_nets $large_net
+  note [format "large gates' tap at %.1f %.1f" [um [lindex $large_point 0]] [um [lindex $large_point 1]]]
+}
 note [format "trunk of %d buffers over %.1f um from %.1f %.1f to %.1f %.1f, %d taps" \
   [expr {$repeaters + 1}] [um $length] [um $start_x] [um $start_y] [um $end_x] [um $end_y] [llength $taps]]
 foreach tap $taps {
@@ -392,6 +440,9 @@ proc mean {values} {
 
 # Branches that run early take buffers in series at their root, a round at a time, until each
 # lies within CTS_TRIM_PS of the latest: ahead of a gate's clock pin, or behind a register tap.
+# With CTS_TRIM_TARGET at first, the latest branch of the first round stays the target. A delay
+# buffer often adds more than CTS_TRIM_PS, and a target taken afresh each round then creeps up
+# by that overshoot.
 estimate_parasitics -placement
 set branch_above {}
 set gate_clock_pins {}
@@ -405,7 +456,10 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
       dict set branches $branch [mean [lmap {net value} $entries { set value }]]
     }
   }
-  set target [tcl::mathfunc::max {*}[dict values $branches]]
+  set latest_branch [tcl::mathfunc::max {*}[dict values $branches]]
+  if {$round == 1 || $::env(CTS_TRIM_TARGET) ne "first"} {
+    set target $latest_branch
+  }
   set delayed 0
   dict for {branch latency} $branches {
     if {$latency >= $target - $trim_step} {
@@ -420,8 +474,8 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
     }
     incr delayed
   }
-  note [format "delay round %d: %d of %d branches more than %.0f ps ahead of %.1f ps" \
-    $round $delayed [dict size $branches] $trim_step $target]
+  note [format "delay round %d: %d of %d branches more than %.0f ps ahead of %.1f ps, latest %.1f ps" \
+    $round $delayed [dict size $branches] $trim_step $target $latest_branch]
   if {$delayed == 0} {
     break
   }
