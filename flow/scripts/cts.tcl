@@ -442,7 +442,8 @@ proc mean {values} {
 # lies within CTS_TRIM_PS of the latest: ahead of a gate's clock pin, or behind a register tap.
 # With CTS_TRIM_TARGET at first, the latest branch of the first round stays the target. A delay
 # buffer often adds more than CTS_TRIM_PS, and a target taken afresh each round then creeps up
-# by that overshoot.
+# by that overshoot. With CTS_TAP_TRIM at input, a register tap's delay buffers go ahead of the tap
+# buffer, where they drive its input alone and add about half the delay that they add behind it.
 estimate_parasitics -placement
 set branch_above {}
 set gate_clock_pins {}
@@ -451,10 +452,16 @@ unset_dont_use $trim_buffer
 set trim_step $::env(CTS_TRIM_PS)
 for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
   set branches {}
+  set branch_ends {}
   dict for {branch entries} [register_latencies] {
     if {$branch ne ""} {
-      dict set branches $branch [mean [lmap {net value} $entries { set value }]]
+      set values [lmap {net value} $entries { set value }]
+      dict set branches $branch [mean $values]
+      dict set branch_ends $branch [tcl::mathfunc::max {*}$values]
     }
+  }
+  if {$round == 1} {
+    set unpadded_end [tcl::mathfunc::max {*}[dict values $branch_ends]]
   }
   set latest_branch [tcl::mathfunc::max {*}[dict values $branches]]
   if {$round == 1 || $::env(CTS_TRIM_TARGET) ne "first"} {
@@ -467,6 +474,9 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
     }
     if {[dict exists $gate_clock_pins $branch]} {
       insert_buffer -load_pins [dict get $gate_clock_pins $branch] -buffer_cell $trim_buffer -buffer_name clock_delay
+    } elseif {$::env(CTS_TAP_TRIM) eq "input"} {
+      set driver [[[ord::get_db_block] findNet $branch] getFirstOutput]
+      insert_buffer -load_pins [get_pins [[$driver getInst] getName]/A] -buffer_cell $trim_buffer -buffer_name clock_delay
     } else {
       set driver [[[ord::get_db_block] findNet $branch] getFirstOutput]
       insert_buffer -net [get_nets -of_objects [get_pins [[$driver getInst] getName]/Y]] \
@@ -479,6 +489,62 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
   if {$delayed == 0} {
     break
   }
+  estimate_parasitics -placement
+}
+
+# the delay buffer of a branch nearest its registers
+proc last_delay {branch} {
+  global gate_clock_pins
+  if {[dict exists $gate_clock_pins $branch]} {
+    set driver [[[[sta::sta_to_db_pin [dict get $gate_clock_pins $branch]] getNet] getFirstOutput] getInst]
+    return [expr {[string match clock_delay* [$driver getName]] ? $driver : ""}]
+  }
+  set net [[ord::get_db_block] findNet $branch]
+  set last ""
+  while {1} {
+    set loads [input_loads $net]
+    if {[llength $loads] != 1 || ![string match clock_delay* [[[lindex $loads 0] getInst] getName]]} {
+      break
+    }
+    set last [[lindex $loads 0] getInst]
+    set net [[$last findITerm Y] getNet]
+  }
+  if {$last ne ""} {
+    return $last
+  }
+  set driver [[[[[$net getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_delay* [[$driver getInst] getName]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+
+# With CTS_TRIM_TARGET at first, a branch whose registers now end later than the latest register
+# before any padding gives back its last delay buffer, so that the padding never sets the
+# insertion delay.
+if {$::env(CTS_TRIM_TARGET) eq "first"} {
+  set returned 0
+  dict for {branch entries} [register_latencies] {
+    if {$branch eq "" || [tcl::mathfunc::max {*}[lmap {net value} $entries { set value }]] <= $unpadded_end} {
+      continue
+    }
+    set inst [last_delay $branch]
+    if {$inst eq ""} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr returned
+  }
+  note [format "%d branches past %.1f ps gave back a delay buffer" $returned $unpadded_end]
   estimate_parasitics -placement
 }
 
@@ -511,6 +577,8 @@ detailed_placement
 
 # An SRAM that still runs later than the latest register takes its buffer's feed from one
 # level further up the tree, a level a round, so that the SRAMs never set the insertion delay.
+# One within CTS_MACRO_LATE_PS of it stays on its leaf net, since a moved SRAM is clocked well
+# ahead of its registers and adds its wire to a net high in the tree.
 estimate_parasitics -placement
 set latest 0
 dict for {branch entries} [register_latencies] {
@@ -526,7 +594,7 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] {
       set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
     }
-    if {$arrival <= $latest} {
+    if {$arrival <= $latest + $::env(CTS_MACRO_LATE_PS)} {
       continue
     }
     set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
