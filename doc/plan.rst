@@ -167,20 +167,27 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the southwest corner, and most of its sinks lie 150 to 250 um to the east. A trunk of SLVT
-buffers runs east from the clock pin on M6 and M7, with a non-default rule of double width and spacing, and feeds four
-taps along the band. Below each tap a balanced tree of SLVT buffers is built by ``clock_tree_synthesis -clk_nets``,
-with the tree's wire resistance and capacitance set to the trunk's layers. The clock gates of the buffer entries, the
-table entries and the output slice sit at branch roots, on a tap of their own behind the trunk, with a trunk repeater
-every 100 um. The tree script can also hang the gates' tap on the clock root beside the trunk's first buffer
-(``CTS_GATE_LEVEL = -1``), since the gated branches set the insertion delay: on run r8's placement that and a repeater
-every 110 um took the tree's insertion delay at SS from 355.7 ps to 314.0 ps before routing, but a global-route probe
-without repair gave -119.3 ps of setup and -54.6 ps of hold against -90.5 ps and -13.9 ps for r8's own tree, so the
-default stays r8's tree until a routed run decides (record r8). The SRAM clock pins are taken off the net before the
-tree is built and joined to nearby leaves of the register tree afterwards, so that the macros are clocked with their
-registers. Each macro gets a buffer of its own, fed from the net above the nearest leaf buffer. Leaves that arrive
-early are delayed by trim buffers towards the latest branch. A macro that still arrives later than the latest register
-then takes its buffer's input from one level further up the tree, because the macros would otherwise set the insertion
-delay.
+buffers runs east from the clock pin on M6 and M7, with a non-default rule of three times the width and twice the
+spacing, and feeds four taps along the band. Below each tap a balanced tree of SLVT buffers is built by
+``clock_tree_synthesis -clk_nets``, with the tree's wire resistance and capacitance set to the trunk's layers. The clock
+gates of the buffer entries, the table entries and the output slice sit at branch roots, on a tap of their own behind
+the trunk, with a trunk repeater every 100 um. The SRAM clock pins are taken off the net before the tree is built and
+joined to nearby leaves of the register tree afterwards, so that the macros are clocked with their registers. Each macro
+gets a buffer of its own, fed from the net above the nearest leaf buffer. Leaves that arrive early are delayed by trim
+buffers towards the latest branch. A macro that still arrives later than the latest register then takes its buffer's
+input from one level further up the tree, because the macros would otherwise set the insertion delay.
+
+The latest branches of this tree are the 13 clock gates of the descriptor data. Each has 384 registers behind it and a
+second tree four levels deep, and every other branch is padded up to them. The tree script has settings for a faster
+tree, all off by default: a tap of their own for gates with more than ``CTS_LARGE_GATE`` registers, a padding target
+held at the first round's latest branch with any overshoot given back (``CTS_TRIM_TARGET = first``), register-tap
+padding ahead of the tap buffer (``CTS_TAP_TRIM = input``), and SRAM buffers kept on their leaf nets when within
+``CTS_MACRO_LATE_PS`` of the latest register. The gates' tap can also hang on the clock root beside the trunk's first
+buffer (``CTS_GATE_LEVEL = -1``). On r8's placement, the first four settings with a trunk repeater every 110 um and
+BUFx12f SRAM buffers gave 312.6 ps of insertion delay and 40.7 ps of skew at SS at global route, against 357.6 ps and
+34.1 ps for r8's tree. A global-route probe without repair then gave -113.2 ps of setup and -29.9 ps of hold against
+-90.5 ps and -13.9 ps, and the root tap lost timing in the same way (records r8 and r9tree). The default stays r8's
+tree until a routed run decides.
 
 The targets are an insertion delay of 350 ps or less and a skew of 80 ps or less at every corner. An LVT network would
 miss the cap by about 30 ps at SS, so the whole clock network is SLVT. ``scripts/clock_report.tcl`` measures both on the

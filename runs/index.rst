@@ -117,6 +117,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not run again (incremental)
      - 0 router; none in the deck's judged rules (87 windows)
      - 12,590 cell area, sign-off
+   * - **r9tree**
+     - 7461fec (tree trials on r8's placement)
+     - clock tree and a global-route probe
+     - -113.2 at global route before repair (tree J7)
+     - -20,168 at global route before repair (tree J7)
+     - -29.9 at global route before repair (tree J7)
+     - 0 at global route
+     - not routed
+     - not measured
 
 Records
 -------
@@ -133,3 +142,4 @@ Records
    r6
    r7
    r8
+   r9_tree

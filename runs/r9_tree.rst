@@ -1,0 +1,189 @@
+r9tree: clock-tree trials on r8's placement
+===========================================
+
+Run r9tree builds the clock tree again on r8's placed database (``3_place.odb`` of run r8, copied into each trial's
+build folder) with the tree script as it grew through commits 18f3781 and 7461fec, which leave the default tree as it
+was. r8e's clock report gives 379.7 ps of insertion delay at SS against the specification's 350 ps, with 44.1 ps of skew
+(record r8). The trials ran ``make cts-trial`` (the tree without repair, then ``scripts/clock_report.tcl`` in the func
+mode only, since every mode gave the same figures in r8's reports), at 4 threads unless noted. The two trees judged at
+global route ran the whole tree stage (``make cts``, 3 threads), then ``r9tree/probe_clock.tcl``, which is
+``r7/grid_probe.tcl`` with ``PROBE_GRID`` none at 4 threads plus the hold TNS and a SPEF of the global-route parasitics
+for the clock report.
+
+Cause
+-----
+
+r8's tree (T0) reproduces r8's figures, 355.7 ps and 25.7 ps at SS. The 13 clock gates of the descriptor data
+(``descriptor_buffer.entry[k].data_gate``) drive 384 registers each, spread over about 120 by 70 um, so their second
+trees are four levels deep. Their latest registers reach 373 to 382 ps at the tree's estimate without any delay
+buffer, while no other branch passes 336 ps without padding (r9tree/branches.txt). The trim step padded 126 of the 139
+branches up to them, with 432 BUFx2 in all and up to four ahead of one gate. The padding target was also taken
+afresh each round, and a BUFx2 often adds 20 to 30 ps against a 15 ps step, so the target crept up by the overshoot.
+
+Changes
+-------
+
+The tree script has four new settings. Their defaults keep r8's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Effect
+   * - ``CTS_LARGE_GATE``
+     - 0 (off)
+     - A clock gate with more registers behind it than this takes a tap of its own at the centroid of such gates,
+       fed from the end of the trunk.
+   * - ``CTS_TRIM_TARGET``
+     - ``latest``
+     - At ``first`` the padding target stays at the first round's latest branch, and a branch whose registers then
+       end later than the latest register before padding gives back its last delay buffer.
+   * - ``CTS_TAP_TRIM``
+     - ``output``
+     - At ``input`` a register tap's delay buffers stand ahead of the tap buffer, where each adds 17 to 25 ps instead
+       of about 28 ps behind it.
+   * - ``CTS_MACRO_LATE_PS``
+     - 0
+     - An SRAM within this many ps of the latest register keeps its clock buffer on its leaf net.
+
+Trials
+------
+
+Each trial adds its settings to those of the one before (r9tree/trials.txt). Clock buffers count every buffer of the
+core and TCK trees, delay buffers included. The worst clock slew is the worst slew at SS at any input of the
+core clock network; from T2 on it is the input of the large gates' tap, which hangs 73 um off the trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings added
+     - SS insertion, skew (ps)
+     - TT
+     - FF
+     - Clock buffers (delay)
+     - Worst clock slew (ps)
+     - SRAM moves
+   * - T0
+     - none (r8's tree)
+     - 355.7, 25.7
+     - 279.0, 20.2
+     - 240.1, 18.8
+     - 2,881 (432)
+     - 71.3
+     - 10
+   * - T2
+     - ``CTS_LARGE_GATE=200``, ``CTS_TRUNK_STEP=110``
+     - 336.1, 32.9
+     - 267.3, 26.9
+     - 231.6, 24.5
+     - 2,735 (280)
+     - 83.7
+     - 12
+   * - T3
+     - ``CTS_TRIM_TARGET=first``, no give-back yet
+     - 321.2, 34.9
+     - 256.1, 28.3
+     - 222.5, 25.7
+     - 2,566 (111)
+     - 83.7
+     - 12
+   * - T4
+     - ``CTS_TAP_TRIM=input``
+     - 312.9, 26.7
+     - 248.9, 21.1
+     - 215.5, 18.7
+     - 2,566 (111)
+     - 83.7
+     - 9
+   * - T5
+     - the give-back of ``CTS_TRIM_TARGET=first``
+     - 309.0, 25.9
+     - 247.8, 22.5
+     - 216.4, 22.4
+     - 2,556 (101)
+     - 83.7
+     - 10
+   * - T6
+     - ``CTS_LEAF_BUFFER=BUFx12f_ASAP7_75t_SL`` for the SRAM buffers
+     - 308.3, 25.2
+     - 245.8, 20.4
+     - 213.2, 19.2
+     - 2,556 (101)
+     - 83.7
+     - 5
+
+The large gates' tap took the 13 data gates' latest registers to about 306 ps before padding, and a trunk of two buffers
+instead of three took about 15 ps off every branch. With the target held, the rounds stopped at 4 instead of 8, and the
+give-back removed the last 4 ps of overshoot. In T6 the latest branches are the skid gates of the output slice at 325 to
+330 ps unpadded, then the upper halves of the descriptor entries. T1 (``CTS_LARGE_GATE=200`` alone) has no clock report,
+because the script was edited while it ran. The tree's own estimate put its latest register at 370.5 ps against 382.3 ps
+for T0.
+
+Global route
+------------
+
+J6 is the tree stage with T6's settings. J7 adds ``CTS_MACRO_LATE_PS=20``, so that no SRAM buffer leaves its leaf net
+(r9tree/grt_probe.txt). Global routing ended with no overflow in each probe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r8
+     - J6
+     - J7
+   * - tree stage: setup WNS, TNS (ps), hold WNS, hold buffers
+     - -6.05, -165, +3.97, 9,006
+     - -4.39, -126, +4.53, 8,177
+     - -4.75, -136, +4.53, 8,192
+   * - probe: setup WNS (ps), TNS (ns) at SS
+     - -90.5, -15.4
+     - -115.3, -27.5
+     - -113.2, -20.2
+   * - probe: hold WNS, TNS (ps) at FF
+     - -13.9, -78
+     - -45.1, -1,089
+     - -29.9, -452
+   * - clock report at global route, SS insertion and skew (ps)
+     - 357.6, 34.1
+     - 329.3, 54.3
+     - 312.6, 40.7
+   * - TT
+     - 279.5, 28.0
+     - 269.6, 52.5
+     - 253.6, 39.5
+   * - FF
+     - 240.6, 27.1
+     - 239.9, 53.7
+     - 223.9, 40.5
+
+J7 meets the insertion limit at global route with 37 ps to spare, but loses 22.7 ps of setup WNS, 4.8 ns of TNS and 16
+ps of hold against r8's tree, so r8's tree stays the default. Its skew grows from 28.3 ps on the tree stage's database
+at placement to 40.7 ps at global route, against 25.6 ps to 34.1 ps for r8 (record r8). In J6 and J7 the latest register
+at global route is ``egress.group[3].skid_data[30]``. Its leaf net, driven from 30 um away, adds 10 ps at placement and
+48 ps at global route in J6. The same register was the latest at TT and FF in r8e's routed report, with 110.8 ps of
+clock-pin slew. The worst hold path of J6 and J7 ends on that leaf (``skid_data[36]``, a scan input). J6 moved 5 SRAM
+buffers onto second-level nets, and its worst setup path ends on the write mask of window macro 7, whose clock came 46
+ps ahead of the launching register. With the SRAMs on their leaves (J7), the worst path starts at the sequence memory,
+clocked 58 ps after the capturing register. Both SRAM paths rest on the macros' typical-only views, so their figures are
+estimates.
+
+Settings for a routed run
+-------------------------
+
+Only a routed run, with its repair at global route, can decide between the trees. The candidate is J7's tree::
+
+   CTS_LARGE_GATE=200 CTS_TRUNK_STEP=110 CTS_TRIM_TARGET=first CTS_TAP_TRIM=input
+   CTS_LEAF_BUFFER=BUFx12f_ASAP7_75t_SL CTS_MACRO_LATE_PS=20
+
+Its first fix would be the skid leaves of the output slice, where each gate's 64 registers are spread over 80 to
+90 um of the band.
+
+Not checked
+-----------
+
+No trial was routed in detail or signed off. The trials measured the func mode only. The probe ran before any repair at
+global route, as r8's did. The default tree was run again at commit 7461fec and gave T0's figures to the 0.1 ps
+(r9tree/trials.txt holds the run at the earlier commit).
