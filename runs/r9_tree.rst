@@ -51,8 +51,9 @@ Trials
 ------
 
 Each trial adds its settings to those of the one before (r9tree/trials.txt). Clock buffers count every buffer of the
-core and TCK trees, delay buffers included. The worst clock slew is the worst slew at SS at any input of the
-core clock network; from T2 on it is the input of the large gates' tap, which hangs 73 um off the trunk.
+core and TCK trees, delay buffers included, and the worst clock slew is the worst slew at SS at any input of the core
+clock network (r9tree/clock_cells.tcl). In T0 it is an SRAM clock pin, and from T2 on the input of the large gates'
+tap, which hangs 73 um off the trunk.
 
 .. list-table::
    :header-rows: 1
