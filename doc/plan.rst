@@ -186,8 +186,9 @@ padding ahead of the tap buffer (``CTS_TAP_TRIM = input``), and SRAM buffers kep
 buffer (``CTS_GATE_LEVEL = -1``). On r8's placement, the first four settings with a trunk repeater every 110 um and
 BUFx12f SRAM buffers gave 312.6 ps of insertion delay and 40.7 ps of skew at SS at global route, against 357.6 ps and
 34.1 ps for r8's tree. A global-route probe without repair then gave -113.2 ps of setup and -29.9 ps of hold against
--90.5 ps and -13.9 ps, and the root tap lost timing in the same way (records r8 and r9tree). The default stays r8's
-tree until a routed run decides.
+-90.5 ps and -13.9 ps, and the root tap lost timing in the same way (records r8 and r9tree). With r8's trunk of three
+buffers instead, the same tree gave 326.4 ps, -100.8 ps of setup and -24.7 ps of hold. The default stays r8's tree
+until a routed run decides.
 
 The targets are an insertion delay of 350 ps or less and a skew of 80 ps or less at every corner. An LVT network would
 miss the cap by about 30 ps at SS, so the whole clock network is SLVT. ``scripts/clock_report.tcl`` measures both on the

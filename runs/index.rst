@@ -120,9 +120,9 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
    * - **r9tree**
      - 7461fec (tree trials on r8's placement)
      - clock tree and a global-route probe
-     - -113.2 at global route before repair (tree J7)
-     - -20,168 at global route before repair (tree J7)
-     - -29.9 at global route before repair (tree J7)
+     - -100.8 at global route before repair (tree J8)
+     - -15,029 at global route before repair (tree J8)
+     - -24.7 at global route before repair (tree J8)
      - 0 at global route
      - not routed
      - not measured

@@ -5,10 +5,10 @@ Run r9tree builds the clock tree again on r8's placed database (``3_place.odb`` 
 build folder) with the tree script as it grew through commits 18f3781 and 7461fec, which leave the default tree as it
 was. r8e's clock report gives 379.7 ps of insertion delay at SS against the specification's 350 ps, with 44.1 ps of skew
 (record r8). The trials ran ``make cts-trial`` (the tree without repair, then ``scripts/clock_report.tcl`` in the func
-mode only, since every mode gave the same figures in r8's reports), at 4 threads unless noted. The two trees judged at
-global route ran the whole tree stage (``make cts``, 3 threads), then ``r9tree/probe_clock.tcl``, which is
-``r7/grid_probe.tcl`` with ``PROBE_GRID`` none at 4 threads plus the hold TNS and a SPEF of the global-route parasitics
-for the clock report.
+mode only, since every mode gave the same figures in r8's reports), at 4 threads unless noted. The three trees judged at
+global route ran the whole tree stage (``make cts``, 3 threads for J6 and J7, 4 for J8), then
+``r9tree/probe_clock.tcl``, which is ``r7/grid_probe.tcl`` with ``PROBE_GRID`` none at 4 threads plus the hold TNS and a
+SPEF of the global-route parasitics for the clock report.
 
 Cause
 -----
@@ -125,8 +125,9 @@ for T0.
 Global route
 ------------
 
-J6 is the tree stage with T6's settings. J7 adds ``CTS_MACRO_LATE_PS=20``, so that no SRAM buffer leaves its leaf net
-(r9tree/grt_probe.txt). Global routing ended with no overflow in each probe.
+J6 is the tree stage with T6's settings. J7 adds ``CTS_MACRO_LATE_PS=20``, so that no SRAM buffer leaves its leaf net,
+and J8 is J7 with r8's trunk of three buffers (``CTS_TRUNK_STEP=100``) (r9tree/grt_probe.txt). Global routing ended with
+no overflow in each probe.
 
 .. list-table::
    :header-rows: 1
@@ -135,33 +136,40 @@ J6 is the tree stage with T6's settings. J7 adds ``CTS_MACRO_LATE_PS=20``, so th
      - r8
      - J6
      - J7
+     - J8
    * - tree stage: setup WNS, TNS (ps), hold WNS, hold buffers
      - -6.05, -165, +3.97, 9,006
      - -4.39, -126, +4.53, 8,177
      - -4.75, -136, +4.53, 8,192
+     - -6.00, -382, +4.57, 8,062
    * - probe: setup WNS (ps), TNS (ns) at SS
      - -90.5, -15.4
      - -115.3, -27.5
      - -113.2, -20.2
+     - -100.8, -15.0
    * - probe: hold WNS, TNS (ps) at FF
      - -13.9, -78
      - -45.1, -1,089
      - -29.9, -452
+     - -24.7, -598
    * - clock report at global route, SS insertion and skew (ps)
      - 357.6, 34.1
      - 329.3, 54.3
      - 312.6, 40.7
+     - 326.4, 35.9
    * - TT
      - 279.5, 28.0
      - 269.6, 52.5
      - 253.6, 39.5
+     - 260.6, 32.9
    * - FF
      - 240.6, 27.1
      - 239.9, 53.7
      - 223.9, 40.5
+     - 227.1, 32.3
 
 J7 meets the insertion limit at global route with 37 ps to spare, but loses 22.7 ps of setup WNS, 4.8 ns of TNS and 16
-ps of hold against r8's tree, so r8's tree stays the default. Its skew grows from 28.3 ps on the tree stage's database
+ps of hold against r8's tree. Its skew grows from 28.3 ps on the tree stage's database
 at placement to 40.7 ps at global route, against 25.6 ps to 34.1 ps for r8 (record r8). In J6 and J7 the latest register
 at global route is ``egress.group[3].skid_data[30]``. Its leaf net, driven from 30 um away, adds 10 ps at placement and
 48 ps at global route in J6. The same register was the latest at TT and FF in r8e's routed report, with 110.8 ps of
@@ -171,16 +179,26 @@ ps ahead of the launching register. With the SRAMs on their leaves (J7), the wor
 clocked 58 ps after the capturing register. Both SRAM paths rest on the macros' typical-only views, so their figures are
 estimates.
 
+B, J6 and J7 all have the trunk of two buffers, and all three lost 23 to 29 ps of setup WNS. J8 keeps r8's three
+buffers and reaches 326.4 ps and 35.9 ps at SS at global route. Its setup TNS (-15.0 ns) is slightly better than r8's,
+but its worst path is r8's own (from ``u_request_window.same_as_w4`` through the 96-load buffer ``place16269``,
+launched from tap t10 and captured from tap t01) with 10.3 ps less slack, and its hold is 10.7 ps worse at the output
+slice's skid registers. Neither J7 nor J8 is as good as r8's tree at global route in every figure, so the default stays.
+
 Settings for a routed run
 -------------------------
 
-Only a routed run, with its repair at global route, can decide between the trees. The candidate is J7's tree::
+Only a routed run, with its repair at global route, can decide between the trees. The candidate is J8's tree, whose
+timing at global route is closest to r8's, with 31 ps less insertion delay there::
 
-   CTS_LARGE_GATE=200 CTS_TRUNK_STEP=110 CTS_TRIM_TARGET=first CTS_TAP_TRIM=input
+   CTS_LARGE_GATE=200 CTS_TRIM_TARGET=first CTS_TAP_TRIM=input
    CTS_LEAF_BUFFER=BUFx12f_ASAP7_75t_SL CTS_MACRO_LATE_PS=20
 
-Its first fix would be the skid leaves of the output slice, where each gate's 64 registers are spread over 80 to
-90 um of the band.
+r8's routed clock report ran 22 ps above its figure at global route, so J8 would land near 348 ps after routing, with
+little margin. J7 (the same with ``CTS_TRUNK_STEP=110``) leaves 37 ps at global route, at the timing cost above.
+
+Either tree's first fix would be the skid leaves of the output slice, where each gate's 64 registers are spread over 80
+to 90 um of the band.
 
 Not checked
 -----------
