@@ -126,6 +126,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not routed
      - not routed
      - 21,297 after the tree (56%)
+   * - **r9tree**
+     - 7461fec (tree trials on r8's placement)
+     - clock tree and a global-route probe
+     - -100.8 at global route before repair (tree J8)
+     - -15,029 at global route before repair (tree J8)
+     - -24.7 at global route before repair (tree J8)
+     - 0 at global route
+     - not routed
+     - not measured
 
 Records
 -------
@@ -143,3 +152,4 @@ Records
    r7
    r8
    r9_scan
+   r9_tree
