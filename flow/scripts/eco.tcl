@@ -41,11 +41,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global routes are made again first, since an incremental detailed route can leave a net's
-# guides short of its pins, and the resizer then stops on that net (RSZ-0074 on r8e2's layout).
 remove_fillers
-global_route -congestion_report_file $reports/congestion_eco_start.rpt
-global_route -start_incremental
 
 # A leaf clock buffer that legalization left away from its registers, such as one on the far
 # side of a macro, gives their clock pins a slew over the limit. Such a buffer moves to the
@@ -125,13 +121,8 @@ if {[llength [get_cells -quiet port_buffer_*]]} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-# The scan enable tree is timed at the functional period only by the flow's SDC, where scan_en
-# is free, and a net of it with a broken global route stopped setup repair on r8e2's layout
-# (RSZ-0074), so setup repair leaves it alone. Rounds r8e and r8e2 inserted no setup buffer.
-set scan_enable [concat [get_nets -quiet scan_enable*] [get_cells -quiet scan_enable*]]
-set_dont_touch $scan_enable
+# no rebuffering: rounds r8e and r8e2 inserted no setup buffer
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
-unset_dont_touch $scan_enable
 
 # hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
 if {[llength [get_cells -quiet port_buffer_*]]} {
@@ -185,7 +176,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# The repairs run on the extracted parasitics alone, and the global routes are made again only
+# now. Incremental global routing during the repairs let the resizer read a net's guides, which
+# an incremental detailed route can leave short of its pins: the third round on r8e2 stopped
+# there (RSZ-0074), also after fresh global routes.
+global_route -congestion_report_file $reports/congestion_eco.rpt
 
 # Incremental detailed routing stopped with DRT-1231 (a pin without access point) beside new
 # cells on run r7. ECO_ROUTE = full routes every signal wire again along the kept global routes;
@@ -200,7 +195,7 @@ proc clear_signal_wires {} {
   }
   return $cleared
 }
-puts "eco: $rerouted nets globally routed again"
+puts "eco: $rerouted nets lose their wires"
 if {$::env(ECO_ROUTE) eq "full"} {
   puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
 }
