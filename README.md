@@ -90,12 +90,18 @@ buffers; the ECO stage buffers each port that meets logic. The SRAMs have typica
 touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435 windows. The SDC sets no clock-path
 slew limit, so no clock slew script is needed; sign-off's own clocks check judges clock-pin slew. The ir check's power
 counts each SRAM's Liberty power and power.macro_mw together, which is the command's documented reading of that key;
-the drop at the requirements' 43 mW of macro power alone was not computed. The ECO routes every signal wire again (its
-detailed routing on top of the old wires stopped with DRT-1231 on r7), which takes about an hour at 8 threads. The
-tree script moves SRAM clock buffers up onto second-level tree nets when they run late; on r7e one such net carried 57
-fF with 0.35 ns of slew and set the worst setup path. The whole sign-off runs from a clean clone report the lock check
-as not applicable, since the clone has no lock folder beside it; the lock check passes in CI. CI takes about 25
-minutes.
+the drop at the requirements' 43 mW of macro power alone was not computed. An ECO round routes incrementally, but the
+detailed router still walks the whole die twice, so a round takes about 50 minutes at 8 threads (r8e2); a round of
+minutes would need the changed nets routed on their own with every other net held, which is not built. Setup repair in
+an ECO round does not rebuffer. The tree script moves SRAM clock buffers up onto second-level tree nets when they run
+late (`CTS_MACRO_LATE_PS` keeps them on their leaves, off by default); on r7e one such net carried 57 fF with 0.35 ns
+of slew and set the worst setup path. A whole sign-off run from a clone compares the lock only where the clone stands
+beside the lock's folder; r8e's clone did not. CI took about 25 minutes at the last landing, with the function checks
+and the flow one after the other; they now run side by side.
+
+The TAP has the standard controller, BYPASS and IDCODE, but no boundary-scan register and no EXTEST, SAMPLE or
+PRELOAD, and code 0000 selects BYPASS. BIST_STATUS gives each macro a fail bit and a first failing address; a macro
+passes when DONE is set and its fail bit is clear, so there is no separate pass bit. The register map gives both.
 
 ## Use
 
@@ -108,9 +114,9 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make model` | both Murphi models (needs Debian's rumur); not in CI |
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/kielder_mra |
 | `make finish` | the flow to GDS, the final netlist and SPEF |
-| `make eco` | sign-off's extraction of the routed layout, then repair, port buffers and a routing patch, and the GDS, in build/kielder_mra/eco |
-| `make signoff` | everything from a clean checkout to the ECO's GDS, then `views`, the whole sign-off run, `clock-report`, `slvt-share`, the scan and reset checks and `ir-bist` |
-| `make views` | the hand-off package of the signed-off layout (`FINAL`, by default build/kielder_mra/eco) in its folder package/; `RUN=` names the run in its manifest |
+| `make eco` | the ECO rounds (`ECO_ROUNDS`, 3 by default), each on the layout of the round before with its extraction: leaf clock buffers moved to their registers, port buffers, slew, setup and hold repair, an incremental routing patch and the GDS, in build/kielder_mra/eco, eco2 and eco3 |
+| `make signoff` | everything from a clean checkout to the last ECO round's GDS, then `views`, the whole sign-off run, `clock-report`, `slvt-share`, the scan and reset checks, `ir-bist` and `register-map` |
+| `make views` | the hand-off package of the signed-off layout (`FINAL`, by default the last ECO round's folder) in its folder package/; `RUN=` names the run in its manifest |
 | `make views-commit` | `make views`, then copies its LEF and Liberty models to views/ |
 | `make ir-bist` | sign-off's power and ir checks with the all-macro BIST workload |
 | `make clock-report` | insertion delay and skew of `core_clk` at SS, TT and FF in every mode, SRAM clock pins included |
@@ -126,7 +132,7 @@ changes.
 ## Hand-off package
 
 `make views` builds the hand-off package from the layout that is signed off, `FINAL` (by default
-build/kielder_mra/eco), into the folder package/ beside it. The package sits with its layout because sign-off's
+the last ECO round's folder), into the folder package/ beside it. The package sits with its layout because sign-off's
 rebuilt check finds it through the same build variable that names the layout. MANIFEST lists every file with its
 SHA-256, and names the commit, whether tracked files had uncommitted changes, the run (`RUN=`, written as `unnamed`
 when it is not given) and the layout folder.
