@@ -42,6 +42,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 remove_fillers
+global_route -start_incremental
 
 # A leaf clock buffer that legalization left away from its registers, such as one on the far
 # side of a macro, gives their clock pins a slew over the limit. Such a buffer moves to the
@@ -121,8 +122,23 @@ if {[llength [get_cells -quiet port_buffer_*]]} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-# no rebuffering: rounds r8e and r8e2 inserted no setup buffer
+# Setup repair leaves the scan enable nets and every cell on them as they are. A change to such a
+# cell reroutes the net incrementally, and on r8e2's layout two of those nets came back short of
+# their pins, which stopped the repair (RSZ-0074). Rebuffering is off, since rounds r8e and r8e2
+# inserted no setup buffer.
+set scan_enable {}
+foreach net [$block getNets] {
+  if {[string match scan_enable* [$net getName]]} {
+    lappend scan_enable [$net getName]
+  }
+}
+set scan_enable_nets [get_nets $scan_enable]
+set scan_enable_cells [get_cells -of_objects [get_pins -of_objects $scan_enable_nets]]
+set_dont_touch $scan_enable_nets
+set_dont_touch $scan_enable_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
+unset_dont_touch $scan_enable_nets
+unset_dont_touch $scan_enable_cells
 
 # hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
 if {[llength [get_cells -quiet port_buffer_*]]} {
@@ -176,11 +192,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The repairs run on the extracted parasitics alone, and the global routes are made again only
-# now. Incremental global routing during the repairs let the resizer read a net's guides, which
-# an incremental detailed route can leave short of its pins: the third round on r8e2 stopped
-# there (RSZ-0074), also after fresh global routes.
-global_route -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Incremental detailed routing stopped with DRT-1231 (a pin without access point) beside new
 # cells on run r7. ECO_ROUTE = full routes every signal wire again along the kept global routes;
