@@ -122,23 +122,13 @@ if {[llength [get_cells -quiet port_buffer_*]]} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-# Setup repair leaves the scan enable nets and every cell on them as they are. A change to such a
-# cell reroutes the net incrementally, and on r8e2's layout two of those nets came back short of
-# their pins, which stopped the repair (RSZ-0074). Rebuffering is off, since rounds r8e and r8e2
-# inserted no setup buffer.
-set scan_enable {}
-foreach net [$block getNets] {
-  if {[string match scan_enable* [$net getName]]} {
-    lappend scan_enable [$net getName]
-  }
-}
-set scan_enable_nets [get_nets $scan_enable]
-set scan_enable_cells [get_cells -of_objects [get_pins -of_objects $scan_enable_nets]]
-set_dont_touch $scan_enable_nets
-set_dont_touch $scan_enable_cells
+# Setup repair holds scan_en low, as sign-off's func and capture modes do. The flow's SDC leaves
+# it free, so the scan enable tree's paths to the clock gates were setup endpoints, and two of
+# its nets on r8e2's layout have global routes short of their pins, which stopped the repair
+# there (RSZ-0074). Rebuffering is off, since rounds r8e and r8e2 inserted no setup buffer.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
-unset_dont_touch $scan_enable_nets
-unset_dont_touch $scan_enable_cells
+unset_case_analysis [get_ports scan_en]
 
 # hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
 if {[llength [get_cells -quiet port_buffer_*]]} {
