@@ -117,6 +117,24 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not run again (incremental)
      - 0 router; none in the deck's judged rules (87 windows)
      - 12,590 cell area, sign-off
+   * - **r8e2**
+     - 129dc8d (second ECO round on r8e)
+     - ECO round; sign-off stopped before its verdict
+     - -4.3 sign-off
+     - -9.0 sign-off
+     - -0.86 sign-off
+     - not run again (incremental)
+     - 0 router
+     - not measured
+   * - **r9**
+     - ca3ceae
+     - finished database (before its ECO rounds)
+     - -198.7 at global route before repair, -4.9 after; -32.0 routed (own extraction, SS, func)
+     - -219 routed (own extraction, SS, func)
+     - +5.2 at global route after repair
+     - 0 at global route, after 7 extra iterations
+     - 0 router violations
+     - 20,386 placed
    * - **r9_scan**
      - a8ce90e (``SCAN_REORDER=1`` on r8's placement)
      - clock tree
@@ -151,5 +169,6 @@ Records
    r6
    r7
    r8
+   r9
    r9_scan
    r9_tree
