@@ -211,3 +211,53 @@ closed its output pipe. Its timing tables and slew reports were complete and wer
 The hold miss follows from the move: the skid registers now see an earlier clock, and the round's hold repair timed the
 moved nets with their old parasitics. The checks that had not finished (clocks, electrical, DRC and the rest) were
 not read. A third round on this layout followed (r8e3).
+
+r8e3: the third ECO round
+-------------------------
+
+The third round ran on r8e2's layout with the ECO rounds of commit 9922253 onwards (``make -o
+build/kielder_mra/eco2/6_final.odb -o build/kielder_mra/eco2/6_final.spef build/kielder_mra/eco3/6_final.gds``),
+timed with the finish stage's SPEF of r8e2, which equals sign-off's extraction of that layout but for the date line.
+It took seven starts before it ran through; the third was stopped by hand at once, to leave the buffers on the scan
+enable nets alone as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - ECO script
+     - Stopped with
+   * - 1
+     - setup repair without rebuffering (25f0d8e)
+     - RSZ-0074 in setup repair: the global route of ``scan_enable_0_205`` reached 1 of its 24 pins
+   * - 2
+     - global routes made again before the repairs (f5e55be)
+     - the same
+   * - 3, 4
+     - the scan enable nets, then also their buffers, left alone (e2161a2, f6b382a)
+     - RSZ-0074 on ``scan_enable_0_164``
+   * - 5
+     - no incremental global routing during the repairs (b92fc07)
+     - signal 11 in ``grt::GlobalRouter::addDirtyNet`` from a pin swap
+   * - 6
+     - incremental global routing, every cell on a scan enable net left alone (2a5e319)
+     - RSZ-0074 on ``scan_enable_0_164``
+   * - 7
+     - scan_en held low during setup repair (ffcf6dd)
+     - ran through
+
+Holding ``scan_en`` low during setup repair, as sign-off's func and capture modes do, takes the scan enable tree's
+paths to the clock gates out of the repair, and with them the two nets whose global routes the router could not
+complete. Setup repair then met its 10 ps margin at 14 endpoints with 17 Vt swaps and 3 pin swaps; hold repair
+inserted 16 buffers. Detailed routing again walked the die twice (136 violations after the 0th iteration, none after
+the 1st) in 24 minutes, and the stage took 46 minutes. The ECO's own count of nets that lost their wires read 0 in
+this round, against 362 in the second; the nets split by the 16 hold buffers were routed by the detailed router all
+the same, and sign-off's routing check judges the result.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 14 endpoints with setup violations.
+       final |       0 |      17 |        0 |      0 |     3 |    +0.0% |   10.518 | ...
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   eco: 34 cells added, resized or moved
+       Completing 100% with 0 violations.

@@ -43,3 +43,15 @@ so that the second and third rounds on r8 had the machine; the ECO rounds and th
 session from the finished database in the run's build folder. Head has since merged the tree options and changed the ECO
 script, so a make at head would start again from the tree stage; taking r9 on needs make's ``-o`` on its routed
 database, or the commit of the run.
+
+The P1 row path
+---------------
+
+r8e's worst setup path, from ``qp_match.level1[9].node.valid[1]_reg`` to window macro 0's read address, is not
+changed in r9's RTL. There is no row register to copy: the 64 QP hits are registered at the end of P0, and the
+lowest-hit pick, the one BIST multiplexer and the buffers to the nine 64x64 macros all lie in P1. A registered row, or
+the multiplexer ahead of a register, needs either the pick in P0, whose path into the match register had 3.3 ps of
+slack on r8e, or the macro read one cycle later, which takes the latency from 11 to the limit of 12. Copies of the
+pick for each macro stack do not survive synthesis, which merges equal flops and multiplexers even with a keep
+attribute. Taking the QP table's write enables off the match register (a register of the index instead) changed the
+match register's largest load from 12.96 fF to 14.04 fF at placement and gave no measurable gain, so it was not taken.
