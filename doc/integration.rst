@@ -12,8 +12,8 @@ Ports, formats, registers and behaviour are specified in the Kielder-MRA interfa
 BIST registers are listed in the Kielder-MRA TAP and BIST register map. This document gives what the chip needs to
 place, supply, clock, constrain and test the block.
 
-The figures come from run r8e, which is run r8 (commit 32ac96a) with its ECO round and the whole sign-off run of
-``make signoff`` at commit 4470cfc. Every measured figure is in one of the tables marked with its source, so that a
+The figures come from run r8e3, which is run r8 (commit 32ac96a) after three ECO rounds, and from the whole sign-off
+run on it at commit 8788081. Every measured figure is in one of the tables marked with its source, so that a
 later run replaces them there. The block is not signed off, and its open items are listed at the end. The SRAM macros
 (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical views only, so the power, the IR drop and every timing
 figure on a path through a macro are estimates.
@@ -155,7 +155,7 @@ The parser's and writer's port registers must be balanced with the block's own. 
 of the clock at the block's registers, so the chip must deliver ``core_clk`` to the parser's and writer's registers at
 that mean arrival, measured from the block's ``core_clk`` pin.
 
-.. list-table:: Clock arrival, r8e
+.. list-table:: Clock arrival, r8e3
    :header-rows: 1
 
    * - Corner
@@ -167,28 +167,28 @@ that mean arrival, measured from the block's ``core_clk`` pin.
      - ``tck`` mean
      - Source
    * - SS
-     - 379.7 ps
-     - 353.7 ps
-     - 44.1 ps
-     - 340.8 to 356.7 ps
-     - 14.7 ps
-     - 144.5 ps
+     - 371.8 ps
+     - 353.8 ps
+     - 36.0 ps
+     - 341.0 to 356.9 ps
+     - 14.6 ps
+     - 144.4 ps
      - ``make clock-report``; port registers and ``tck`` from sign-off
    * - TT
-     - 305.6 ps
+     - 293.5 ps
      - 279.1 ps
-     - 40.5 ps
-     - 268.5 to 281.1 ps
+     - 28.3 ps
+     - 268.6 to 281.2 ps
      - 11.2 ps
-     - 109.2 ps
+     - 109.1 ps
      - as above
    * - FF
-     - 267.9 ps
-     - 240.1 ps
-     - 39.9 ps
-     - 230.2 to 241.4 ps
+     - 255.1 ps
+     - 240.2 ps
+     - 26.9 ps
+     - 230.1 to 241.6 ps
      - 9.6 ps
-     - 92.8 ps
+     - 92.7 ps
      - as above
 
 The figures are the same in every mode, and SRAM clock pins are counted. The port register skew is sign-off's, over
@@ -431,7 +431,7 @@ register its regions again afterwards, while the QP table, the address table and
    * - first ``tck`` edge to the last status bit (TAP reset, IDCODE read, request, polls every 8 ``tck`` cycles,
        full status read)
      - 10,797 core cycles, against the specification's 50,000
-     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run r8e
+     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r8e3
 
 Power
 -----
@@ -440,7 +440,7 @@ Power is averaged over each testbench workload at TT in the functional mode. The
 without cell delays, so glitch power is left out. The macro figures add the specification's 5 mW for each 256x128 and 2 mW for each 64x64 (43 mW in all)
 to the power of the macros' own Liberty views, which is how sign-off reads its macro power setting.
 
-.. list-table:: Power, r8e (estimates)
+.. list-table:: Power, r8e3 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -456,7 +456,7 @@ to the power of the macros' own Liberty views, which is how sign-off reads its m
      - 2.0 mW
      - sign-off ``power``
    * - all-macro BIST (``test=mbist``)
-     - 139.0 mW
+     - 138.9 mW
      - 28.3 mW (clock 10.4, registers 9.5, logic 8.3)
      - 110.7 mW (67.7 from their views, 43.0 added)
      - 2.0 mW
@@ -470,7 +470,7 @@ are therefore the block's own share of a chip's IR budget. The drop of the chip'
 those feed points adds to them, because the drops of the levels add up, and the chip's budget must keep room for the
 block's share.
 
-.. list-table:: Static IR drop, r8e (estimates)
+.. list-table:: Static IR drop, r8e3 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -486,7 +486,7 @@ block's share.
      - 1.92% VDD, 2.19% VSS
      - sign-off ``ir``
    * - all-macro BIST
-     - 139.0 mW
+     - 138.9 mW
      - 1.50% (10.5 mV)
      - 1.70% (11.9 mV)
      - 1.87% VDD, 2.13% VSS
@@ -501,31 +501,22 @@ run.
 Open items
 ----------
 
-The last whole sign-off run, r8e, reads SIGNOFF FAIL. Each miss stands in ``signoff/pending`` with its figure, and each
-is small enough for one more ECO round, which has not been made.
+The last whole sign-off run, on r8e3, reads SIGNOFF FAIL on its routing check alone. Each miss stands in
+``signoff/pending`` with its figure.
 
-.. list-table:: Open items, r8e
+.. list-table:: Open items, r8e3
    :header-rows: 1
 
    * - Item
      - Measured
      - Limit
      - Where
-   * - setup at SS
-     - -8.7 ps on 9 endpoints in ``func``, ``scan_capture`` and ``tap``, the worst into window macro 0's read
-       address; -2.1 ps on 3 endpoints in ``mbist``
-     - 0 ps
-     - sign-off ``slack``
-   * - data slew at SS
-     - 0.357 ns on 25 pins
-     - 0.32 ns
-     - sign-off ``electrical``
-   * - clock-pin slew at TT
-     - 110.8 ps on 15 of 15,457 clock pins, the worst on the egress output slice
-     - 60 ps
-     - sign-off ``clocks``
+   * - M6 spacing to the clock trunk
+     - 14 markers between the trunk's wide wires and three signal nets at y = 53 um
+     - none
+     - sign-off ``routing``
    * - insertion delay at SS
-     - 379.7 ps
+     - 371.8 ps
      - 350 ps
      - ``make clock-report``
 

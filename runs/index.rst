@@ -126,6 +126,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not run again (incremental)
      - 0 router
      - not measured
+   * - **r8e3**
+     - ffcf6dd (third ECO round on r8e2; sign-off at 8788081)
+     - ECO round, GDS and a whole sign-off run (FAIL: routing)
+     - +5.7 sign-off
+     - 0 sign-off
+     - +5.0 sign-off
+     - not run again (incremental)
+     - 0 router; 14 M6 spacing markers in sign-off's routing check; none in the deck's judged rules (87 windows)
+     - 12,604 cell area, sign-off
    * - **r9**
      - ca3ceae
      - finished database (before its ECO rounds)

@@ -261,3 +261,49 @@ the same, and sign-off's routing check judges the result.
    [INFO RSZ-0032] Inserted 16 hold buffers.
    eco: 34 cells added, resized or moved
        Completing 100% with 0 violations.
+
+The whole sign-off run on r8e3 (commit 8788081, from a clone beside the project, so the lock was compared) took 67
+minutes and read SIGNOFF FAIL with 28 checks passed and one failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 4003 s
+           fail rules/Metal_Spacing/M6: 14 in .../routing/violations.txt: clock_split_t0_out and net30028 at 67.582 53.344 um, ...
+   SIGNOFF FAIL kielder_mra (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, levels, faults, record
+
+Setup is +5.7 ps at SS in every mode but scan shift, hold +5.0 ps at FF, the worst slew 0.314 ns at SS, the worst
+clock pin 49.1 ps at TT, and the static IR drop 1.54% on VDD and 1.75% on VSS at 153.7 mW. The rebuilt check passed
+on the views of ``make views-commit`` from this layout. An earlier start of the same run at commit bc6d071 was stopped
+after its timing checks, since it still read the pending rows of setup, slew and clock-pin slew, which then had to go.
+
+The 14 markers lie between the clock trunk's wide M6 wires and three signal nets along y = 53 um. Two of the nets
+(net30028, net30030) were made by the second round's slew repair, and both rounds after the first routed
+incrementally; the router reported no violation, and sign-off holds non-default-rule nets to the LEF's spacing for
+their width. r8e's full reroute passed the same check. The project's own checks on r8e3: the clock report fails
+(371.8 ps at SS, skew 36.0 ps); SLVT share (4.6%), the scan report and flush, xcheck, ``ir-bist`` (1.50% VDD and
+1.70% VSS at 138.9 mW) and the register map pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r8e
+     - r8e3
+   * - setup at SS, worst
+     - -8.7 ps on 9 endpoints
+     - +5.7 ps
+   * - hold at FF, worst
+     - +1.2 ps
+     - +5.0 ps
+   * - data slew at SS, worst
+     - 0.357 ns on 25 pins over 0.32 ns
+     - 0.314 ns
+   * - clock-pin slew at TT, worst
+     - 110.8 ps on 15 pins over 60 ps
+     - 49.1 ps
+   * - M6 spacing markers (sign-off routing)
+     - 0
+     - 14
+   * - insertion delay and skew at SS (clock report)
+     - 379.7 ps, 44.1 ps
+     - 371.8 ps, 36.0 ps

@@ -6,79 +6,90 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r8 before its ECO: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r8/layout.png)
+![Routed layout of run r8e3, run r8 after three ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r8e3/layout.png)
 
-The block is **not signed off**. Its last whole sign-off run is on run r8e (run r8, made by `make signoff` from a
-clean checkout, and its ECO round): every check passes but three. Setup misses by 8.7 ps on 9 endpoints at SS, data
-slew by 37 ps on 25 pins at SS, and clock-pin slew at TT by 51 ps on 15 pins. The static IR drop, which missed by a
-factor of four on r4 and was 2.76% on r7, is 1.54% on VDD and 1.75% on VSS. The misses are listed under Status and in
-signoff/pending; r8e's verdict reads FAIL, not OPEN, because the clock-pin slew row was added after the run.
+The block is **not signed off**. The whole sign-off run on run r8e3 (run r8 after three ECO rounds) reads SIGNOFF
+FAIL on one check: 14 M6 spacing markers between the clock trunk's wide wires and three signal nets, two of them laid
+by the second round's incremental routing. Every other check passes, among them setup (+5.7 ps at SS), hold (+5.0 ps
+at FF), slew, clock-pin slew (49.1 ps at TT), IR drop (1.54% VDD, 1.75% VSS), DRC on its sampled windows, LVS as far
+as the kit allows, equivalence with the RTL and the bench on the final netlist. The project's clock report still gives
+371.8 ps of insertion delay at SS against 350 ps. Both misses stand in signoff/pending; the routing row was added after
+the run.
 
 ## Targets
 
-Layout and sign-off figures come from run r8e unless marked: r8 was made at commit 32ac96a, its ECO and the whole
-sign-off run by `make signoff` at commit 4470cfc (runs/index.rst, runs/r8.rst). Bench, coverage and mutant figures
-come from that whole run, where all ten bench runs pass on the RTL, on the synthesized netlist and on the final
-netlist; the bench then was that of commit 8f4ca5f. Commit cfbbe22 adds packets with untracked opcodes on double QP
-entries to the review run. Sign-off's design, bench, coverage and mutants checks on that commit pass all ten runs on
-the RTL, with the same coverage (884 of 886 lines, 383 of 395 branches) and the same four surviving mutants.
-Gate-level runs of that bench have not been made.
+Layout and sign-off figures come from run r8e3 unless marked: r8 was made at commit 32ac96a, its first ECO round at
+commit 4470cfc, its second at 129dc8d and its third at ffcf6dd; the whole sign-off run on r8e3 was made at commit
+8788081 (runs/index.rst, runs/r8.rst). That run judged the layout against the head's RTL, which differs from r8's
+only in the BIST collars' compare (design review T1), a rewrite of the same function that equivalence and the bench
+on the final netlist confirm.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup -8.7 ps at SS on 9 endpoints in func, scan capture and tap, -2.1 ps on 3 in mbist; TT, FF and scan shift pass; extracted, 5% OCV | signoff, r8e |
-| Hold at SS, TT and FF, every mode | 0 or more | +1.2 ps at FF | signoff, r8e |
+| Clock | 1.0625 GHz (0.941 ns) | setup +5.7 ps at SS in func, scan capture, mbist and tap; TT, FF and scan shift pass; extracted, 5% OCV | signoff, r8e3 |
+| Hold at SS, TT and FF, every mode | 0 or more | +5.0 ps at FF | signoff, r8e3 |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
-| BIST through the TAP | under 50,000 core cycles | 10,797 | bench `test=mbist` |
-| Insertion delay, skew | 350 ps, 80 ps | 379.7 ps and 44.1 ps at SS (insertion over), 305.6 and 40.5 at TT, 267.9 and 39.9 at FF, SRAM clock pins counted; sign-off's own clock figures are 353.7 ps of latency and 72.1 ps of skew | `make clock-report`, r8e |
-| Clock-pin slew | 60 ps | 110.8 ps at TT on 15 of 15,457 clock pins; SS and FF pass | signoff `clocks`, r8e |
-| SLVT share | 25% of cells or less | 4.6% of the final netlist's cells | `make slvt-share`, r8e |
-| Utilization | 53% at a 2:1 outline | 53.5% planned; 57.6% routed, die 282.42 x 141.21 um | floorplan check; signoff, r8e |
-| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 4 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r8e |
-| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.3 mV) at 153.7 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD (10.5 mV) and 1.70% VSS (11.9 mV) at 139.0 mW | signoff; `make ir-bist`, r8e |
-| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows | signoff, r8e |
-| Slew | 0.32 ns | 0.357 ns on 25 pins at SS; TT and FF pass | signoff, r8e |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r8e |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff, r8e |
-| Cells | 65,000 planned, 100,000 ceiling | 63,969 synthesized, 86,486 placed with the tree and repairs | signoff, r8e |
+| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, also in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim` on r8e3's netlist |
+| Insertion delay, skew | 350 ps, 80 ps | 371.8 ps and 36.0 ps at SS (insertion over), 293.5 and 28.3 at TT, 255.1 and 26.9 at FF, SRAM clock pins counted | `make clock-report`, r8e3 |
+| Clock-pin slew | 60 ps | 49.1 ps at TT, worst at `qp_match.qp_entry[35][8]_reg/CLK`; 0 of 15,457 clock pins over | signoff `clocks`, r8e3 |
+| SLVT share | 25% of cells or less | 4.6% of the final netlist's cells | `make slvt-share`, r8e3 |
+| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r8e3 |
+| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 4 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r8e3 |
+| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.3 mV) at 153.7 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD (10.5 mV) and 1.70% VSS (11.9 mV) at 138.9 mW | signoff; `make ir-bist`, r8e3 |
+| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; 14 M6 spacing markers in sign-off's routing check (open) | signoff, r8e3 |
+| Slew | 0.32 ns | 0.314 ns worst, at SS | signoff, r8e3 |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r8e3 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff, r8e3 |
+| Cells | 65,000 planned, 100,000 ceiling | 63,969 synthesized, 86,641 placed with the tree and repairs | signoff, r8e3 |
+
+Exit criterion 2 (scan) stands on the final netlist of r8e3: 16 chains of 953 or 954 flops with 4 lockup latches,
+traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist:
+sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles; a second
+run injects a defect into a macro of each type and passes its checks of the status that BIST reports. The SRAMs have typical views only, so
+their timing at SS and FF, the power and the IR drop are estimates.
 
 ## Status
 
-Closed: the interface specification, the design plan with its derived sizes, the design review table (all under
-doc/), the two protocol models (`make model`), the full RTL, the bench and reference model, coverage and mutants, the
-constraints of all five modes, and the flow from RTL to GDS with its ECO stage. `make signoff` ran from a clean
-checkout to the ECO's GDS and a whole sign-off run in every mode and corner (r8e). There sign-off passes the bench on
-the final netlist from four starts, equivalence, structure, crossings, placement, macros, the grid's connections,
-routing, LVS as far as the kit allows, DRC on its sampled windows, parasitics, corners, power, static IR drop, SDC,
-exceptions, constraints, hold in every mode and corner, and port buffers; its figures are in runs/signoff.csv. The
-sustained-traffic workload draws more power than the all-macro BIST one, so it is the one that sign-off's ir check
-runs, and `make ir-bist` runs the other.
+Closed: the interface specification, the design plan with its derived sizes, the design review table, the register
+map and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
+reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO rounds,
+and the hand-off package (`make views`, see below). On r8e3 every sign-off check but routing passes; its figures are
+in runs/signoff.csv.
 
-Open, each in signoff/pending with its figure:
+Open:
 
-- Setup at SS: -8.7 ps on 9 endpoints (r8e), the worst into window macro 0's read address; -2.1 ps in mbist.
-- Data slew at SS: 0.357 ns on 25 pins against 0.32 ns (r8e).
-- Clock-pin slew at TT: 110.8 ps against 60 ps on 15 clock pins, the worst on the egress skid registers (r8e).
-- The project's clock report: insertion delay 379.7 ps at SS against 350 ps (r8e); skew, and TT and FF, pass.
-
-Each of the first three is small enough for one more ECO round on r8e's database, which was not made in this pass.
-The head of the repository differs from r8e's flow in two ways that no run has yet used: the ECO sets the route
-stage's layers and adjustments for its incremental global route (commit 699172b), and the tree script can hang the
-clock gates' tap on the clock root (`CTS_GATE_LEVEL = -1`, off by default; record r8 gives its trial and its probe).
+- Routing on r8e3: 14 M6 spacing markers between the clock trunk's wide wires and three signal nets at y = 53 um
+  (in signoff/pending). Two of the nets were laid by the second ECO round's incremental detailed routing, which
+  reported none; the first round's full reroute (r8e) passed this check. The ECO's incremental routing must keep the
+  trunk's wide-wire spacing, or route near the trunk again in full, before the next round.
+- Mutant 13 of the default draw now falls in the collars' new compare (`~&read_data` stuck at 1 in window macro 2's
+  collar) and survives, because the BIST run injects stuck-at-1 defects only; a BIST run with a stuck-at-0 defect
+  would catch it and has not been added.
+- The project's clock report gives 371.8 ps of insertion delay at SS against 350 ps (r8e3, in signoff/pending); skew,
+  TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps at SS before routing, but each lost setup or
+  hold against r8's tree at global route (runs/r9_tree.rst), so the default tree is still r8's.
+- r8e3 is not one `make signoff` from a clean checkout: its first ECO round was made by the script of commit 4470cfc
+  and the second and third by later ones, each with make's `-o` on the rounds before. Run r9 (commit ca3ceae, with the
+  chains ordered on the tree, the collars' compare, the pins within 40 um of the corner and the outline held at 507
+  rows) reached its finished database at -32.0 ps of setup by its own extraction, before its ECO rounds
+  (runs/r9.rst). Its ECO rounds, views and sign-off run, and a release run with `--release`, are the next work.
+- The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
+  its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst). The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way.
+- Release 1.0 is not made. It will be the package of the run that closes the items above.
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
 VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing test.
 
-Known weaknesses: two of the 30 and two of the 20 control mutants survive in the default draw. Each changes a
+Known weaknesses: two of the 30 and two of the 20 control mutants survive in the default draw (r8e3). Three change a
 register that no port can show under the inputs that the specification allows, for the reasons in the table below,
-and none changed a port in a comparison of every port in every cycle of all ten runs, with and without the mutant.
+and none of those three changed a port in a comparison of every port in every cycle of all ten runs, with and without the mutant.
 That is an argument with evidence, not a proof, and sign-off's own proof of each ran out of time.
 
 | Mutant | Change | Why no port shows it |
 |---|---|---|
-| 13 | The compare flag of window macro 7's collar (rtl/sram_64x64.v) loads in reset instead of clearing. | The BIST engine is reset on the same edge, so the flag differs only after the first edge of a core reset. The core reset lasts at least four cycles and clears the failure bit on every edge, so the bit never takes the flag. BIST_STATUS would show the bit only after a new run, whose start clears it. |
+| 13 | In window macro 2's collar (rtl/sram_64x64.v), the all-ones reduction of the word read is stuck at 1, since the collars compare through two reductions. | No port shows it under the bench's BIST runs, which inject stuck-at-1 defects only. A run with a stuck-at-0 defect would show it; it is listed as open above. |
 | 28 | The QP match enable (rtl/qp_match.v) is forced, so descriptors other than packets, and idle cycles, match the one-hot of descriptor bits 21:16 as a QP write or read does. | The row that this selects reaches the sequence and window macro read addresses while their read enables are low, and row compares whose results only that descriptor uses. It tracks nothing and writes nothing. One hit never sets multiple-match, the row-clear write needs a QP write, whose match is unchanged, and the QP read data reach a reply only for a QP read. |
 | 96 | The P7 region-write flag (rtl/lookup_pipeline.v) is set in reset. | It gives a record-valid pulse two cycles after the reset ends, when no descriptor can be in P9. The descriptor buffer loads a record, or passes it to the head, only for a descriptor in P9. |
 | 109 | Store bank 2 (rtl/sram_256x128.v) is enabled whenever the BIST engine holds the macros. | The engine holds them without an operation only after its last read and until the request drops. The extra reads of address 255 are not compared, since the collar needs a read operation, and the pipeline is empty and held meanwhile, so no descriptor takes their data. |
