@@ -36,14 +36,21 @@ ci:
 signoff/power_sources.toml: $(BUILD)/2_pdn.odb scripts/power_sources.tcl
 	POWER_DB=$(BUILD)/2_pdn.odb POWER_TOML=$@ openroad -no_init -exit scripts/power_sources.tcl
 
-# the views come first, so that sign-off's rebuilt check judges this run's package
+# The views come first, so that sign-off's rebuilt check judges this run's package. The own
+# checks run beside sign-off, each into its log, which is printed once all have ended.
+OWN_CHECKS := clock-report slvt-share scan-report scan-flush xcheck ir-bist register-map
+
 signoff: $(FINAL)/6_final.gds signoff/power_sources.toml
 	status=0; \
 	$(MAKE) views || { echo "signoff: views failed"; status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in clock-report slvt-share scan-report scan-flush xcheck ir-bist register-map; do \
-	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	mkdir -p $(SIGNOFF_OUT)/logs; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FINAL) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
+	  > $(SIGNOFF_OUT)/logs/full.log 2>&1 & run=$$!; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check > $(SIGNOFF_OUT)/logs/$$check.log 2>&1 || { echo "signoff: $$check failed" >> $(SIGNOFF_OUT)/logs/$$check.log; status=1; }; \
 	done; \
+	wait $$run || status=1; \
+	for log in full $(OWN_CHECKS); do echo "== $$log"; cat $(SIGNOFF_OUT)/logs/$$log.log; done; \
 	exit $$status
 
 # IR drop of the all-macro BIST workload, the one that sign-off's own ir check does not run

@@ -179,17 +179,17 @@ buffers towards the latest branch. A macro that still arrives later than the lat
 input from one level further up the tree, because the macros would otherwise set the insertion delay.
 
 The latest branches of this tree are the 13 clock gates of the descriptor data. Each has 384 registers behind it and a
-second tree four levels deep, and every other branch is padded up to them. The tree script has settings for a faster
-tree, all off by default: a tap of their own for gates with more than ``CTS_LARGE_GATE`` registers, a padding target
+second tree four levels deep, and every other branch is padded up to them. Trials on r8's placement tried a faster
+tree through four settings of the tree script (commit a8cdcca; taken out of the flow again, since none won at global
+route and an unused setting in the script would renew the tree stage's stamp): a tap of their own for gates with more than ``CTS_LARGE_GATE`` registers, a padding target
 held at the first round's latest branch with any overshoot given back (``CTS_TRIM_TARGET = first``), register-tap
 padding ahead of the tap buffer (``CTS_TAP_TRIM = input``), and SRAM buffers kept on their leaf nets when within
 ``CTS_MACRO_LATE_PS`` of the latest register. The gates' tap can also hang on the clock root beside the trunk's first
-buffer (``CTS_GATE_LEVEL = -1``). On r8's placement, the first four settings with a trunk repeater every 110 um and
+buffer (``CTS_GATE_LEVEL = -1``, still in the script). On r8's placement, the first four settings with a trunk repeater every 110 um and
 BUFx12f SRAM buffers gave 312.6 ps of insertion delay and 40.7 ps of skew at SS at global route, against 357.6 ps and
 34.1 ps for r8's tree. A global-route probe without repair then gave -113.2 ps of setup and -29.9 ps of hold against
 -90.5 ps and -13.9 ps, and the root tap lost timing in the same way (records r8 and r9tree). With r8's trunk of three
-buffers instead, the same tree gave 326.4 ps, -100.8 ps of setup and -24.7 ps of hold. The default stays r8's tree
-until a routed run decides.
+buffers instead, the same tree gave 326.4 ps, -100.8 ps of setup and -24.7 ps of hold. The flow keeps r8's tree.
 
 The targets are an insertion delay of 350 ps or less and a skew of 80 ps or less at every corner. An LVT network would
 miss the cap by about 30 ps at SS, so the whole clock network is SLVT. ``scripts/clock_report.tcl`` measures both on the

@@ -23,7 +23,8 @@ afresh each round, and a BUFx2 often adds 20 to 30 ps against a 15 ps step, so t
 Changes
 -------
 
-The tree script has four new settings. Their defaults keep r8's tree.
+The tree script had four new settings (commit a8cdcca), whose defaults kept r8's tree. They left the flow again before
+the closing run, since none won at global route; they stand at that commit for later trials.
 
 .. list-table::
    :header-rows: 1

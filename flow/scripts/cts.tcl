@@ -112,40 +112,6 @@ foreach iterm [input_loads $core_root] {
 }
 note "[llength $register_sinks] register and [llength $gate_sinks] clock gate pins on core_clk"
 
-# registers and macros behind a net, through buffers, inverters and further gates
-proc registers_below {net} {
-  set count 0
-  foreach iterm [input_loads $net] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [is_register $master]} {
-      incr count
-      continue
-    }
-    foreach below [output_nets [$iterm getInst]] {
-      incr count [registers_below $below]
-    }
-  }
-  return $count
-}
-
-# A gate with more than CTS_LARGE_GATE registers behind it needs a deeper tree of its own than
-# the other gates, so such gates leave the split for a tap of their own near them, fed from the
-# end of the trunk. Otherwise they set the insertion delay and every other branch is padded up to them.
-set large_gates {}
-if {$::env(CTS_LARGE_GATE) > 0} {
-  set small_gates {}
-  foreach iterm $gate_sinks {
-    set behind [registers_below [lindex [output_nets [$iterm getInst]] 0]]
-    if {$behind > $::env(CTS_LARGE_GATE)} {
-      lappend large_gates $iterm
-    } else {
-      lappend small_gates $iterm
-    }
-  }
-  set gate_sinks $small_gates
-  note "[llength $large_gates] clock gates with more than $::env(CTS_LARGE_GATE) registers on a tap of their own"
-}
-
 # Balanced split: each level cuts its sinks at the median x, since the band runs west to east,
 # and each split buffer stands midway between its two halves, so both wires are equally long.
 proc split_sinks {sinks levels path} {
@@ -280,20 +246,6 @@ if {$gate_level < 0 && [llength $gate_sinks]} {
   lappend gate_nets $gate_net
 }
 build_split $layout $net 0
-if {[llength $large_gates]} {
-  set x 0
-  set y 0
-  foreach iterm $large_gates {
-    lassign [center [$iterm getInst]] gate_x gate_y
-    incr x $gate_x
-    incr y $gate_y
-  }
-  set large_point [list [expr {$x / [llength $large_gates]}] [expr {$y / [llength $large_gates]}]]
-  set large_net [add_buffer $tap_master clock_tap_large_gates $large_point $net]
-  move_sinks $large_gates $large_net
-  lappend gate_nets $large_net
-  note [format "large gates' tap at %.1f %.1f" [um [lindex $large_point 0]] [um [lindex $large_point 1]]]
-}
 note [format "trunk of %d buffers over %.1f um from %.1f %.1f to %.1f %.1f, %d taps" \
   [expr {$repeaters + 1}] [um $length] [um $start_x] [um $start_y] [um $end_x] [um $end_y] [llength $taps]]
 foreach tap $taps {
@@ -440,10 +392,6 @@ proc mean {values} {
 
 # Branches that run early take buffers in series at their root, a round at a time, until each
 # lies within CTS_TRIM_PS of the latest: ahead of a gate's clock pin, or behind a register tap.
-# With CTS_TRIM_TARGET at first, the latest branch of the first round stays the target. A delay
-# buffer often adds more than CTS_TRIM_PS, and a target taken afresh each round then creeps up
-# by that overshoot. With CTS_TAP_TRIM at input, a register tap's delay buffers go ahead of the tap
-# buffer, where they drive its input alone and add about half the delay that they add behind it.
 estimate_parasitics -placement
 set branch_above {}
 set gate_clock_pins {}
@@ -452,21 +400,12 @@ unset_dont_use $trim_buffer
 set trim_step $::env(CTS_TRIM_PS)
 for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
   set branches {}
-  set branch_ends {}
   dict for {branch entries} [register_latencies] {
     if {$branch ne ""} {
-      set values [lmap {net value} $entries { set value }]
-      dict set branches $branch [mean $values]
-      dict set branch_ends $branch [tcl::mathfunc::max {*}$values]
+      dict set branches $branch [mean [lmap {net value} $entries { set value }]]
     }
   }
-  if {$round == 1} {
-    set unpadded_end [tcl::mathfunc::max {*}[dict values $branch_ends]]
-  }
-  set latest_branch [tcl::mathfunc::max {*}[dict values $branches]]
-  if {$round == 1 || $::env(CTS_TRIM_TARGET) ne "first"} {
-    set target $latest_branch
-  }
+  set target [tcl::mathfunc::max {*}[dict values $branches]]
   set delayed 0
   dict for {branch latency} $branches {
     if {$latency >= $target - $trim_step} {
@@ -474,9 +413,6 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
     }
     if {[dict exists $gate_clock_pins $branch]} {
       insert_buffer -load_pins [dict get $gate_clock_pins $branch] -buffer_cell $trim_buffer -buffer_name clock_delay
-    } elseif {$::env(CTS_TAP_TRIM) eq "input"} {
-      set driver [[[ord::get_db_block] findNet $branch] getFirstOutput]
-      insert_buffer -load_pins [get_pins [[$driver getInst] getName]/A] -buffer_cell $trim_buffer -buffer_name clock_delay
     } else {
       set driver [[[ord::get_db_block] findNet $branch] getFirstOutput]
       insert_buffer -net [get_nets -of_objects [get_pins [[$driver getInst] getName]/Y]] \
@@ -484,67 +420,11 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
     }
     incr delayed
   }
-  note [format "delay round %d: %d of %d branches more than %.0f ps ahead of %.1f ps, latest %.1f ps" \
-    $round $delayed [dict size $branches] $trim_step $target $latest_branch]
+  note [format "delay round %d: %d of %d branches more than %.0f ps ahead of %.1f ps" \
+    $round $delayed [dict size $branches] $trim_step $target]
   if {$delayed == 0} {
     break
   }
-  estimate_parasitics -placement
-}
-
-# the delay buffer of a branch nearest its registers
-proc last_delay {branch} {
-  global gate_clock_pins
-  if {[dict exists $gate_clock_pins $branch]} {
-    set driver [[[[sta::sta_to_db_pin [dict get $gate_clock_pins $branch]] getNet] getFirstOutput] getInst]
-    return [expr {[string match clock_delay* [$driver getName]] ? $driver : ""}]
-  }
-  set net [[ord::get_db_block] findNet $branch]
-  set last ""
-  while {1} {
-    set loads [input_loads $net]
-    if {[llength $loads] != 1 || ![string match clock_delay* [[[lindex $loads 0] getInst] getName]]} {
-      break
-    }
-    set last [[lindex $loads 0] getInst]
-    set net [[$last findITerm Y] getNet]
-  }
-  if {$last ne ""} {
-    return $last
-  }
-  set driver [[[[[$net getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match clock_delay* [[$driver getInst] getName]]} {
-    return [$driver getInst]
-  }
-  return ""
-}
-
-# With CTS_TRIM_TARGET at first, a branch whose registers now end later than the latest register
-# before any padding gives back its last delay buffer, so that the padding never sets the
-# insertion delay.
-if {$::env(CTS_TRIM_TARGET) eq "first"} {
-  set returned 0
-  dict for {branch entries} [register_latencies] {
-    if {$branch eq "" || [tcl::mathfunc::max {*}[lmap {net value} $entries { set value }]] <= $unpadded_end} {
-      continue
-    }
-    set inst [last_delay $branch]
-    if {$inst eq ""} {
-      continue
-    }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr returned
-  }
-  note [format "%d branches past %.1f ps gave back a delay buffer" $returned $unpadded_end]
   estimate_parasitics -placement
 }
 
@@ -577,8 +457,6 @@ detailed_placement
 
 # An SRAM that still runs later than the latest register takes its buffer's feed from one
 # level further up the tree, a level a round, so that the SRAMs never set the insertion delay.
-# One within CTS_MACRO_LATE_PS of it stays on its leaf net, since a moved SRAM is clocked well
-# ahead of its registers and adds its wire to a net high in the tree.
 estimate_parasitics -placement
 set latest 0
 dict for {branch entries} [register_latencies] {
@@ -594,7 +472,7 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] {
       set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
     }
-    if {$arrival <= $latest + $::env(CTS_MACRO_LATE_PS)} {
+    if {$arrival <= $latest} {
       continue
     }
     set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
