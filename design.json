@@ -70,6 +70,7 @@
       "+test=review",
       "+test=mbist",
       "+test=mbist +ram_defect_address=77 +regfile_defect_address=21 +defect_bit=5",
+      "+test=mbist +ram_defect_address=200 +regfile_defect_address=50 +defect_bit=40 +defect_value=0",
       "+test=handshake"
     ]
   },
