@@ -33,24 +33,20 @@ HOLD_MARGIN_PS ?= 5
 ROUTE_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 
 # eco rounds, each on the layout of the round before
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 2
 ECO_FOLDERS := eco eco2 eco3 eco4 eco5
 ECO_SETUP_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_CLOCK_SLEW_PS ?= 50
 ECO_CLOCK_MOVE_UM ?= 8
 ECO_ROUTE ?= incremental
-# The last round routes every signal wire again along its kept global routes. Incremental routing
-# left 14 M6 spacing markers between new wires and the trunk's wide wires on run r8e3, which
-# the router did not report; r8e's full routing had none.
-ECO_LAST_ROUTE ?= full
 
 CTS_VARS := CTS_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_LEVELS CTS_GATE_LEVEL CTS_TAP_BUFFER \
   CTS_ROOT_BUFFER CTS_TREE_BUFFERS CTS_TRIM_BUFFER CTS_LEAF_BUFFER CTS_TRIM_PS CTS_TRIM_ROUNDS CTS_LEAF_TRIM_PERCENT \
   SETUP_MARGIN_PS HOLD_MARGIN_PS SCAN_REORDER SCAN_NO_CHAIN_END
 ROUTE_VARS := CTS_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ECO_VARS := CTS_LAYERS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_ROUTE ECO_LAST_ROUTE
+  ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_ROUTE
 
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -124,7 +120,7 @@ $(2)/5_route.odb: $(2).stamp
 	@mkdir -p $(2)
 	ln -sfn ../1_synth.v $(2)/1_synth.v
 	ln -sfn ../scan_chains.txt $(2)/scan_chains.txt
-	$$(call run_stage,$(3),$$(ECO_VARS),ECO_ROUTE=$(4) ECO_SPEF=$(1)/6_final.spef CORNERS='$$(BACKEND_CORNERS)' \
+	$$(call run_stage,$(3),$$(ECO_VARS),ECO_SPEF=$(1)/6_final.spef CORNERS='$$(BACKEND_CORNERS)' \
 	  INPUT=$(1)/6_final.odb OUTPUT=$$@ $$(OPENROAD) -no_init -threads $$(THREADS) -exit $$(FLOW_SCRIPTS)/eco.tcl)
 
 $(2)/6_final.odb: $(2)/5_route.odb $$(FLOW_SCRIPTS)/finish.tcl
@@ -137,7 +133,7 @@ $(2)/6_final.gds: $(2)/6_final.odb $$(FLOW_SCRIPTS)/stream.py
 	$$(call stream,$(2)/6_final.def,$$@,$(3)_gds)
 endef
 
-$(foreach round,$(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5),$(eval $(call eco_round,$(if $(filter 1,$(round)),$(BUILD),$(BUILD)/$(word $(round),- $(ECO_FOLDERS))),$(BUILD)/$(word $(round),$(ECO_FOLDERS)),$(word $(round),$(ECO_FOLDERS)),$(if $(filter $(ECO_ROUNDS),$(round)),$(ECO_LAST_ROUTE),$(ECO_ROUTE)))))
+$(foreach round,$(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5),$(eval $(call eco_round,$(if $(filter 1,$(round)),$(BUILD),$(BUILD)/$(word $(round),- $(ECO_FOLDERS))),$(BUILD)/$(word $(round),$(ECO_FOLDERS)),$(word $(round),$(ECO_FOLDERS)))))
 
 # own checks on the final layout and netlist
 clock-report: $(FINAL)/6_final.odb

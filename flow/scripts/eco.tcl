@@ -167,6 +167,19 @@ foreach net [$block getNets] {
   }
 }
 
+# The router reads stored wires at the layer's default width and drops their rule, so beside
+# the trunk's 96 nm wires it kept new wires only 64 nm away, short of the LEF's 72 nm for wide
+# wires (r8e3, 14 M6 markers at sign-off). The trunk is laid again with every round, so that the
+# router sees its real width, as in the route stage and in r8e's full reroute, which were clean.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_nets
+  }
+}
+puts "eco: $trunk_nets nets with a non-default rule lose their wires"
+
 # New cells keep a site free on each side, so that none lands on a neighbour's pin access.
 set locked {}
 foreach inst [$block getInsts] {
@@ -190,24 +203,75 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 proc clear_signal_wires {} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && ([$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL") && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
   return $cleared
 }
-puts "eco: $rerouted nets lose their wires"
+# The router's pin access covers every cell (13 of the 38 routing minutes of r8e3's third round),
+# while the database keeps the access points of the last routing. A changed cell takes those of
+# a placed cell of the same access class (master, orientation and track phase), and pin access
+# is skipped. A changed cell without such a twin leaves pin access on.
+set pitch [[[ord::get_db_tech] findLayer M1] getPitch]
+proc access_class {inst pitch} {
+  lassign [$inst getLocation] x y
+  list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % $pitch}] [expr {$y % [[$inst getMaster] getHeight]}]
+}
+set twins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && ![dict exists $changed [$inst getName]]} {
+    set class [access_class $inst $pitch]
+    if {![dict exists $twins $class]} {
+      dict set twins $class $inst
+    }
+  }
+}
+set orphans {}
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  set class [access_class $inst $pitch]
+  if {![dict exists $twins $class]} {
+    lappend orphans $name
+    continue
+  }
+  set twin [dict get $twins $class]
+  $inst setPinAccessIdx [$twin getPinAccessIdx]
+  foreach iterm [$inst getITerms] {
+    foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+      $iterm setAccessPoint [$point getMPin] $point
+    }
+  }
+}
+set route_args [list -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1]
+if {[llength $orphans] == 0} {
+  lappend route_args -no_pin_access
+} else {
+  puts "eco: no access class for [llength $orphans] changed cells, pin access runs on every cell"
+}
+
+# the repairs drop the wires of the nets they change, so count what is left to route
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $rerouted nets lose their wires, $unrouted nets to route"
 if {$::env(ECO_ROUTE) eq "full"} {
   puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
 }
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1} message]} {
+if {[catch {detailed_route {*}$route_args} message]} {
   if {$::env(ECO_ROUTE) ne "incremental" || ![string match *DRT-1231* $message]} {
     error $message
   }
   puts "eco: incremental detailed routing stopped ($message), every signal net is routed again"
   puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
-  detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+  detailed_route {*}[lsearch -all -inline -not -exact $route_args -no_pin_access]
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 
