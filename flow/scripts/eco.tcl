@@ -265,13 +265,61 @@ puts "eco: $rerouted nets lose their wires, $unrouted nets to route"
 if {$::env(ECO_ROUTE) eq "full"} {
   puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
 }
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {$::env(ECO_ROUTE) ne "incremental" || ![string match *DRT-1231* $message]} {
+# Incremental routing can stop with DRT-1231 (a pin without access point) on a cell beside the
+# changes, also on nets that were not touched (r7, r9e). The nets on that cell and its
+# neighbours lose their wires and routing starts again with pin access; after three such
+# stops every signal net is routed again.
+proc clear_around {pin_name} {
+  set block [ord::get_db_block]
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name for DRT-1231"
+  }
+  set box [$inst getBBox]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+        [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+
+set route_args_full [lsearch -all -inline -not -exact $route_args -no_pin_access]
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$::env(ECO_ROUTE) ne "incremental" || ![regexp {DRT-1231\] Pin (\S+) does not have} $output -> pin_name]} {
     error $message
   }
-  puts "eco: incremental detailed routing stopped ($message), every signal net is routed again"
-  puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
-  detailed_route {*}[lsearch -all -inline -not -exact $route_args -no_pin_access]
+  incr attempt
+  if {$attempt > 3} {
+    puts "eco: incremental detailed routing stopped again ($message), every signal net is routed again"
+    puts "eco: [clear_signal_wires] signal nets cleared for detailed routing"
+    detailed_route {*}$route_args_full
+    break
+  }
+  puts "eco: incremental detailed routing stopped on $pin_name, [clear_around $pin_name] nets around it lose their wires"
+  set route_args $route_args_full
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 
