@@ -162,6 +162,24 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 at global route
      - not routed
      - not measured
+   * - **r9e**
+     - 49f9a43 (first ECO round on r9)
+     - ECO round; stopped in the second round
+     - -55.5 own extraction, after the round's full reroute
+     - not measured
+     - +4.1 own extraction
+     - not run again
+     - 68 router; 121 trunk spacing markers in sign-off's routing check
+     - not measured
+   * - **r9f**
+     - c7e37ba (ECO rounds on r9, trunk laid again)
+     - first ECO round; the second in progress at this record
+     - +6.3 own extraction, SS, scan_mode and scan_en low (-61.8 with the flow SDC, from scan_mode)
+     - not measured
+     - +3.9 own extraction
+     - not run again
+     - 69 router; 0 in sign-off's routing check
+     - not measured
 
 Records
 -------
@@ -179,5 +197,7 @@ Records
    r7
    r8
    r9
+   r9e
+   r9f
    r9_scan
    r9_tree

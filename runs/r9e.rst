@@ -33,7 +33,7 @@ A probe on r8's third round that raised the rule's spacing to 72 nm and routed t
 again still left 115 M6 and 3 M7 markers, so the rule's spacing is not what the router reads.
 
 The run was stopped in its second round. Commit e4f1483 lays the trunk again in every round and routes every round
-incrementally (design review T7); run r9f takes r9 on with it.
+incrementally (design review T7), and c7e37ba answers DRT-1231 without a full reroute; run r9f takes r9 on with both.
 
 .. list-table::
    :header-rows: 1

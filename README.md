@@ -8,13 +8,15 @@ about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout of run r8e3, run r8 after three ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r8e3/layout.png)
 
-The block is **not signed off**. The whole sign-off run on run r8e3 (run r8 after three ECO rounds) reads SIGNOFF
-FAIL on one check: 14 M6 spacing markers between the clock trunk's wide wires and three signal nets, two of them laid
-by the second round's incremental routing. Every other check passes, among them setup (+5.7 ps at SS), hold (+5.0 ps
-at FF), slew, clock-pin slew (49.1 ps at TT), IR drop (1.54% VDD, 1.75% VSS), DRC on its sampled windows, LVS as far
-as the kit allows, equivalence with the RTL and the bench on the final netlist. The project's clock report still gives
-371.8 ps of insertion delay at SS against 350 ps. Both misses stand in signoff/pending; the routing row was added after
-the run.
+The block is **not signed off**. The last whole sign-off run, on r8e3 (run r8 after three ECO rounds), reads SIGNOFF
+FAIL on routing alone: 14 M6 spacing markers between the clock trunk's 96 nm wires and signal nets laid by the ECO's
+incremental routing. Every other check of that run passes, among them setup (+5.7 ps at SS), hold (+5.0 ps at FF),
+slew, clock-pin slew (49.1 ps at TT), IR drop (1.54% VDD, 1.75% VSS), DRC on its sampled windows, LVS as far as the kit
+allows, equivalence with the RTL and the bench on the final netlist. The markers' cause is found and fixed: the router
+reads stored wires back at the layer's default width, so every ECO round now lays the trunk again (design review T7).
+Run r9f, r9 with the ECO rounds of commit c7e37ba, passes sign-off's routing check after its first round, where r9e,
+which kept the trunk, had 121 markers. RUN_STATUS The project's clock report still gives 371.8 ps of insertion delay at
+SS on r8e3 against 350 ps, and r9 before its ECO rounds 388.6 ps (signoff/pending).
 
 ## Targets
 
@@ -40,7 +42,7 @@ on the final netlist confirm.
 | DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; 14 M6 spacing markers in sign-off's routing check (open) | signoff, r8e3 |
 | Slew | 0.32 ns | 0.314 ns worst, at SS | signoff, r8e3 |
 | Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r8e3 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff, r8e3 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r8e3: 28 of 30) | signoff's function checks at c7e37ba |
 | Cells | 65,000 planned, 100,000 ceiling | 63,969 synthesized, 86,641 placed with the tree and repairs | signoff, r8e3 |
 
 Exit criterion 2 (scan) stands on the final netlist of r8e3: 16 chains of 953 or 954 flops with 4 lockup latches,
@@ -55,41 +57,38 @@ Closed: the interface specification, the design plan with its derived sizes, the
 map and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
 reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO rounds,
 and the hand-off package (`make views`, see below). On r8e3 every sign-off check but routing passes; its figures are
-in runs/signoff.csv.
+in runs/signoff.csv. The cause of r8e3's routing markers is fixed in the ECO stage (design review T7), and sign-off's
+routing check passes on r9f's first round. A BIST run with stuck-at-0 defects now catches mutant 13.
 
 Open:
 
-- Routing on r8e3: 14 M6 spacing markers between the clock trunk's wide wires and three signal nets at y = 53 um
-  (in signoff/pending). Two of the nets were laid by the second ECO round's incremental detailed routing, which
-  reported none; the first round's full reroute (r8e) passed this check. The ECO's incremental routing must keep the
-  trunk's wide-wire spacing, or route near the trunk again in full, before the next round.
-- Mutant 13 of the default draw now falls in the collars' new compare (`~&read_data` stuck at 1 in window macro 2's
-  collar) and survives, because the BIST run injects stuck-at-1 defects only; a BIST run with a stuck-at-0 defect
-  would catch it and has not been added.
-- The project's clock report gives 371.8 ps of insertion delay at SS against 350 ps (r8e3, in signoff/pending); skew,
-  TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps at SS before routing, but each lost setup or
-  hold against r8's tree at global route (runs/r9_tree.rst), so the default tree is still r8's.
-- r8e3 is not one `make signoff` from a clean checkout: its first ECO round was made by the script of commit 4470cfc
-  and the second and third by later ones, each with make's `-o` on the rounds before. Run r9 (commit ca3ceae, with the
-  chains ordered on the tree, the collars' compare, the pins within 40 um of the corner and the outline held at 507
-  rows) reached its finished database at -32.0 ps of setup by its own extraction, before its ECO rounds
-  (runs/r9.rst). Its ECO rounds, views and sign-off run, and a release run with `--release`, are the next work.
+- The closing run: one `make signoff` from a clean checkout beside the project, on r9f's second round. CLOSING_STATUS
+- The project's clock report gives 371.8 ps of insertion delay at SS on r8e3 and 388.6 ps on r9 before its ECO rounds,
+  against 350 ps (in signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
+  at SS before routing, but each lost setup or hold against r8's tree at global route (runs/r9_tree.rst), so the
+  tree is still r8's.
+- The ECO router leaves 68 or 69 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
+  r9f), whose cause is not found; sign-off's routing check does not show them, and its DRC samples windows only.
+- ECO setup repair leaves `scan_mode` free, so it also works on paths that no sign-off mode has (runs/r9f.rst).
+- An ECO round takes 45 to 80 minutes at 8 threads, since the router's first two iterations cover the whole die.
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
-  its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst). The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way.
-- Release 1.0 is not made. It will be the package of the run that closes the items above.
+  its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
+  The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way.
+- Release 1.0 is not made (see below).
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
 VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing test.
 
-Known weaknesses: two of the 30 and two of the 20 control mutants survive in the default draw (r8e3). Three change a
-register that no port can show under the inputs that the specification allows, for the reasons in the table below,
-and none of those three changed a port in a comparison of every port in every cycle of all ten runs, with and without the mutant.
-That is an argument with evidence, not a proof, and sign-off's own proof of each ran out of time.
+Known weaknesses: one of the 30 and two of the 20 control mutants survive in the default draw (sign-off's function
+checks at commit c7e37ba). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
+by a BIST run with stuck-at-0 defects. The three survivors change a register that no port can show under the inputs
+that the specification allows, for the reasons in the table below, and none of them changed a port in a comparison of
+every port in every cycle of all ten runs of the time, with and without the mutant. That is an argument with
+evidence, not a proof, and sign-off's own proof of each ran out of time.
 
 | Mutant | Change | Why no port shows it |
 |---|---|---|
-| 13 | In window macro 2's collar (rtl/sram_64x64.v), the all-ones reduction of the word read is stuck at 1, since the collars compare through two reductions. | No port shows it under the bench's BIST runs, which inject stuck-at-1 defects only. A run with a stuck-at-0 defect would show it; it is listed as open above. |
 | 28 | The QP match enable (rtl/qp_match.v) is forced, so descriptors other than packets, and idle cycles, match the one-hot of descriptor bits 21:16 as a QP write or read does. | The row that this selects reaches the sequence and window macro read addresses while their read enables are low, and row compares whose results only that descriptor uses. It tracks nothing and writes nothing. One hit never sets multiple-match, the row-clear write needs a QP write, whose match is unchanged, and the QP read data reach a reply only for a QP read. |
 | 96 | The P7 region-write flag (rtl/lookup_pipeline.v) is set in reset. | It gives a record-valid pulse two cycles after the reset ends, when no descriptor can be in P9. The descriptor buffer loads a record, or passes it to the head, only for a descriptor in P9. |
 | 109 | Store bank 2 (rtl/sram_256x128.v) is enabled whenever the BIST engine holds the macros. | The engine holds them without an operation only after its last read and until the request drops. The extra reads of address 255 are not compared, since the collar needs a read operation, and the pipeline is empty and held meanwhile, so no descriptor takes their data. |
@@ -102,17 +101,44 @@ touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435
 slew limit, so no clock slew script is needed; sign-off's own clocks check judges clock-pin slew. The ir check's power
 counts each SRAM's Liberty power and power.macro_mw together, which is the command's documented reading of that key;
 the drop at the requirements' 43 mW of macro power alone was not computed. An ECO round routes incrementally, but the
-detailed router still walks the whole die twice, so a round takes about 50 minutes at 8 threads (r8e2); a round of
-minutes would need the changed nets routed on their own with every other net held, which is not built. Setup repair in
-an ECO round does not rebuffer. The tree script moves SRAM clock buffers up onto second-level tree nets when they run
-late (`CTS_MACRO_LATE_PS` keeps them on their leaves, off by default); on r7e one such net carried 57 fF with 0.35 ns
-of slew and set the worst setup path. A whole sign-off run from a clone compares the lock only where the clone stands
+detailed router still walks the whole die twice, whatever changed: its first two iterations build a worker on every
+tile, so a round takes 45 to 80 minutes at 8 threads (r8e2, r9f). Skipping pin access, when every changed cell has a
+placed twin whose stored access points it takes, saves about 13 of them. Holding every other net as special wiring
+stopped the router (DRT-0053), so a round of minutes is not built. When incremental routing stops with DRT-1231, the
+round clears the nets around the named cell and routes again, which costs a second pass over the die (r9f). The
+router also leaves 68 or 69 violations of its own beside supply straps on M3 and M4 after r9's first round, both when
+it routed every signal net again (r9e) and when it routed incrementally (r9f); their cause is not found. Setup repair
+in an ECO round does not rebuffer, and it holds `scan_en` low but leaves `scan_mode` free as the flow SDC does, so it
+also repairs paths from `scan_mode` that no sign-off mode has: on r9f's first round, the flow SDC's worst path (-61.8
+ps at SS) runs from `scan_mode`, while with both held low the worst is +6.3 ps. The tree script moves SRAM clock
+buffers up onto second-level tree nets when they run late; on r7e one such net carried 57 fF with 0.35 ns of slew and
+set the worst setup path. A whole sign-off run from a clone compares the lock only where the clone stands
 beside the lock's folder; r8e's clone did not. CI took about 25 minutes at the last landing, with the function checks
 and the flow one after the other; they now run side by side.
 
 The TAP has the standard controller, BYPASS and IDCODE, but no boundary-scan register and no EXTEST, SAMPLE or
 PRELOAD, and code 0000 selects BYPASS. BIST_STATUS gives each macro a fail bit and a first failing address; a macro
 passes when DONE is set and its fail bit is clear, so there is no separate pass bit. The register map gives both.
+
+## Release 1.0
+
+Release 1.0 is not made. It will be the hand-off package of one `make signoff` from an empty build folder in a clean
+clone that stands beside the lock's folder, with `signoff run signoff/kielder_mra.toml -D build=build/kielder_mra/eco2
+--release` last, at a commit whose views/ equal that run's package. The run must repeat the layout whose views are
+committed, so it runs at the flow's 8 threads. From nothing it takes about 2 h 10 min to the finished database (r9),
+45 to 80 min for each ECO round (r9f) and about 75 min for the sign-off run with the own checks beside it (r8e3).
+
+| Item | State |
+|---|---|
+| Function: bench, coverage, mutants, gatesim of the final netlist | closed (r8e3; mutants also at c7e37ba) |
+| Setup, hold, slew, clock-pin slew, IR, DRC on sampled windows, LVS as far as the kit allows | closed on r8e3; the closing run on r9f's second round is open |
+| Routing | open on r8e3 (14 M6 markers); passes on r9f's first round |
+| Insertion delay at SS | open: 371.8 ps (r8e3) and 388.6 ps (r9 before its ECO rounds) against 350 ps |
+| Hand-off package and its views check | closed on r8e3 (`make views`) |
+| Register map, integration notes, scan definitions | closed |
+
+The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the package
+and the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
 
 ## Use
 
@@ -125,7 +151,7 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make model` | both Murphi models (needs Debian's rumur); not in CI |
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/kielder_mra |
 | `make finish` | the flow to GDS, the final netlist and SPEF |
-| `make eco` | the ECO rounds (`ECO_ROUNDS`, 3 by default), each on the layout of the round before with its extraction: leaf clock buffers moved to their registers, port buffers, slew, setup and hold repair, an incremental routing patch and the GDS, in build/kielder_mra/eco, eco2 and eco3 |
+| `make eco` | the ECO rounds (`ECO_ROUNDS`, 2 by default), each on the layout of the round before with its extraction: leaf clock buffers moved to their registers, port buffers, slew, setup and hold repair, the trunk laid again, an incremental routing patch and the GDS, in build/kielder_mra/eco and eco2 |
 | `make signoff` | everything from a clean checkout to the last ECO round's GDS, then `views`, the whole sign-off run, `clock-report`, `slvt-share`, the scan and reset checks, `ir-bist` and `register-map` |
 | `make views` | the hand-off package of the signed-off layout (`FINAL`, by default the last ECO round's folder) in its folder package/; `RUN=` names the run in its manifest |
 | `make views-commit` | `make views`, then copies its LEF and Liberty models to views/ |
@@ -188,7 +214,7 @@ with sign-off's SPEF already at hand, `make views -j 2` took 5 min 41 s, most of
 
 `make views-commit` copies the abstract and the three models to views/. Sign-off's rebuilt check compares them with
 the package of its own run, so `make signoff` builds the package before the sign-off run. The committed views are
-r8e's.
+r8e3's.
 
 ## Layout of the repository
 
