@@ -196,9 +196,10 @@ These rows come from the sign-off reports of routed runs rather than from a read
      - ``make check-floorplan``; run r9
    * - T7
      - Run r8e3 has 14 M6 spacing markers between the clock trunk's 96 nm wires and signal nets laid by the ECO's
-       incremental routing. The router reads stored wires back at the layer's default width, so it kept new wires
+       incremental routing. The router reads stored wires back at the layer's default width (io::Parser::updateNetRouting
+       in its source), so it kept new wires
        only the rule's 64 nm from the trunk, under the LEF's 72 nm for wide wires, and reported nothing.
      - serious
      - Every ECO round removes the wires of the nets with a non-default rule, so that the router lays the trunk again
        at its real width beside the other wires, as in the route stage.
-     - sign-off ``routing`` of run r9f2
+     - sign-off ``routing`` of run r9f (the first ECO round on r9), against 121 markers on r9e

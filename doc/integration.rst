@@ -13,8 +13,9 @@ BIST registers are listed in the Kielder-MRA TAP and BIST register map. This doc
 place, supply, clock, constrain and test the block.
 
 The figures come from run r8e3, which is run r8 (commit 32ac96a) after three ECO rounds, and from the whole sign-off
-run on it at commit 8788081. Every measured figure is in one of the tables marked with its source, so that a
-later run replaces them there. The block is not signed off, and its open items are listed at the end. The SRAM macros
+run on it at commit 8788081. The committed LEF and Liberty views come from run r9f2 (run r9 after two ECO rounds,
+views at commit be20b56), whose sign-off run has not ended, so its layout and r8e3's differ in detail. Every measured
+figure is in one of the tables marked with its source, so that a later run replaces them there. The block is not signed off, and its open items are listed at the end. The SRAM macros
 (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical views only, so the power, the IR drop and every timing
 figure on a path through a macro are estimates.
 

@@ -173,12 +173,21 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not measured
    * - **r9f**
      - c7e37ba (ECO rounds on r9, trunk laid again)
-     - first ECO round; the second in progress at this record
+     - first ECO round
      - +6.3 own extraction, SS, scan_mode and scan_en low (-61.8 with the flow SDC, from scan_mode)
      - not measured
      - +3.9 own extraction
      - not run again
      - 69 router; 0 in sign-off's routing check
+     - not measured
+   * - **r9f2**
+     - c7e37ba (second ECO round on r9f; views at be20b56)
+     - ECO round, GDS and package; the closing sign-off run stopped unfinished
+     - +1.5 estimated by the round's repair
+     - not measured
+     - not measured
+     - not run again
+     - 0 router
      - not measured
 
 Records

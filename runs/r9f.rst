@@ -36,3 +36,56 @@ Timed with the round's own extraction at SS under the flow SDC, setup is -61.8 p
 a clone that the round made (``clone21642``, 172.8 ps); no sign-off mode has those paths, since each holds
 ``scan_mode`` constant. With ``scan_mode`` and ``scan_en`` held low, setup is +6.3 ps, into the egress skid gate from
 ``m_axis_tready``. Hold at the start of the second round is +3.9 ps.
+
+Second round
+------------
+
+The second round (r9f2) started at -61.5 ps of setup under the flow SDC (the ``scan_mode`` paths above) and +3.9 ps of
+hold. It moved no clock buffer and buffered no port, resized 162 cells (146 Vt swaps), cloned 3 and inserted 3 hold
+buffers, and estimated +1.5 ps of setup after repair, with 5 endpoints still inside the 10 ps margin. Seven changed
+cells had no placed twin, so pin access ran again. Incremental routing of 324 nets went through in one pass, and the
+router's violations ran 1,997, 67, 41, 4, 4 and 0: the 69 that the first round left were cleared too. The round took
+3,252 s. Its package was built by ``make views-commit RUN=r9f2`` (6 min 56 s at ``-j 2``), and the views check passes
+at all three corners (setup within 0.01 ps at every port; hold at the outputs up to 23.8 ps better on the SS model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r9 (finished)
+     - r9f
+     - r9f2
+   * - setup WNS, own extraction, SS, flow SDC
+     - -32.0 ps
+     - -61.8 ps (from ``scan_mode``); +6.3 ps with it held low
+     - not measured
+   * - hold WNS, own extraction
+     - -18.2 ps
+     - +3.9 ps
+     - not measured
+   * - router violations left
+     - 0
+     - 69
+     - 0
+   * - sign-off routing markers
+     - not run
+     - 0
+     - not run
+   * - insertion delay and skew at SS (clock report)
+     - 388.6 ps, 59.1 ps
+     - 393.6 ps, 60.7 ps
+     - not run
+   * - ECO stage time at 8 threads
+     -
+     - 4,779 s
+     - 3,252 s
+
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit be20b56 beside the project, with
+its build folder linked to this run's, took every stage over by content and started the sign-off run and the own
+checks at 16:53. The tracked files' dates were set to their last commits, because the ECO rounds' finish and stream
+rules still compare the dates of finish.tcl and stream.py with their outputs, and a fresh checkout would have made
+them again. The session ended before the sign-off run, which takes about 75 minutes: it was stopped, and no figure of
+it is recorded here.
+
+``r9f2/layout.png`` is r9f2's DEF drawn by ``scripts/layout_picture.py``. ``r9f/routing_check.txt`` holds the lines
+of sign-off's routing check on the first round.

@@ -6,7 +6,7 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r8e3, run r8 after three ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r8e3/layout.png)
+![Routed layout of run r9f2, run r9 after two ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r9f2/layout.png)
 
 The block is **not signed off**. The last whole sign-off run, on r8e3 (run r8 after three ECO rounds), reads SIGNOFF
 FAIL on routing alone: 14 M6 spacing markers between the clock trunk's 96 nm wires and signal nets laid by the ECO's
@@ -15,7 +15,9 @@ slew, clock-pin slew (49.1 ps at TT), IR drop (1.54% VDD, 1.75% VSS), DRC on its
 allows, equivalence with the RTL and the bench on the final netlist. The markers' cause is found and fixed: the router
 reads stored wires back at the layer's default width, so every ECO round now lays the trunk again (design review T7).
 Run r9f, r9 with the ECO rounds of commit c7e37ba, passes sign-off's routing check after its first round, where r9e,
-which kept the trunk, had 121 markers. RUN_STATUS The project's clock report still gives 371.8 ps of insertion delay at
+which kept the trunk, had 121 markers. Its second round, r9f2, routed with no violation left, and its views are
+committed (be20b56); the whole sign-off run on it, one `make signoff` from a clean checkout of be20b56, was started
+and stopped unfinished at the end of the session, so the targets below are still r8e3's. The project's clock report still gives 371.8 ps of insertion delay at
 SS on r8e3 against 350 ps, and r9 before its ECO rounds 388.6 ps (signoff/pending).
 
 ## Targets
@@ -62,7 +64,8 @@ routing check passes on r9f's first round. A BIST run with stuck-at-0 defects no
 
 Open:
 
-- The closing run: one `make signoff` from a clean checkout beside the project, on r9f's second round. CLOSING_STATUS
+- The closing run: one `make signoff` from a clean checkout beside the project, on r9f2. It was started at commit
+  be20b56 with the build folder of r9f, and stopped unfinished at the end of the session (runs/r9f.rst).
 - The project's clock report gives 371.8 ps of insertion delay at SS on r8e3 and 388.6 ps on r9 before its ECO rounds,
   against 350 ps (in signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
   at SS before routing, but each lost setup or hold against r8's tree at global route (runs/r9_tree.rst), so the
@@ -132,9 +135,9 @@ committed, so it runs at the flow's 8 threads. From nothing it takes about 2 h 1
 |---|---|
 | Function: bench, coverage, mutants, gatesim of the final netlist | closed (r8e3; mutants also at c7e37ba) |
 | Setup, hold, slew, clock-pin slew, IR, DRC on sampled windows, LVS as far as the kit allows | closed on r8e3; the closing run on r9f's second round is open |
-| Routing | open on r8e3 (14 M6 markers); passes on r9f's first round |
+| Routing | fails on r8e3 (14 M6 markers); sign-off's routing check passes on r9f's first round, and r9f2 is not yet judged |
 | Insertion delay at SS | open: 371.8 ps (r8e3) and 388.6 ps (r9 before its ECO rounds) against 350 ps |
-| Hand-off package and its views check | closed on r8e3 (`make views`) |
+| Hand-off package and its views check | closed on r9f2 (`make views`; the rebuilt check passed in the stopped closing run) |
 | Register map, integration notes, scan definitions | closed |
 
 The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the package
@@ -214,7 +217,9 @@ with sign-off's SPEF already at hand, `make views -j 2` took 5 min 41 s, most of
 
 `make views-commit` copies the abstract and the three models to views/. Sign-off's rebuilt check compares them with
 the package of its own run, so `make signoff` builds the package before the sign-off run. The committed views are
-r8e3's.
+r9f2's; sign-off's rebuilt check passed on them in the stopped closing run. On r9f2 the models agree with the netlist
+within 0.01 ps in setup at every port, and hold at the outputs reads up to 23.8 ps better on the SS model, 16.9 ps on
+TT and 13.2 ps on FF.
 
 ## Layout of the repository
 
