@@ -115,7 +115,9 @@ in an ECO round does not rebuffer, and it holds `scan_en` low but leaves `scan_m
 also repairs paths from `scan_mode` that no sign-off mode has: on r9f's first round, the flow SDC's worst path (-61.8
 ps at SS) runs from `scan_mode`, while with both held low the worst is +6.3 ps. The tree script moves SRAM clock
 buffers up onto second-level tree nets when they run late; on r7e one such net carried 57 fF with 0.35 ns of slew and
-set the worst setup path. A whole sign-off run from a clone compares the lock only where the clone stands
+set the worst setup path. The ECO rounds' finish and stream rules compare the dates of finish.tcl and stream.py with
+their outputs rather than their content, so a fresh checkout on a kept build folder makes them again unless the files
+carry their commit dates (runs/r9f.rst). A whole sign-off run from a clone compares the lock only where the clone stands
 beside the lock's folder; r8e's clone did not. CI took about 25 minutes at the last landing, with the function checks
 and the flow one after the other; they now run side by side.
 
@@ -155,7 +157,7 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/kielder_mra |
 | `make finish` | the flow to GDS, the final netlist and SPEF |
 | `make eco` | the ECO rounds (`ECO_ROUNDS`, 2 by default), each on the layout of the round before with its extraction: leaf clock buffers moved to their registers, port buffers, slew, setup and hold repair, the trunk laid again, an incremental routing patch and the GDS, in build/kielder_mra/eco and eco2 |
-| `make signoff` | everything from a clean checkout to the last ECO round's GDS, then `views`, the whole sign-off run, `clock-report`, `slvt-share`, the scan and reset checks, `ir-bist` and `register-map` |
+| `make signoff` | everything from a clean checkout to the last ECO round's GDS, then `views`, and the whole sign-off run with `clock-report`, `slvt-share`, the scan and reset checks, `ir-bist` and `register-map` beside it, each into its log under build/signoff/logs |
 | `make views` | the hand-off package of the signed-off layout (`FINAL`, by default the last ECO round's folder) in its folder package/; `RUN=` names the run in its manifest |
 | `make views-commit` | `make views`, then copies its LEF and Liberty models to views/ |
 | `make ir-bist` | sign-off's power and ir checks with the all-macro BIST workload |
