@@ -74,7 +74,7 @@ at all three corners (setup within 0.01 ps at every port; hold at the outputs up
    * - insertion delay and skew at SS (clock report)
      - 388.6 ps, 59.1 ps
      - 393.6 ps, 60.7 ps
-     - not run
+     - 391.4 ps, 60.7 ps (closing run's own check)
    * - ECO stage time at 8 threads
      -
      - 4,779 s
@@ -84,8 +84,21 @@ The closing run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of com
 its build folder linked to this run's, took every stage over by content and started the sign-off run and the own
 checks at 16:53. The tracked files' dates were set to their last commits, because the ECO rounds' finish and stream
 rules still compare the dates of finish.tcl and stream.py with their outputs, and a fresh checkout would have made
-them again. The session ended before the sign-off run, which takes about 75 minutes: it was stopped, and no figure of
-it is recorded here.
+them again. The session ended before the sign-off run, which takes about 75 minutes, so it was stopped after its
+first checks: lock, rebuilt (the committed views equal the package), size, design, structure and placement passed.
+Of the own checks beside it, these ended:
+
+.. code-block:: text
+
+   SS  func            15329      391.4    357.0     60.7 354.8..365.6    insertion over 350
+   TT  func            15329      314.4    282.4     52.0 276.5..289.7
+   FF  func            15329      274.3    243.7     46.6 234.8..249.8
+   slvt_share: PASS, SLVT is 5.1% of the cells, at most 25.0%
+   scan_report: PASS, 16 chains of 953 to 954 flops, 52 lockup latches, in the order of the hand-off, every flop shifted by scan_en
+
+The clock report fails on insertion delay at SS in every mode, as on r8e3. Not run or not ended: timing, electrical,
+clocks, routing, DRC, LVS, IR, gatesim, mutants and the record in the sign-off run, and scan flush, xcheck, ir-bist
+and the register map among the own checks.
 
 ``r9f2/layout.png`` is r9f2's DEF drawn by ``scripts/layout_picture.py``. ``r9f/routing_check.txt`` holds the lines
 of sign-off's routing check on the first round.

@@ -18,7 +18,7 @@ Run r9f, r9 with the ECO rounds of commit c7e37ba, passes sign-off's routing che
 which kept the trunk, had 121 markers. Its second round, r9f2, routed with no violation left, and its views are
 committed (be20b56); the whole sign-off run on it, one `make signoff` from a clean checkout of be20b56, was started
 and stopped unfinished at the end of the session, so the targets below are still r8e3's. The project's clock report still gives 371.8 ps of insertion delay at
-SS on r8e3 against 350 ps, and r9 before its ECO rounds 388.6 ps (signoff/pending).
+SS on r8e3 against 350 ps, and 391.4 ps on r9f2 (signoff/pending).
 
 ## Targets
 
@@ -65,9 +65,11 @@ routing check passes on r9f's first round. A BIST run with stuck-at-0 defects no
 Open:
 
 - The closing run: one `make signoff` from a clean checkout beside the project, on r9f2. It was started at commit
-  be20b56 with the build folder of r9f, and stopped unfinished at the end of the session (runs/r9f.rst).
-- The project's clock report gives 371.8 ps of insertion delay at SS on r8e3 and 388.6 ps on r9 before its ECO rounds,
-  against 350 ps (in signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
+  be20b56 with the build folder of r9f, and stopped at the end of the session after lock, rebuilt, size, design,
+  structure and placement had passed; of its own checks, SLVT share (5.1%) and the scan report (16 chains, 52 lockup
+  latches) passed and the clock report failed on insertion delay (runs/r9f.rst).
+- The project's clock report gives 391.4 ps of insertion delay at SS on r9f2 (r8e3: 371.8 ps) against 350 ps (in
+  signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
   at SS before routing, but each lost setup or hold against r8's tree at global route (runs/r9_tree.rst), so the
   tree is still r8's.
 - The ECO router leaves 68 or 69 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
@@ -138,7 +140,7 @@ committed, so it runs at the flow's 8 threads. From nothing it takes about 2 h 1
 | Function: bench, coverage, mutants, gatesim of the final netlist | closed (r8e3; mutants also at c7e37ba) |
 | Setup, hold, slew, clock-pin slew, IR, DRC on sampled windows, LVS as far as the kit allows | closed on r8e3; the closing run on r9f's second round is open |
 | Routing | fails on r8e3 (14 M6 markers); sign-off's routing check passes on r9f's first round, and r9f2 is not yet judged |
-| Insertion delay at SS | open: 371.8 ps (r8e3) and 388.6 ps (r9 before its ECO rounds) against 350 ps |
+| Insertion delay at SS | open: 371.8 ps (r8e3) and 391.4 ps (r9f2) against 350 ps |
 | Hand-off package and its views check | closed on r9f2 (`make views`; the rebuilt check passed in the stopped closing run) |
 | Register map, integration notes, scan definitions | closed |
 
