@@ -84,8 +84,8 @@ The closing run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of com
 its build folder linked to this run's, took every stage over by content and started the sign-off run and the own
 checks at 16:53. The tracked files' dates were set to their last commits, because the ECO rounds' finish and stream
 rules still compare the dates of finish.tcl and stream.py with their outputs, and a fresh checkout would have made
-them again. The session ended before the sign-off run, which takes about 75 minutes, so it was stopped after its
-first checks: lock, rebuilt (the committed views equal the package), size, design, structure and placement passed.
+them again. The sign-off run, which takes about 75 minutes, was stopped after its first checks to end the working
+session: lock, rebuilt (the committed views equal the package), size, design, structure and placement passed.
 Of the own checks beside it, these ended:
 
 .. code-block:: text

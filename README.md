@@ -17,7 +17,7 @@ reads stored wires back at the layer's default width, so every ECO round now lay
 Run r9f, r9 with the ECO rounds of commit c7e37ba, passes sign-off's routing check after its first round, where r9e,
 which kept the trunk, had 121 markers. Its second round, r9f2, routed with no violation left, and its views are
 committed (be20b56); the whole sign-off run on it, one `make signoff` from a clean checkout of be20b56, was started
-and stopped unfinished at the end of the session, so the targets below are still r8e3's. The project's clock report still gives 371.8 ps of insertion delay at
+and stopped after its first checks, so the targets below are still r8e3's. The project's clock report still gives 371.8 ps of insertion delay at
 SS on r8e3 against 350 ps, and 391.4 ps on r9f2 (signoff/pending).
 
 ## Targets
@@ -65,7 +65,7 @@ routing check passes on r9f's first round. A BIST run with stuck-at-0 defects no
 Open:
 
 - The closing run: one `make signoff` from a clean checkout beside the project, on r9f2. It was started at commit
-  be20b56 with the build folder of r9f, and stopped at the end of the session after lock, rebuilt, size, design,
+  be20b56 with the build folder of r9f, and stopped after lock, rebuilt, size, design,
   structure and placement had passed; of its own checks, SLVT share (5.1%) and the scan report (16 chains, 52 lockup
   latches) passed and the clock report failed on insertion delay (runs/r9f.rst).
 - The project's clock report gives 391.4 ps of insertion delay at SS on r9f2 (r8e3: 371.8 ps) against 350 ps (in
