@@ -37,6 +37,8 @@ ECO_ROUNDS ?= 2
 ECO_FOLDERS := eco eco2 eco3 eco4 eco5
 ECO_SETUP_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN ?= 10
+# the specification's slew limit, which ECO rounds judge on the layout's own extraction
+ECO_SLEW_LIMIT_PS ?= 320
 ECO_CLOCK_SLEW_PS ?= 50
 ECO_CLOCK_MOVE_UM ?= 8
 ECO_ROUTE ?= incremental
@@ -46,7 +48,7 @@ CTS_VARS := CTS_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_LEVELS CTS_GATE_L
   SETUP_MARGIN_PS HOLD_MARGIN_PS SCAN_REORDER SCAN_NO_CHAIN_END
 ROUTE_VARS := CTS_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ECO_VARS := CTS_LAYERS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_ROUTE
+  ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_SLEW_LIMIT_PS ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_ROUTE
 
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -104,7 +106,10 @@ $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.lef: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW_SCRIPTS)/stream.py
+$(BUILD)/gds.stamp: $(BUILD)/6_final.odb flow-force
+	$(call stamp,$@,$(BUILD)/6_final.def $(FLOW_SCRIPTS)/stream.py,)
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	$(call stream,$(BUILD)/6_final.def,$@,gds)
 
 # eco rounds on the routed database: repair and a routing patch on the layout of the round before,
@@ -123,13 +128,19 @@ $(2)/5_route.odb: $(2).stamp
 	$$(call run_stage,$(3),$$(ECO_VARS),ECO_SPEF=$(1)/6_final.spef CORNERS='$$(BACKEND_CORNERS)' \
 	  INPUT=$(1)/6_final.odb OUTPUT=$$@ $$(OPENROAD) -no_init -threads $$(THREADS) -exit $$(FLOW_SCRIPTS)/eco.tcl)
 
-$(2)/6_final.odb: $(2)/5_route.odb $$(FLOW_SCRIPTS)/finish.tcl
-	$$(call run_stage,$(3)_finish,,CORNERS='$$(BACKEND_CORNERS)' INPUT=$$< OUTPUT=$$@ \
+$(2)/finish.stamp: $(2)/5_route.odb flow-force
+	$$(call stamp,$$@,$(2)/5_route.odb $$(FLOW_SCRIPTS)/finish.tcl $$(FLOW_SCRIPTS)/common.tcl,)
+
+$(2)/6_final.odb: $(2)/finish.stamp
+	$$(call run_stage,$(3)_finish,,CORNERS='$$(BACKEND_CORNERS)' INPUT=$(2)/5_route.odb OUTPUT=$$@ \
 	  $$(OPENROAD) -no_init -threads $$(THREADS) -exit $$(FLOW_SCRIPTS)/finish.tcl)
 
 $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb
 
-$(2)/6_final.gds: $(2)/6_final.odb $$(FLOW_SCRIPTS)/stream.py
+$(2)/gds.stamp: $(2)/6_final.odb flow-force
+	$$(call stamp,$$@,$(2)/6_final.def $$(FLOW_SCRIPTS)/stream.py,)
+
+$(2)/6_final.gds: $(2)/gds.stamp
 	$$(call stream,$(2)/6_final.def,$$@,$(3)_gds)
 endef
 

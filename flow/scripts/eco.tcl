@@ -134,6 +134,103 @@ unset_case_analysis [get_ports scan_en]
 if {[llength [get_cells -quiet port_buffer_*]]} {
   unset_dont_touch [get_cells port_buffer_*]
 }
+
+# repair_design weighs its fixes without the layout's extraction (EST-0027, wire-load models), so a
+# routed net much longer than its Steiner estimate keeps its slew: on r9f2 an INVx1 drives an AOI21
+# 34 um away over 18.9 fF of routed wire, with 0.3224 ns at the load on the extraction against
+# 0.32 ns, and repair_design changed nothing there. Slew is judged here on the extraction, and each
+# driver whose pins read over the limit less the margin takes the next larger equivalent cell of
+# its threshold voltage, in up to three passes.
+proc dont_use_cell {name} {
+  foreach pattern [concat $::env(SYNTH_DONT_USE) $::env(PLACE_DONT_USE)] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc next_size {master} {
+  if {![regexp {^(.+)x(p?[0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> base size fast suffix]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  set best_area 0
+  foreach cell [get_lib_cells */${base}x*$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base]x(p?\[0-9\]+)$fast$suffix\$" $name] || [dont_use_cell $name]} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && ($best eq "" || $cell_area < $best_area)} {
+      set best $name
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+
+proc pin_slew {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+}
+
+proc slew_drivers {block limit} {
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] isFixed]} {
+      continue
+    }
+    set worst [pin_slew $driver]
+    if {$worst < $limit - 30.0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set worst [expr {max($worst, [pin_slew $iterm])}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set worst [expr {max($worst, [get_property [get_ports [$bterm getName]] slew_max])}]
+    }
+    if {$worst > $limit} {
+      lappend drivers [list [$driver getInst] $worst]
+    }
+  }
+  return $drivers
+}
+
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set resized 0
+  set over [slew_drivers $block $slew_limit]
+  foreach entry $over {
+    lassign $entry inst slew
+    set master [[$inst getMaster] getName]
+    set larger [next_size $master]
+    if {$larger eq "" || [$inst isDoNotTouch]} {
+      puts [format "eco: slew %.1f ps behind %s (%s), no larger cell" $slew [$inst getName] $master]
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+    incr resized
+  }
+  puts [format "eco: slew pass %d, %d drivers over %.1f ps, %d resized" $pass [llength $over] $slew_limit $resized]
+  if {$resized == 0} {
+    break
+  }
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
 set changed {}
