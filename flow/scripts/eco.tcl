@@ -49,6 +49,7 @@ global_route -start_incremental
 # middle of its registers, and both of its nets are routed again. Nets that feed buffers, clock
 # gates or a macro's clock pin stay, since moving them shifts whole branches. Times are in ps.
 set moved {}
+set slow_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -78,6 +79,7 @@ foreach net [$block getNets] {
   if {$driver eq "" || $inner || $loads == 0 || $worst <= $::env(ECO_CLOCK_SLEW_PS) || [$driver getPlacementStatus] ne "PLACED"} {
     continue
   }
+  lappend slow_leaves $net
   set box [$driver getBBox]
   set distance [expr {hypot($x / $loads - ([$box xMin] + [$box xMax]) / 2.0, $y / $loads - ([$box yMin] + [$box yMax]) / 2.0)}]
   if {$distance < $::env(ECO_CLOCK_MOVE_UM) * [$block getDbUnitsPerMicron]} {
@@ -91,6 +93,50 @@ foreach net [$block getNets] {
   lappend moved [$driver getName]
 }
 puts "eco: [llength $moved] clock buffers moved"
+
+# A register far from the other registers of its leaf net keeps a long leaf wire wherever the
+# buffer stands: on r9f2 the TAP's done synchronizer sat 70 um from the other eleven registers of
+# its tck leaf, with 65.9 ps of clock-pin slew at TT against 60 ps, after the first round had
+# moved the buffer. On a leaf net over the slew above, the registers farther than
+# ECO_CLOCK_REACH_UM from the buffer's place get a clock buffer of their own, halfway between
+# the leaf buffer and them, so that neither half of the wire carries the whole length.
+set reach_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_REACH_BUFFER)] 0]
+set reach_buffers 0
+foreach net $slow_leaves {
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sink_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set sink_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {hypot($sink_x - $driver_x, $sink_y - $driver_y) > $::env(ECO_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron]} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set x [expr {($x / [llength $far] + $driver_x) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {($y / [llength $far] + $driver_y) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -load_pins $far -buffer_cell $reach_buffer -location [list $x $y] \
+    -buffer_name clock_reach_$reach_buffers -net_name clock_reach_net_$reach_buffers
+  puts [format "eco: clock_reach_%d at (%.2f, %.2f) takes %d registers of %s" $reach_buffers $x $y \
+    [llength $far] [$net getName]]
+  incr reach_buffers
+}
 
 # A port must meet a buffer, not logic. The flow inserts none at the ports, and the repairs
 # leave some ports on logic, so each such port gets a buffer that the repairs may not remove.
