@@ -181,13 +181,13 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 69 router; 0 in sign-off's routing check
      - not measured
    * - **r9f2**
-     - c7e37ba (second ECO round on r9f; views at be20b56)
-     - ECO round, GDS and package; the closing sign-off run stopped unfinished
-     - +1.5 estimated by the round's repair
+     - c7e37ba (second ECO round on r9f; views at be20b56); sign-off at 17fe892
+     - whole sign-off run: FAIL on one data-slew pin (0.3224 ns) and one clock pin at TT (65.9 ps)
+     - +9.7 sign-off's, every mode and corner
      - not measured
-     - not measured
+     - +4.9 sign-off's
      - not run again
-     - 0 router
+     - 0 router; 0 in sign-off's routing check; DRC passes on 87 windows
      - not measured
 
 Records
@@ -208,5 +208,6 @@ Records
    r9
    r9e
    r9f
+   r9f2
    r9_scan
    r9_tree
