@@ -186,7 +186,7 @@ if {[llength [get_cells -quiet port_buffer_*]]} {
 # 34 um away over 18.9 fF of routed wire, with 0.3224 ns at the load on the extraction against
 # 0.32 ns, and repair_design changed nothing there. Slew is judged here on the extraction, and each
 # driver whose pins read over the limit less the margin takes the next larger equivalent cell of
-# its threshold voltage, in up to three passes.
+# its threshold voltage, or a buffer beside it, in up to three passes.
 proc dont_use_cell {name} {
   foreach pattern [concat $::env(SYNTH_DONT_USE) $::env(PLACE_DONT_USE)] {
     if {[string match $pattern $name]} {
@@ -250,28 +250,40 @@ proc slew_drivers {block limit} {
       set worst [expr {max($worst, [get_property [get_ports [$bterm getName]] slew_max])}]
     }
     if {$worst > $limit} {
-      lappend drivers [list [$driver getInst] $worst]
+      lappend drivers [list [$driver getInst] $worst $net]
     }
   }
   return $drivers
 }
 
 set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+set slew_buffer [lindex [get_lib_cells */$::env(ECO_SLEW_BUFFER)] 0]
+set slew_buffers 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set resized 0
   set over [slew_drivers $block $slew_limit]
   foreach entry $over {
-    lassign $entry inst slew
+    lassign $entry inst slew net
     set master [[$inst getMaster] getName]
     set larger [next_size $master]
-    if {$larger eq "" || [$inst isDoNotTouch]} {
-      puts [format "eco: slew %.1f ps behind %s (%s), no larger cell" $slew [$inst getName] $master]
+    if {$larger ne "" && ![$inst isDoNotTouch]} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+      incr resized
       continue
     }
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+    # A driver without a larger cell that the flow may use, such as a scan flop (on r9's first
+    # round a scan flop drove 342.9 ps), gets a buffer beside it that drives the net instead.
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $slew_buffer -location [list $x $y] \
+      -buffer_name slew_buffer_$slew_buffers
+    puts [format "eco: slew %.1f ps behind %s (%s), which has no larger cell: slew_buffer_%d drives its net" \
+      $slew [$inst getName] $master $slew_buffers]
+    incr slew_buffers
     incr resized
   }
-  puts [format "eco: slew pass %d, %d drivers over %.1f ps, %d resized" $pass [llength $over] $slew_limit $resized]
+  puts [format "eco: slew pass %d, %d drivers over %.1f ps, %d changed" $pass [llength $over] $slew_limit $resized]
   if {$resized == 0} {
     break
   }
