@@ -259,6 +259,7 @@ proc slew_drivers {block limit} {
 set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 set slew_buffer [lindex [get_lib_cells */$::env(ECO_SLEW_BUFFER)] 0]
 set slew_buffers 0
+set slew_buffered {}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set resized 0
   set over [slew_drivers $block $slew_limit]
@@ -273,6 +274,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     # A driver without a larger cell that the flow may use, such as a scan flop (on r9's first
     # round a scan flop drove 342.9 ps), gets a buffer beside it that drives the net instead.
+    # The net keeps its extracted wire on the driver's side, so the driver still reads its old
+    # slew after the buffer goes in (r9g's first try put three buffers behind one flop): each
+    # driver is buffered once.
+    if {[dict exists $slew_buffered [$inst getName]]} {
+      continue
+    }
+    dict set slew_buffered [$inst getName] 1
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
