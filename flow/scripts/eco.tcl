@@ -274,9 +274,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     # A driver without a larger cell that the flow may use, such as a scan flop (on r9's first
     # round a scan flop drove 342.9 ps), gets a buffer beside it that drives the net instead.
-    # The net keeps its extracted wire on the driver's side, so the driver still reads its old
-    # slew after the buffer goes in (r9g's first try put three buffers behind one flop): each
-    # driver is buffered once.
+    # That flop still read 342.9 ps in the next pass, after its buffer went in, and r9g's first
+    # try put three buffers behind it; why the slew stayed is not found. Each driver is
+    # buffered once.
     if {[dict exists $slew_buffered [$inst getName]]} {
       continue
     }
