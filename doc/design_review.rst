@@ -203,3 +203,19 @@ These rows come from the sign-off reports of routed runs rather than from a read
      - Every ECO round removes the wires of the nets with a non-default rule, so that the router lays the trunk again
        at its real width beside the other wires, as in the route stage.
      - sign-off ``routing`` of run r9f (the first ECO round on r9), against 121 markers on r9e
+   * - T8
+     - Run r9f2 misses data slew at SS on one pin (0.3224 ns against 0.32 ns): an INVx1 drives an AOI21 34 um away
+       over 18.9 fF of routed wire. The ECO rounds' ``repair_design`` weighs its fixes on wire-load models once the
+       extraction is read (EST-0027) and changed no cell there.
+     - minor
+     - After setup repair, each ECO round judges slew on its extraction and gives every driver over the limit less a
+       10% margin the next larger cell of its threshold voltage, or, where the flow may use no larger cell, a buffer
+       beside it.
+     - sign-off ``electrical`` of run r9g2
+   * - T9
+     - Run r9f2 misses clock-pin slew at TT on one pin (65.9 ps against 60 ps): the TAP's done synchronizer sits 70 um
+       from the other registers of its ``tck`` leaf net, whose buffer the first ECO round had moved to their middle.
+     - minor
+     - On a leaf clock net over 50 ps of slew at SS, each register more than 40 um from the leaf buffer gets a clock
+       buffer halfway to it.
+     - sign-off ``clocks`` of run r9g2

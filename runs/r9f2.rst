@@ -84,14 +84,15 @@ Both misses lie on one pin each.
 Fixes
 -----
 
-Commits 77c4c2d and c98da80 change the ECO rounds at these causes, and run r9g makes both rounds again on r9's
-finished database:
+Commits 77c4c2d, c98da80, 9382fe5 and 4454bc0 change the ECO rounds at these causes (3841c26 only a comment), and run
+r9g makes both rounds again on r9's finished database:
 
-- after setup repair, each round judges slew on its extraction and gives every driver over ``ECO_SLEW_LIMIT_PS``
-  (320) less ``ECO_SLEW_MARGIN`` the next larger cell of its threshold voltage, in up to three passes. On r9f2's
-  database this resized 29 inverters in 16 s and brought ``_083063_/B`` to 0.177 ns; one driver, a scan flop, has no
-  larger cell that the flow may use (0.2915 ns, under the limit). Setup with ``scan_mode`` and ``scan_en`` held low
-  read +9.7 ps at SS after it, against -88.9 ps under the flow SDC, which leaves ``scan_mode`` free;
+- after setup repair, each round judges slew on its extraction and gives every driver over ``ECO_SLEW_LIMIT_PS`` (320)
+  less ``ECO_SLEW_MARGIN`` the next larger cell of its threshold voltage, in up to three passes. On r9f2's database
+  this resized 29 inverters in 16 s and brought ``_083063_/B`` to 0.177 ns; one driver, a scan flop, has no larger
+  cell that the flow may use (0.2915 ns, under the limit), and since 9382fe5 such a driver gets a BUFx6f beside it
+  that drives its net, once (4454bc0). Setup with ``scan_mode`` and ``scan_en`` held low read +9.7 ps at SS after
+  it, against -88.9 ps under the flow SDC, which leaves ``scan_mode`` free;
 - on a leaf clock net whose slew is over ``ECO_CLOCK_SLEW_PS``, each register farther than ``ECO_CLOCK_REACH_UM``
   (40 um) from the leaf buffer gets a BUFx4f halfway to it. On r9f2's database this took both synchronizer stages,
   each on a buffer of its own, at 37.7 ps and 36.0 ps of slew at SS on placement parasitics.

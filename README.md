@@ -8,66 +8,61 @@ about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout of run r9f2, run r9 after two ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r9f2/layout.png)
 
-The block is **not signed off**. The last whole sign-off run, on r8e3 (run r8 after three ECO rounds), reads SIGNOFF
-FAIL on routing alone: 14 M6 spacing markers between the clock trunk's 96 nm wires and signal nets laid by the ECO's
-incremental routing. Every other check of that run passes, among them setup (+5.7 ps at SS), hold (+5.0 ps at FF),
-slew, clock-pin slew (49.1 ps at TT), IR drop (1.54% VDD, 1.75% VSS), DRC on its sampled windows, LVS as far as the kit
-allows, equivalence with the RTL and the bench on the final netlist. The markers' cause is found and fixed: the router
-reads stored wires back at the layer's default width, so every ECO round now lays the trunk again (design review T7).
-Run r9f, r9 with the ECO rounds of commit c7e37ba, passes sign-off's routing check after its first round, where r9e,
-which kept the trunk, had 121 markers. Its second round, r9f2, routed with no violation left, and its views are
-committed (be20b56); the whole sign-off run on it, one `make signoff` from a clean checkout of be20b56, was started
-and stopped after its first checks, so the targets below are still r8e3's. The project's clock report still gives 371.8 ps of insertion delay at
-SS on r8e3 against 350 ps, and 391.4 ps on r9f2 (signoff/pending).
+The block is **not signed off**. The last whole sign-off run, `make signoff` from a clean checkout of commit 17fe892
+on r9f2 (run r9 after two ECO rounds of commit c7e37ba), reads SIGNOFF FAIL on two pins: data slew of 0.3224 ns
+against 0.32 ns at SS on `_083063_/B`, and clock-pin slew of 65.9 ps against 60 ps at TT on the TAP's done
+synchronizer (runs/r9f2.rst). Every other check of that run passes, among them setup (+9.7 ps) and hold (+4.9 ps) in
+all five modes at SS, TT and FF, routing with no marker left beside the clock trunk, IR drop, DRC on its sampled
+windows, LVS as far as the kit allows, equivalence with the RTL, and BIST and the bench on the final netlist. Both
+misses are fixed at their causes in the ECO rounds (design review T8 and T9), and run r9g makes the two rounds again
+on r9 with them. The project's clock report gives 391.4 ps of insertion delay at SS on r9f2 against 350 ps
+(signoff/pending).
 
 ## Targets
 
-Layout and sign-off figures come from run r8e3 unless marked: r8 was made at commit 32ac96a, its first ECO round at
-commit 4470cfc, its second at 129dc8d and its third at ffcf6dd; the whole sign-off run on r8e3 was made at commit
-8788081 (runs/index.rst, runs/r8.rst). That run judged the layout against the head's RTL, which differs from r8's
-only in the BIST collars' compare (design review T1), a rewrite of the same function that equivalence and the bench
-on the final netlist confirm.
+Layout and sign-off figures come from the whole sign-off run on r9f2 unless marked: r9 was made at commit ca3ceae, its
+two ECO rounds at commit c7e37ba (runs/r9.rst, runs/r9f.rst), and the sign-off run, with the own checks beside it,
+at commit 17fe892 (runs/r9f2.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup +5.7 ps at SS in func, scan capture, mbist and tap; TT, FF and scan shift pass; extracted, 5% OCV | signoff, r8e3 |
-| Hold at SS, TT and FF, every mode | 0 or more | +5.0 ps at FF | signoff, r8e3 |
+| Clock | 1.0625 GHz (0.941 ns) | setup +9.7 ps, worst at SS into window macro 2's read address; every mode and corner passes; extracted, 5% OCV | signoff, r9f2 |
+| Hold at SS, TT and FF, every mode | 0 or more | +4.9 ps at FF | signoff, r9f2 |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
-| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, also in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim` on r8e3's netlist |
-| Insertion delay, skew | 350 ps, 80 ps | 371.8 ps and 36.0 ps at SS (insertion over), 293.5 and 28.3 at TT, 255.1 and 26.9 at FF, SRAM clock pins counted | `make clock-report`, r8e3 |
-| Clock-pin slew | 60 ps | 49.1 ps at TT, worst at `qp_match.qp_entry[35][8]_reg/CLK`; 0 of 15,457 clock pins over | signoff `clocks`, r8e3 |
-| SLVT share | 25% of cells or less | 4.6% of the final netlist's cells | `make slvt-share`, r8e3 |
-| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r8e3 |
-| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 4 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r8e3 |
-| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.3 mV) at 153.7 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD (10.5 mV) and 1.70% VSS (11.9 mV) at 138.9 mW | signoff; `make ir-bist`, r8e3 |
-| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; 14 M6 spacing markers in sign-off's routing check (open) | signoff, r8e3 |
-| Slew | 0.32 ns | 0.314 ns worst, at SS | signoff, r8e3 |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r8e3 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r8e3: 28 of 30) | signoff's function checks at c7e37ba |
-| Cells | 65,000 planned, 100,000 ceiling | 63,969 synthesized, 86,641 placed with the tree and repairs | signoff, r8e3 |
+| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim` on r9f2's netlist |
+| Insertion delay, skew | 350 ps, 80 ps | 391.4 ps and 60.7 ps at SS (insertion over), 314.4 and 52.0 at TT, 274.3 and 46.6 at FF, SRAM clock pins counted | `make clock-report`, r9f2 |
+| Clock-pin slew | 60 ps | 65.9 ps at TT on `jtag_tap.done_sync.stage2[0]_reg/CLK`, 1 of 15,505 clock pins over (fails) | signoff `clocks`, r9f2 |
+| SLVT share | 25% of cells or less | 5.1% of the final netlist's 78,094 cells | `make slvt-share`, r9f2 |
+| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r9f2 |
+| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 52 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r9f2 |
+| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.2 mV) at 153.6 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD and 1.70% VSS at 138.9 mW | signoff; `make ir-bist`, r9f2 |
+| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no marker in sign-off's routing check | signoff, r9f2 |
+| Slew | 0.32 ns | 0.3224 ns at SS on `_083063_/B`, 1 pin over (fails) | signoff, r9f2 |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r9f2 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r9f2 |
+| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 78,094 in the final netlist | signoff; `make slvt-share`, r9f2 |
 
-Exit criterion 2 (scan) stands on the final netlist of r8e3: 16 chains of 953 or 954 flops with 4 lockup latches,
+Exit criterion 2 (scan) stands on the final netlist of r9f2: 16 chains of 953 or 954 flops with 52 lockup latches,
 traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist:
-sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles; a second
-run injects a defect into a macro of each type and passes its checks of the status that BIST reports. The SRAMs have typical views only, so
-their timing at SS and FF, the power and the IR drop are estimates.
+sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles; two more
+runs inject defects into a macro of each type and pass their checks of the status that BIST reports
+(runs/r9f2/gatesim_mbist.txt). The SRAMs have typical views only, so their timing at SS and FF, the power and the IR
+drop are estimates.
 
 ## Status
 
 Closed: the interface specification, the design plan with its derived sizes, the design review table, the register
 map and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
 reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO rounds,
-and the hand-off package (`make views`, see below). On r8e3 every sign-off check but routing passes; its figures are
-in runs/signoff.csv. The cause of r8e3's routing markers is fixed in the ECO stage (design review T7), and sign-off's
-routing check passes on r9f's first round. A BIST run with stuck-at-0 defects now catches mutant 13.
+and the hand-off package (`make views`, see below). On r9f2 every sign-off check but two one-pin slew misses passes;
+its figures are in runs/signoff.csv. The cause of r8e3's routing markers is fixed in the ECO stage (design review T7),
+and sign-off's routing check passes on r9f2. A BIST run with stuck-at-0 defects now catches mutant 13.
 
 Open:
 
-- The closing run: one `make signoff` from a clean checkout beside the project, on r9f2. It was started at commit
-  be20b56 with the build folder of r9f, and stopped after lock, rebuilt, size, design,
-  structure and placement had passed; of its own checks, SLVT share (5.1%) and the scan report (16 chains, 52 lockup
-  latches) passed and the clock report failed on insertion delay (runs/r9f.rst).
+- The closing run. r9g, r9's two ECO rounds made again at commit 3841c26 with the fixes for r9f2's two misses
+  (design review T8 and T9), has not yet been signed off; its views are not yet committed.
 - The project's clock report gives 391.4 ps of insertion delay at SS on r9f2 (r8e3: 371.8 ps) against 350 ps (in
   signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
   at SS before routing, but each lost setup or hold against r8's tree at global route (runs/r9_tree.rst), so the
@@ -78,7 +73,8 @@ Open:
 - An ECO round takes 45 to 80 minutes at 8 threads, since the router's first two iterations cover the whole die.
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
-  The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way.
+  It is again the worst setup path of r9f2 (+9.7 ps). The mbist path into `newest_span` (-2.1 ps on r8e) was met the
+  same way.
 - Release 1.0 is not made (see below).
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
@@ -117,9 +113,10 @@ in an ECO round does not rebuffer, and it holds `scan_en` low but leaves `scan_m
 also repairs paths from `scan_mode` that no sign-off mode has: on r9f's first round, the flow SDC's worst path (-61.8
 ps at SS) runs from `scan_mode`, while with both held low the worst is +6.3 ps. The tree script moves SRAM clock
 buffers up onto second-level tree nets when they run late; on r7e one such net carried 57 fF with 0.35 ns of slew and
-set the worst setup path. The ECO rounds' finish and stream rules compare the dates of finish.tcl and stream.py with
-their outputs rather than their content, so a fresh checkout on a kept build folder makes them again unless the files
-carry their commit dates (runs/r9f.rst). A whole sign-off run from a clone compares the lock only where the clone stands
+set the worst setup path. Once the extraction is read, `repair_design` weighs its fixes on wire-load models (EST-0027), so
+the ECO rounds judge slew on the extraction with a script of their own, which upsizes a driver or, where the flow may
+use no larger cell, buffers it once; after a buffer went in, the driver still read its old slew, for a reason not
+found (runs/r9f2.rst). A whole sign-off run from a clone compares the lock only where the clone stands
 beside the lock's folder; r8e's clone did not. CI took about 25 minutes at the last landing, with the function checks
 and the flow one after the other; they now run side by side.
 
@@ -133,15 +130,18 @@ Release 1.0 is not made. It will be the hand-off package of one `make signoff` f
 clone that stands beside the lock's folder, with `signoff run signoff/kielder_mra.toml -D build=build/kielder_mra/eco2
 --release` last, at a commit whose views/ equal that run's package. The run must repeat the layout whose views are
 committed, so it runs at the flow's 8 threads. From nothing it takes about 2 h 10 min to the finished database (r9),
-45 to 80 min for each ECO round (r9f) and about 75 min for the sign-off run with the own checks beside it (r8e3).
+45 to 80 min for each ECO round (r9f) and about 80 min for the sign-off run with the own checks beside it (r9f2).
+A release run from an empty build folder at commit 17fe892 (`make signoff SIGNOFF_FLAGS=--release`) was stopped in
+the route stage, once r9f2's two misses had made its ECO rounds out of date: every stage it had finished, synthesis
+to the clock tree, gave r9's databases again, byte for byte by the content stamps (runs/r9f2.rst).
 
 | Item | State |
 |---|---|
-| Function: bench, coverage, mutants, gatesim of the final netlist | closed (r8e3; mutants also at c7e37ba) |
-| Setup, hold, slew, clock-pin slew, IR, DRC on sampled windows, LVS as far as the kit allows | closed on r8e3; the closing run on r9f's second round is open |
-| Routing | fails on r8e3 (14 M6 markers); sign-off's routing check passes on r9f's first round, and r9f2 is not yet judged |
-| Insertion delay at SS | open: 371.8 ps (r8e3) and 391.4 ps (r9f2) against 350 ps |
-| Hand-off package and its views check | closed on r9f2 (`make views`; the rebuilt check passed in the stopped closing run) |
+| Function: bench, coverage, mutants, gatesim of the final netlist | closed (r9f2) |
+| Setup, hold, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on r9f2 |
+| Data slew and clock-pin slew | open: one pin each fails on r9f2; fixed in the ECO rounds, r9g not yet signed off |
+| Insertion delay at SS | open: 391.4 ps (r9f2) against 350 ps |
+| Hand-off package and its views check | closed on r9f2 (`make views`; the rebuilt check passed in its sign-off run) |
 | Register map, integration notes, scan definitions | closed |
 
 The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the package
@@ -221,7 +221,7 @@ with sign-off's SPEF already at hand, `make views -j 2` took 5 min 41 s, most of
 
 `make views-commit` copies the abstract and the three models to views/. Sign-off's rebuilt check compares them with
 the package of its own run, so `make signoff` builds the package before the sign-off run. The committed views are
-r9f2's; sign-off's rebuilt check passed on them in the stopped closing run. On r9f2 the models agree with the netlist
+r9f2's; sign-off's rebuilt check passed on them in r9f2's whole sign-off run. On r9f2 the models agree with the netlist
 within 0.01 ps in setup at every port, and hold at the outputs reads up to 23.8 ps better on the SS model, 16.9 ps on
 TT and 13.2 ps on FF.
 
