@@ -12,10 +12,10 @@ Ports, formats, registers and behaviour are specified in the Kielder-MRA interfa
 BIST registers are listed in the Kielder-MRA TAP and BIST register map. This document gives what the chip needs to
 place, supply, clock, constrain and test the block.
 
-The figures come from run r8e3, which is run r8 (commit 32ac96a) after three ECO rounds, and from the whole sign-off
-run on it at commit 8788081. The committed LEF and Liberty views come from run r9f2 (run r9 after two ECO rounds,
-views at commit be20b56), whose sign-off run has not ended, so its layout and r8e3's differ in detail. Every measured
-figure is in one of the tables marked with its source, so that a later run replaces them there. The block is not signed off, and its open items are listed at the end. The SRAM macros
+The figures come from run r9f2, which is run r9 (commit ca3ceae) after the two ECO rounds of commit c7e37ba, and from
+the whole sign-off run on it at commit 17fe892. The committed LEF and Liberty views come from the same layout (views at
+commit be20b56), and that sign-off run found them equal to the package that it rebuilt. Every measured figure is in
+one of the tables marked with its source, so that a later run replaces them there. The block is not signed off, and its open items are listed at the end. The SRAM macros
 (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical views only, so the power, the IR drop and every timing
 figure on a path through a macro are estimates.
 
@@ -48,11 +48,11 @@ and M9.
 Pins
 ----
 
-Every pin lies on the die edge. Positions are pin centres in the routed layout of r8e, measured from the die's
+Every pin lies on the die edge. Positions are pin centres in the routed layout of r9f2, measured from the die's
 southwest corner. The bits of a bus are spread over the range in the order that the pin placer chose, which the LEF
 abstract gives bit by bit.
 
-.. list-table:: Pins, r8e
+.. list-table:: Pins, r9f2
    :header-rows: 1
 
    * - Pins
@@ -86,19 +86,18 @@ abstract gives bit by bit.
    * - ``rst_n``, ``tap_trst_n``, ``tap_tms``, ``tap_tdo_en``, ``tap_tdo``, ``tap_tdi``, ``tap_tck``
      - south
      - M5
-     - x = 41.00 to 41.29, in that order from west to east
+     - x = 38.84 to 39.13, in that order from west to east
    * - ``scan_out[15:0]``
      - south
      - M5
-     - x = 41.34 to 42.06
+     - x = 39.18 to 39.90
    * - ``scan_mode``, ``scan_en``
      - south
      - M5
-     - x = 42.11, 42.16
+     - x = 39.95, 40.00
 
-The floorplan script (``flow/scripts/floorplan.tcl``) keeps the south pins within 40 um of the core's southwest corner,
-which is 42.16 um from the die's corner. The interface specification states 40 um from the southwest corner, so the
-25 pins from ``rst_n`` eastwards lie up to 2.2 um beyond that figure if it is read from the die's corner.
+The floorplan script (``flow/scripts/floorplan.tcl``) keeps the centres of the south pins within 40 um of the die's
+southwest corner, as the interface specification states.
 
 Supplies and bumps
 ------------------
@@ -156,11 +155,11 @@ The parser's and writer's port registers must be balanced with the block's own. 
 of the clock at the block's registers, so the chip must deliver ``core_clk`` to the parser's and writer's registers at
 that mean arrival, measured from the block's ``core_clk`` pin.
 
-.. list-table:: Clock arrival, r8e3
+.. list-table:: Clock arrival, r9f2
    :header-rows: 1
 
    * - Corner
-     - Latest register (insertion)
+     - Insertion (latest clock pin)
      - Mean
      - Skew
      - SRAM clock pins
@@ -168,32 +167,33 @@ that mean arrival, measured from the block's ``core_clk`` pin.
      - ``tck`` mean
      - Source
    * - SS
-     - 371.8 ps
-     - 353.8 ps
-     - 36.0 ps
-     - 341.0 to 356.9 ps
-     - 14.6 ps
-     - 144.4 ps
+     - 391.4 ps
+     - 357.0 ps
+     - 60.7 ps
+     - 354.8 to 365.6 ps
+     - 14.9 ps
+     - 156.1 ps
      - ``make clock-report``; port registers and ``tck`` from sign-off
    * - TT
-     - 293.5 ps
-     - 279.1 ps
-     - 28.3 ps
-     - 268.6 to 281.2 ps
-     - 11.2 ps
-     - 109.1 ps
+     - 314.4 ps
+     - 282.4 ps
+     - 52.0 ps
+     - 276.5 to 289.7 ps
+     - 13.2 ps
+     - 121.7 ps
      - as above
    * - FF
-     - 255.1 ps
-     - 240.2 ps
-     - 26.9 ps
-     - 230.1 to 241.6 ps
-     - 9.6 ps
-     - 92.7 ps
+     - 274.3 ps
+     - 243.7 ps
+     - 46.6 ps
+     - 234.8 to 249.8 ps
+     - 12.8 ps
+     - 106.0 ps
      - as above
 
-The figures are the same in every mode, and SRAM clock pins are counted. The port register skew is sign-off's, over
-the 916 registers at the ``core_clk`` ports in the functional mode. The specification's limits are 350 ps of insertion
+The figures are the same in every mode. The insertion delay and the skew count the SRAM clock pins with the
+registers, while the mean counts the registers alone. The port register skew is sign-off's, over the 914 registers
+at the ``core_clk`` ports in the functional mode. The specification's limits are 350 ps of insertion
 delay and 80 ps of skew, so the insertion delay at SS is over (see Open items).
 
 Port budgets
@@ -254,7 +254,7 @@ which share ``ports.sdc``, ``reset.sdc`` and ``crossings.sdc``.
 ``tap_tdo`` and ``tap_tdo_en`` are launched on the falling edge of ``tck``, so 4,000 ps of the half period is left
 inside the block.
 
-.. list-table:: Port timing, r8e
+.. list-table:: Port timing, r9f2
    :header-rows: 1
 
    * - Check
@@ -262,12 +262,12 @@ inside the block.
      - Path
      - Source
    * - setup, ports, SS
-     - +25.9 ps
-     - ``m_axis_tready`` to the output slice's clock gate
-     - sign-off timing tables, ``runs/r8/path_classes.txt``
+     - +27.1 ps
+     - ``m_axis_tready`` to an output slice's clock gate (``egress.group[3].skid_gate``)
+     - sign-off timing tables, ``runs/r9f2/path_classes.txt``
    * - hold, ports, FF
-     - +5.8 ps
-     - ``s_axis_tdata[291]`` to its input register
+     - +6.1 ps
+     - ``s_axis_tdata[271]`` to its input register
      - as above
 
 Resets
@@ -340,7 +340,7 @@ latches, to ``scan_chains.txt`` in its build folder.
      - 0
      - ``rst_n`` low resets the core from the first rising edge
 
-.. list-table:: Scan chains, r8e final netlist
+.. list-table:: Scan chains, r9f2 final netlist
    :header-rows: 1
 
    * - Chains
@@ -350,22 +350,23 @@ latches, to ``scan_chains.txt`` in its build folder.
      - Source
    * - 0 to 14
      - 954 each
-     - one each on chains 1, 4, 7 and 12
+     - 47: 1 on chain 4, 2 each on 5, 6 and 7, 3 on 9, 10 on 10, 8 on 11, 9 on 12, 6 on 13, 4 on 14, none on
+       the others
      - the input as shifted in
      - ``make scan-report``
    * - 15
      - 953
-     - none
+     - 5
      - the input inverted
      - ``make scan-report``
    * - all 16
      - 15,263
-     - 4
+     - 52
      -
      - ``make scan-report``
 
-The chains were traced in the final netlist against the hand-off file, and a pattern was shifted through all 16
-chains in simulation (``make scan-flush``).
+The chains were traced in the final netlist against the hand-off file, and a pattern of 1,034 bits was shifted
+through all 16 chains in simulation (``make scan-flush``).
 
 TAP chaining
 ------------
@@ -432,7 +433,7 @@ register its regions again afterwards, while the QP table, the address table and
    * - first ``tck`` edge to the last status bit (TAP reset, IDCODE read, request, polls every 8 ``tck`` cycles,
        full status read)
      - 10,797 core cycles, against the specification's 50,000
-     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r8e3
+     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r9f2
 
 Power
 -----
@@ -441,7 +442,7 @@ Power is averaged over each testbench workload at TT in the functional mode. The
 without cell delays, so glitch power is left out. The macro figures add the specification's 5 mW for each 256x128 and 2 mW for each 64x64 (43 mW in all)
 to the power of the macros' own Liberty views, which is how sign-off reads its macro power setting.
 
-.. list-table:: Power, r8e3 (estimates)
+.. list-table:: Power, r9f2 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -451,14 +452,14 @@ to the power of the macros' own Liberty views, which is how sign-off reads its m
      - Leakage, included
      - Source
    * - sustained traffic (``test=workload``)
-     - 153.7 mW
-     - 42.7 mW (clock 12.5, registers 13.4, logic 16.8)
+     - 153.6 mW
+     - 42.5 mW (clock 12.5, registers 13.4, logic 16.6)
      - 111.0 mW (68.0 from their views, 43.0 added)
      - 2.0 mW
      - sign-off ``power``
    * - all-macro BIST (``test=mbist``)
      - 138.9 mW
-     - 28.3 mW (clock 10.4, registers 9.5, logic 8.3)
+     - 28.3 mW (clock 10.5, registers 9.5, logic 8.3)
      - 110.7 mW (67.7 from their views, 43.0 added)
      - 2.0 mW
      - ``make ir-bist``
@@ -471,7 +472,7 @@ are therefore the block's own share of a chip's IR budget. The drop of the chip'
 those feed points adds to them, because the drops of the levels add up, and the chip's budget must keep room for the
 block's share.
 
-.. list-table:: Static IR drop, r8e3 (estimates)
+.. list-table:: Static IR drop, r9f2 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -481,16 +482,16 @@ block's share.
      - Scaled to 1.25 times the power
      - Source
    * - sustained traffic
-     - 153.7 mW
+     - 153.6 mW
      - 1.54% (10.8 mV)
-     - 1.75% (12.3 mV)
-     - 1.92% VDD, 2.19% VSS
+     - 1.75% (12.2 mV)
+     - 1.92% VDD, 2.18% VSS
      - sign-off ``ir``
    * - all-macro BIST
      - 138.9 mW
      - 1.50% (10.5 mV)
      - 1.70% (11.9 mV)
-     - 1.87% VDD, 2.13% VSS
+     - 1.87% VDD, 2.12% VSS
      - ``make ir-bist``
 
 The worst VDD drop is at request window macro 7 and the worst VSS drop at request window macro 1, both in the upper
@@ -502,22 +503,27 @@ run.
 Open items
 ----------
 
-The last whole sign-off run, on r8e3, reads SIGNOFF FAIL on its routing check alone. Each miss stands in
-``signoff/pending`` with its figure.
+The last whole sign-off run, on r9f2, reads SIGNOFF FAIL on one pin for data slew and one for clock-pin slew, and
+every other check passes. Both are fixed in the ECO rounds, and run r9g, which makes the rounds again with the fixes,
+is not yet signed off. The insertion delay at SS stands in ``signoff/pending`` with its figure.
 
-.. list-table:: Open items, r8e3
+.. list-table:: Open items, r9f2
    :header-rows: 1
 
    * - Item
      - Measured
      - Limit
      - Where
-   * - M6 spacing to the clock trunk
-     - 14 markers between the trunk's wide wires and three signal nets at y = 53 um
-     - none
-     - sign-off ``routing``
+   * - data slew at SS
+     - 0.3224 ns on ``_083063_/B``, one pin
+     - 0.32 ns
+     - sign-off ``electrical``
+   * - clock-pin slew at TT
+     - 65.9 ps on ``jtag_tap.done_sync.stage2[0]_reg/CLK``, one pin
+     - 60 ps
+     - sign-off ``clocks``
    * - insertion delay at SS
-     - 371.8 ps
+     - 391.4 ps
      - 350 ps
      - ``make clock-report``
 
