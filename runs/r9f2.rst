@@ -97,6 +97,16 @@ r9g makes both rounds again on r9's finished database:
   (40 um) from the leaf buffer gets a BUFx4f halfway to it. On r9f2's database this took both synchronizer stages,
   each on a buffer of its own, at 37.7 ps and 36.0 ps of slew at SS on placement parasitics.
 
+Release run
+-----------
+
+A release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 17fe892 beside the project with an
+empty build folder, was started beside this sign-off run and stopped once its route stage had ended, because r9f2's
+two misses had made the ECO rounds at that commit out of date. The content stamps of every stage it made equal r9's,
+the last of them holding the SHA-256 of the routed database, so synthesis, floorplan, power grid, scan insertion,
+placement, the clock tree and routing repeated r9's databases byte for byte at 8 threads. Its route stage took
+6,384 s, with other runs on the machine.
+
 Not checked
 -----------
 
