@@ -189,6 +189,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not run again
      - 0 router; 0 in sign-off's routing check; DRC passes on 87 windows
      - not measured
+   * - **r9g2**
+     - 3841c26 (both ECO rounds again on r9); sign-off at 097cc3d
+     - ECO rounds, GDS and package; whole sign-off run
+     - not measured yet
+     - not measured
+     - not measured yet
+     - not run again
+     - 89 router after the first round, 0 after the second
+     - not measured
 
 Records
 -------
@@ -209,5 +218,6 @@ Records
    r9e
    r9f
    r9f2
+   r9g
    r9_scan
    r9_tree

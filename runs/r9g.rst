@@ -32,4 +32,35 @@ Second round
 ------------
 
 The second round started at -61.9 ps of setup under the flow SDC, from ``scan_mode`` as in r9f, and +3.9 ps of hold.
-It moved no clock buffer and gave no register a clock buffer.
+It moved no clock buffer and gave no register a clock buffer of its own. Setup repair resized 139 cells (123 of them
+Vt swaps) and cloned 3, the slew step upsized one driver, and hold repair inserted 3 buffers: 136 cells changed in
+all. Incremental routing of 258 nets went through in one pass, and the router's violations ran 1,807, 43, 22, 3, 3
+and 0. The round took 3,183 s. ``make views-commit RUN=r9g2 -j4`` then built the package in 4 min 20 s; the views
+check passes at all three corners, with setup within 0.01 ps at every port and hold at the outputs up to 23.9 ps
+better on the SS model (16.9 ps on TT, 13.3 ps on FF). The LEF abstract equals r9f2's, and the three models changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r9f (round 1)
+     - r9g (round 1)
+     - r9f2 (round 2)
+     - r9g2 (round 2)
+   * - cells added, resized or moved
+     - 308
+     - 348
+     - 160
+     - 136
+   * - router violations left
+     - 69
+     - 89
+     - 0
+     - 0
+   * - round time at 8 threads
+     - 4,779 s
+     - 4,371 s
+     - 3,252 s
+     - 3,183 s
+
+``r9g2/layout.png`` is r9g2's DEF drawn by ``scripts/layout_picture.py``.
