@@ -13,11 +13,12 @@ BIST registers are listed in the Kielder-MRA TAP and BIST register map. This doc
 place, supply, clock, constrain and test the block.
 
 The figures come from run r9f2, which is run r9 (commit ca3ceae) after the two ECO rounds of commit c7e37ba, and from
-the whole sign-off run on it at commit 17fe892. The committed LEF and Liberty views come from the same layout (views at
-commit be20b56), and that sign-off run found them equal to the package that it rebuilt. Every measured figure is in
-one of the tables marked with its source, so that a later run replaces them there. The block is not signed off, and its open items are listed at the end. The SRAM macros
-(``fakeram_256x128`` and ``fakeregfile_64x64``) have typical views only, so the power, the IR drop and every timing
-figure on a path through a macro are estimates.
+the whole sign-off run on it at commit 17fe892. The committed LEF and Liberty views come from run r9g2, in which both
+ECO rounds were made again on r9 at commit 3841c26 to mend r9f2's two one-pin slew misses. Its layout differs from
+r9f2's only in the cells and wires of those rounds, and the README gives its sign-off figures. Every measured figure
+is in one of the tables marked with its source, so that a later run replaces them there. The block is not signed off,
+and its open items are listed at the end. The SRAM macros (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical
+views only, so the power, the IR drop and every timing figure on a path through a macro are estimates.
 
 Outline
 -------

@@ -191,13 +191,13 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not measured
    * - **r9g2**
      - 3841c26 (both ECO rounds again on r9); sign-off at 097cc3d
-     - ECO rounds, GDS and package; whole sign-off run
-     - not measured yet
+     - whole sign-off run: SIGNOFF PASS; the own clock report fails on insertion delay
+     - +9.2 sign-off's, every mode and corner
      - not measured
-     - not measured yet
+     - +4.9 sign-off's
      - not run again
-     - 89 router after the first round, 0 after the second
-     - not measured
+     - 89 router after the first round, 0 after the second; 0 in sign-off's routing check; DRC passes on 87 windows
+     - 11,975 cells, 78,084 placed
 
 Records
 -------

@@ -64,3 +64,61 @@ better on the SS model (16.9 ps on TT, 13.3 ps on FF). The LEF abstract equals r
      - 3,183 s
 
 ``r9g2/layout.png`` is r9g2's DEF drawn by ``scripts/layout_picture.py``.
+
+Sign-off
+--------
+
+The closing run is ``make signoff SIGNOFF_FLAGS=--record`` in the same clone, brought to commit 097cc3d (the views of
+r9g2 committed) with its tracked files' dates set to their last commits; every stage and the package were taken over
+by content. The sign-off run took 3,429 s, with the own checks beside it.
+
+.. code-block:: text
+
+   PASS  electrical   31 of 31 items passed, 1679 s
+   PASS  slack        102 of 102 items passed, 1686 s
+   PASS  clocks       40 of 40 items passed, 3427 s
+   SIGNOFF PASS kielder_mra: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``make signoff`` still exits with an error, because the project's clock report fails on insertion delay at SS in
+every mode (391.5 ps against 350 ps; skew 60.9 ps). Every other own check passes: SLVT share (5.1%), the scan report
+and scan flush (16 chains of 953 or 954 flops, 52 lockup latches, 1,034 bits), xcheck on the RTL and the final
+netlist, ir-bist (1.50% VDD, 1.70% VSS at 138.9 mW) and the register map. ``r9g2/`` holds the verdict lines, the worst
+path of each class, the own checks' verdicts and the gatesim BIST lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r9f2
+     - r9g2
+   * - verdict
+     - SIGNOFF FAIL (clocks, electrical)
+     - SIGNOFF PASS
+   * - setup WNS
+     - +9.7 ps
+     - +9.2 ps, into window macro 0's read address from the P1 row select
+   * - hold WNS
+     - +4.9 ps
+     - +4.9 ps
+   * - worst data slew, SS
+     - 0.3224 ns (1 pin over)
+     - 0.306 ns
+   * - worst clock-pin slew, TT
+     - 65.9 ps (1 pin over)
+     - 41.9 ps
+   * - IR drop, sustained traffic (VDD, VSS)
+     - 1.54%, 1.75%
+     - 1.54%, 1.75% at 153.5 mW
+   * - insertion delay, skew at SS (clock report)
+     - 391.4 ps, 60.7 ps
+     - 391.5 ps, 60.9 ps
+   * - cells in the final netlist
+     - 78,094
+     - 78,098
+
+Not checked
+-----------
+
+The ECO rounds of this run were made on a copy of r9's stages, and no run from an empty build folder has made r9g2
+yet; the release run at commit 17fe892 repeated r9 through routing only (record r9f2). The integration notes still give
+r9f2's figures.

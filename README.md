@@ -6,48 +6,45 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r9f2, run r9 after two ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r9f2/layout.png)
+![Routed layout of run r9g2, run r9 after two ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r9g2/layout.png)
 
-The block is **not signed off**. The last whole sign-off run, `make signoff` from a clean checkout of commit 17fe892
-on r9f2 (run r9 after two ECO rounds of commit c7e37ba), reads SIGNOFF FAIL on two pins: data slew of 0.3224 ns
-against 0.32 ns at SS on `_083063_/B`, and clock-pin slew of 65.9 ps against 60 ps at TT on the TAP's done
-synchronizer (runs/r9f2.rst). Every other check of that run passes, among them setup (+9.7 ps) and hold (+4.9 ps) in
-all five modes at SS, TT and FF, routing with no marker left beside the clock trunk, IR drop, DRC on its sampled
-windows, LVS as far as the kit allows, equivalence with the RTL, and BIST and the bench on the final netlist. Both
-misses are fixed at their causes in the ECO rounds (design review T8 and T9), and run r9g makes the two rounds again
-on r9 with them. The project's clock report gives 391.4 ps of insertion delay at SS on r9f2 against 350 ps
-(signoff/pending).
+The block is **not signed off**. Sign-off reads SIGNOFF PASS on r9g2 (run r9 after the two ECO rounds of commit 3841c26),
+in one `make signoff` from a clean checkout of commit 097cc3d beside the project (runs/r9g.rst). The project's clock
+report still gives 391.5 ps of insertion delay at SS against the specification's 350 ps (signoff/pending), so the
+project's own checks do not all pass. The previous whole sign-off run, on r9f2, failed on one data-slew pin and one
+clock pin (runs/r9f2.rst). Both were fixed at their causes in the ECO rounds (design review T8 and T9), and on r9g2
+both pass: the worst data slew is 0.306 ns at SS and the worst clock-pin slew 41.9 ps at TT.
 
 ## Targets
 
-Layout and sign-off figures come from the whole sign-off run on r9f2 unless marked: r9 was made at commit ca3ceae, its
-two ECO rounds at commit c7e37ba (runs/r9.rst, runs/r9f.rst), and the sign-off run, with the own checks beside it,
-at commit 17fe892 (runs/r9f2.rst).
+Layout and sign-off figures come from the whole sign-off run on r9g2 unless marked: r9 was made at commit ca3ceae
+(runs/r9.rst), its two ECO rounds at commit 3841c26, and the sign-off run, with the own checks beside it, at commit
+097cc3d (runs/r9g.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup +9.7 ps, worst at SS into window macro 2's read address; every mode and corner passes; extracted, 5% OCV | signoff, r9f2 |
-| Hold at SS, TT and FF, every mode | 0 or more | +4.9 ps at FF | signoff, r9f2 |
+| Clock | 1.0625 GHz (0.941 ns) | setup +9.2 ps, worst at SS into window macro 0's read address; every mode and corner passes; extracted, 5% OCV | signoff, r9g2 |
+| Hold at SS, TT and FF, every mode | 0 or more | +4.9 ps at FF | signoff, r9g2 |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
-| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim` on r9f2's netlist |
-| Insertion delay, skew | 350 ps, 80 ps | 391.4 ps and 60.7 ps at SS (insertion over), 314.4 and 52.0 at TT, 274.3 and 46.6 at FF, SRAM clock pins counted | `make clock-report`, r9f2 |
-| Clock-pin slew | 60 ps | 65.9 ps at TT on `jtag_tap.done_sync.stage2[0]_reg/CLK`, 1 of 15,505 clock pins over (fails) | signoff `clocks`, r9f2 |
-| SLVT share | 25% of cells or less | 5.1% of the final netlist's 78,094 cells | `make slvt-share`, r9f2 |
-| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r9f2 |
-| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 52 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r9f2 |
-| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.2 mV) at 153.6 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD and 1.70% VSS at 138.9 mW | signoff; `make ir-bist`, r9f2 |
-| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no marker in sign-off's routing check | signoff, r9f2 |
-| Slew | 0.32 ns | 0.3224 ns at SS on `_083063_/B`, 1 pin over (fails) | signoff, r9f2 |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r9f2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r9f2 |
-| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 78,094 in the final netlist | signoff; `make slvt-share`, r9f2 |
+| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim` on r9g2's netlist |
+| Insertion delay, skew | 350 ps, 80 ps | 391.5 ps and 60.9 ps at SS (insertion over), 314.5 and 52.1 at TT, 274.4 and 46.6 at FF, SRAM clock pins counted | `make clock-report`, r9g2 |
+| Clock-pin slew | 60 ps | 41.9 ps at TT, worst at `m_axis_tdata[247]_reg/CLK`; 0 of 15,505 clock pins over | signoff `clocks`, r9g2 |
+| SLVT share | 25% of cells or less | 5.1% of the final netlist's 78,098 cells | `make slvt-share`, r9g2 |
+| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r9g2 |
+| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 52 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r9g2 |
+| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.2 mV) at 153.5 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD and 1.70% VSS at 138.9 mW | signoff; `make ir-bist`, r9g2 |
+| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no marker in sign-off's routing check | signoff, r9g2 |
+| Slew | 0.32 ns | 0.306 ns worst, at SS on `_063040_/A1` | signoff, r9g2 |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r9g2 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r9g2 |
+| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 78,098 in the final netlist | signoff; `make slvt-share`, r9g2 |
 
-Exit criterion 2 (scan) stands on the final netlist of r9f2: 16 chains of 953 or 954 flops with 52 lockup latches,
+Exit criterion 2 (scan) stands on the final netlist of r9g2: 16 chains of 953 or 954 flops with 52 lockup latches,
 traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist:
 sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles; two more
 runs inject defects into a macro of each type and pass their checks of the status that BIST reports
-(runs/r9f2/gatesim_mbist.txt). The SRAMs have typical views only, so their timing at SS and FF, the power and the IR
+(runs/r9g2/gatesim_mbist.txt). The SRAMs have typical views only, so their timing at SS and FF, the power and the IR
 drop are estimates.
 
 ## Status
@@ -55,34 +52,33 @@ drop are estimates.
 Closed: the interface specification, the design plan with its derived sizes, the design review table, the register
 map and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
 reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO rounds,
-and the hand-off package (`make views`, see below). On r9f2 every sign-off check but two one-pin slew misses passes;
-its figures are in runs/signoff.csv. The cause of r8e3's routing markers is fixed in the ECO stage (design review T7),
-and sign-off's routing check passes on r9f2. A BIST run with stuck-at-0 defects now catches mutant 13.
+and the hand-off package (`make views`, see below). On r9g2 every sign-off check passes (SIGNOFF PASS), and of the project's own checks only the clock report fails, on insertion delay. Its figures are in runs/signoff.csv. A BIST run with
+stuck-at-0 defects now catches mutant 13.
 
 Open:
 
-- The closing run. r9g, r9's two ECO rounds made again at commit 3841c26 with the fixes for r9f2's two misses
-  (design review T8 and T9), has not yet been signed off; its views are not yet committed.
-- The project's clock report gives 391.4 ps of insertion delay at SS on r9f2 (r8e3: 371.8 ps) against 350 ps (in
-  signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
+- The project's clock report gives 391.5 ps of insertion delay at SS on r9g2 (r9f2: 391.4 ps, r8e3: 371.8 ps) against
+  350 ps (in signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
   at SS before routing, but each lost setup or hold against r8's tree at global route (runs/r9_tree.rst), so the
   tree is still r8's.
-- The ECO router leaves 68 or 69 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
-  r9f), whose cause is not found; sign-off's routing check does not show them, and its DRC samples windows only.
+- The ECO router leaves 68 to 89 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
+  r9f, r9g), which the second round clears; their cause is not found, and sign-off's routing check does not show
+  them, and its DRC samples windows only.
 - ECO setup repair leaves `scan_mode` free, so it also works on paths that no sign-off mode has (runs/r9f.rst).
 - An ECO round takes 45 to 80 minutes at 8 threads, since the router's first two iterations cover the whole die.
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
-  It is again the worst setup path of r9f2 (+9.7 ps). The mbist path into `newest_span` (-2.1 ps on r8e) was met the
-  same way.
+  It is again the worst setup path of r9f2 (+9.7 ps) and r9g2 (+9.2 ps). The mbist path into `newest_span` (-2.1 ps
+  on r8e) was met the same way.
 - Release 1.0 is not made (see below).
+- The integration notes give r9f2's figures, while the committed views are r9g2's.
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
 VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing test.
 
 Known weaknesses: one of the 30 and two of the 20 control mutants survive in the default draw (sign-off's function
-checks at commit c7e37ba). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
+checks of r9g2's run). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
 by a BIST run with stuck-at-0 defects. The three survivors change a register that no port can show under the inputs
 that the specification allows, for the reasons in the table below, and none of them changed a port in a comparison of
 every port in every cycle of all ten runs of the time, with and without the mutant. That is an argument with
@@ -137,12 +133,13 @@ detailed routing gave r9's databases again, byte for byte by the content stamps 
 
 | Item | State |
 |---|---|
-| Function: bench, coverage, mutants, gatesim of the final netlist | closed (r9f2) |
-| Setup, hold, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on r9f2 |
-| Data slew and clock-pin slew | open: one pin each fails on r9f2; fixed in the ECO rounds, r9g not yet signed off |
-| Insertion delay at SS | open: 391.4 ps (r9f2) against 350 ps |
-| Hand-off package and its views check | closed on r9f2 (`make views`; the rebuilt check passed in its sign-off run) |
-| Register map, integration notes, scan definitions | closed |
+| Function: bench, coverage, mutants, gatesim of the final netlist | closed (r9g2) |
+| Setup, hold, slew, clock-pin slew, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on r9g2 (SIGNOFF PASS) |
+| Insertion delay at SS | open: 391.5 ps (r9g2) against 350 ps |
+| Hand-off package and its views check | closed on r9g2 (`make views`; the rebuilt check passed in its sign-off run) |
+| Register map, scan definitions | closed |
+| Integration notes | figures from r9f2, not yet from r9g2 |
+| Release run from an empty build folder | not made at the head; at 17fe892 it repeated r9 through routing and was stopped |
 
 The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the package
 and the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
@@ -221,9 +218,9 @@ with sign-off's SPEF already at hand, `make views -j 2` took 5 min 41 s, most of
 
 `make views-commit` copies the abstract and the three models to views/. Sign-off's rebuilt check compares them with
 the package of its own run, so `make signoff` builds the package before the sign-off run. The committed views are
-r9f2's; sign-off's rebuilt check passed on them in r9f2's whole sign-off run. On r9f2 the models agree with the netlist
-within 0.01 ps in setup at every port, and hold at the outputs reads up to 23.8 ps better on the SS model, 16.9 ps on
-TT and 13.2 ps on FF.
+r9g2's; sign-off's rebuilt check passed on them in r9g2's whole sign-off run. On r9g2 the models agree with the netlist
+within 0.01 ps in setup at every port, and hold at the outputs reads up to 23.9 ps better on the SS model, 16.9 ps on
+TT and 13.3 ps on FF.
 
 ## Layout of the repository
 
