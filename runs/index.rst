@@ -197,7 +197,7 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - +4.9 sign-off's
      - not run again
      - 89 router after the first round, 0 after the second; 0 in sign-off's routing check; DRC passes on 87 windows
-     - 11,975 cells, 78,084 placed
+     - 11,975 in cells (sign-off, macros apart); 78,084 cells placed
 
 Records
 -------
