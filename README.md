@@ -126,8 +126,8 @@ Release 1.0 is not made. It will be the hand-off package of one `make signoff` f
 clone that stands beside the lock's folder, with `signoff run signoff/kielder_mra.toml -D build=build/kielder_mra/eco2
 --release` last, at a commit whose views/ equal that run's package. The run must repeat the layout whose views are
 committed, so it runs at the flow's 8 threads. From nothing it takes about 2 h 10 min to the finished database (r9),
-45 to 80 min for each ECO round (r9f, r9g) and 57 to 80 min for the sign-off run with the own checks beside it (r9g2, r9f2).
-A release run from an empty build folder at commit 17fe892 (`make signoff SIGNOFF_FLAGS=--release`) was stopped
+45 to 80 min for each ECO round (r9f, r9g) and 57 to 80 min for the sign-off run with the own checks beside it (r9g2,
+r9f2). A release run from an empty build folder at commit 17fe892 (`make signoff SIGNOFF_FLAGS=--release`) was stopped
 after its route stage, once r9f2's two misses had made its ECO rounds out of date. Every stage from synthesis to
 detailed routing gave r9's databases again, byte for byte by the content stamps (runs/r9f2.rst). On r9g2 sign-off
 passes, but the project's clock report does not, so release 1.0 waits on the insertion delay or on its row in
