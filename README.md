@@ -8,12 +8,12 @@ about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout of run r9g2, run r9 after two ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r9g2/layout.png)
 
-The block is **not signed off**. Sign-off reads SIGNOFF PASS on r9g2 (run r9 after the two ECO rounds of commit 3841c26),
-in one `make signoff` from a clean checkout of commit 097cc3d beside the project (runs/r9g.rst). The project's clock
-report still gives 391.5 ps of insertion delay at SS against the specification's 350 ps (signoff/pending), so the
-project's own checks do not all pass. The previous whole sign-off run, on r9f2, failed on one data-slew pin and one
-clock pin (runs/r9f2.rst). Both were fixed at their causes in the ECO rounds (design review T8 and T9), and on r9g2
-both pass: the worst data slew is 0.306 ns at SS and the worst clock-pin slew 41.9 ps at TT.
+The block is **not signed off**. Sign-off reads SIGNOFF PASS on r9g2 (run r9 after the two ECO rounds of commit
+3841c26), in one `make signoff` from a clean checkout of commit 097cc3d beside the project (runs/r9g.rst). The
+project's clock report still gives 391.5 ps of insertion delay at SS against the specification's 350 ps
+(signoff/pending), so the project's own checks do not all pass. The previous whole sign-off run, on r9f2, failed on
+one data-slew pin and one clock pin (runs/r9f2.rst). Both were fixed at their causes in the ECO rounds (design review
+T8 and T9), and on r9g2 both pass: the worst data slew is 0.306 ns at SS and the worst clock-pin slew 41.9 ps at TT.
 
 ## Targets
 
@@ -49,11 +49,12 @@ drop are estimates.
 
 ## Status
 
-Closed: the interface specification, the design plan with its derived sizes, the design review table, the register
-map and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
-reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO rounds,
-and the hand-off package (`make views`, see below). On r9g2 every sign-off check passes (SIGNOFF PASS), and of the project's own checks only the clock report fails, on insertion delay. Its figures are in runs/signoff.csv. A BIST run with
-stuck-at-0 defects now catches mutant 13.
+Closed: the interface specification, the design plan with its derived sizes, the design review table, the register map
+and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
+reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO
+rounds, and the hand-off package (`make views`, see below). On r9g2 every sign-off check passes (SIGNOFF PASS), and of
+the project's own checks only the clock report fails, on insertion delay. Its figures are in runs/signoff.csv. A BIST
+run with stuck-at-0 defects now catches mutant 13.
 
 Open:
 
