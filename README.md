@@ -103,19 +103,19 @@ detailed router still walks the whole die twice, whatever changed: its first two
 tile, so a round takes 45 to 80 minutes at 8 threads (r8e2, r9f). Skipping pin access, when every changed cell has a
 placed twin whose stored access points it takes, saves about 13 of them. Holding every other net as special wiring
 stopped the router (DRT-0053), so a round of minutes is not built. When incremental routing stops with DRT-1231, the
-round clears the nets around the named cell and routes again, which costs a second pass over the die (r9f). The
-router also leaves 68 or 69 violations of its own beside supply straps on M3 and M4 after r9's first round, both when
-it routed every signal net again (r9e) and when it routed incrementally (r9f); their cause is not found. Setup repair
-in an ECO round does not rebuffer, and it holds `scan_en` low but leaves `scan_mode` free as the flow SDC does, so it
+round clears the nets around the named cell and routes again, which costs a second pass over the die (r9f). The router
+also leaves 68 or 69 violations of its own beside supply straps on M3 and M4 after r9's first round, both when it
+routed every signal net again (r9e) and when it routed incrementally (r9f); their cause is not found. Setup repair in
+an ECO round does not rebuffer, and it holds `scan_en` low but leaves `scan_mode` free as the flow SDC does, so it
 also repairs paths from `scan_mode` that no sign-off mode has: on r9f's first round, the flow SDC's worst path (-61.8
 ps at SS) runs from `scan_mode`, while with both held low the worst is +6.3 ps. The tree script moves SRAM clock
 buffers up onto second-level tree nets when they run late; on r7e one such net carried 57 fF with 0.35 ns of slew and
-set the worst setup path. Once the extraction is read, `repair_design` weighs its fixes on wire-load models (EST-0027), so
-the ECO rounds judge slew on the extraction with a script of their own, which upsizes a driver or, where the flow may
-use no larger cell, buffers it once; after a buffer went in, the driver still read its old slew, for a reason not
-found (runs/r9f2.rst). A whole sign-off run from a clone compares the lock only where the clone stands
-beside the lock's folder; r8e's clone did not. CI took about 25 minutes at the last landing, with the function checks
-and the flow one after the other; they now run side by side.
+set the worst setup path. Once the extraction is read, `repair_design` weighs its fixes on wire-load models
+(EST-0027), so the ECO rounds judge slew on the extraction with a script of their own, which upsizes a driver or,
+where the flow may use no larger cell, buffers it once; after a buffer went in, the driver still read its old slew,
+for a reason not found (runs/r9f2.rst). A whole sign-off run from a clone compares the lock only where the clone
+stands beside the lock's folder; r8e's clone did not. CI took about 25 minutes at the last landing, with the function
+checks and the flow one after the other; they now run side by side.
 
 The TAP has the standard controller, BYPASS and IDCODE, but no boundary-scan register and no EXTEST, SAMPLE or
 PRELOAD, and code 0000 selects BYPASS. BIST_STATUS gives each macro a fail bit and a first failing address; a macro
