@@ -12,13 +12,12 @@ Ports, formats, registers and behaviour are specified in the Kielder-MRA interfa
 BIST registers are listed in the Kielder-MRA TAP and BIST register map. This document gives what the chip needs to
 place, supply, clock, constrain and test the block.
 
-The figures come from run r9f2, which is run r9 (commit ca3ceae) after the two ECO rounds of commit c7e37ba, and from
-the whole sign-off run on it at commit 17fe892. The committed LEF and Liberty views come from run r9g2, in which both
-ECO rounds were made again on r9 at commit 3841c26 to mend r9f2's two one-pin slew misses. Its layout differs from
-r9f2's only in the cells and wires of those rounds, and the README gives its sign-off figures. Every measured figure
-is in one of the tables marked with its source, so that a later run replaces them there. The block is not signed off,
-and its open items are listed at the end. The SRAM macros (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical
-views only, so the power, the IR drop and every timing figure on a path through a macro are estimates.
+The figures and the committed LEF and Liberty views come from run r9g2, which is run r9 (commit ca3ceae) after two ECO
+rounds made at commit 3841c26, and from the whole sign-off run on it at commit 097cc3d. Every measured figure is in one
+of the tables marked with its source, so that a later run replaces them there. Sign-off passes on r9g2, but the block
+is not signed off, because the project's clock report fails on insertion delay. The open items are listed at the end.
+The SRAM macros (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical views only, so the power, the IR drop and
+every timing figure on a path through a macro are estimates.
 
 Outline
 -------
@@ -49,11 +48,11 @@ and M9.
 Pins
 ----
 
-Every pin lies on the die edge. Positions are pin centres in the routed layout of r9f2, measured from the die's
+Every pin lies on the die edge. Positions are pin centres in the routed layout of r9g2, measured from the die's
 southwest corner. The bits of a bus are spread over the range in the order that the pin placer chose, which the LEF
 abstract gives bit by bit.
 
-.. list-table:: Pins, r9f2
+.. list-table:: Pins, r9g2
    :header-rows: 1
 
    * - Pins
@@ -156,7 +155,7 @@ The parser's and writer's port registers must be balanced with the block's own. 
 of the clock at the block's registers, so the chip must deliver ``core_clk`` to the parser's and writer's registers at
 that mean arrival, measured from the block's ``core_clk`` pin.
 
-.. list-table:: Clock arrival, r9f2
+.. list-table:: Clock arrival, r9g2
    :header-rows: 1
 
    * - Corner
@@ -168,27 +167,27 @@ that mean arrival, measured from the block's ``core_clk`` pin.
      - ``tck`` mean
      - Source
    * - SS
-     - 391.4 ps
-     - 357.0 ps
-     - 60.7 ps
-     - 354.8 to 365.6 ps
-     - 14.9 ps
+     - 391.5 ps
+     - 356.9 ps
+     - 60.9 ps
+     - 354.9 to 366.0 ps
+     - 14.8 ps
      - 156.1 ps
      - ``make clock-report``; port registers and ``tck`` from sign-off
    * - TT
-     - 314.4 ps
+     - 314.5 ps
      - 282.4 ps
-     - 52.0 ps
-     - 276.5 to 289.7 ps
-     - 13.2 ps
+     - 52.1 ps
+     - 276.5 to 290.0 ps
+     - 13.3 ps
      - 121.7 ps
      - as above
    * - FF
-     - 274.3 ps
+     - 274.4 ps
      - 243.7 ps
      - 46.6 ps
-     - 234.8 to 249.8 ps
-     - 12.8 ps
+     - 234.8 to 250.1 ps
+     - 12.9 ps
      - 106.0 ps
      - as above
 
@@ -255,7 +254,7 @@ which share ``ports.sdc``, ``reset.sdc`` and ``crossings.sdc``.
 ``tap_tdo`` and ``tap_tdo_en`` are launched on the falling edge of ``tck``, so 4,000 ps of the half period is left
 inside the block.
 
-.. list-table:: Port timing, r9f2
+.. list-table:: Port timing, r9g2
    :header-rows: 1
 
    * - Check
@@ -263,11 +262,11 @@ inside the block.
      - Path
      - Source
    * - setup, ports, SS
-     - +27.1 ps
+     - +26.7 ps
      - ``m_axis_tready`` to an output slice's clock gate (``egress.group[3].skid_gate``)
-     - sign-off timing tables, ``runs/r9f2/path_classes.txt``
+     - sign-off timing tables, ``runs/r9g2/path_classes.txt``
    * - hold, ports, FF
-     - +6.1 ps
+     - +6.9 ps
      - ``s_axis_tdata[271]`` to its input register
      - as above
 
@@ -341,7 +340,7 @@ latches, to ``scan_chains.txt`` in its build folder.
      - 0
      - ``rst_n`` low resets the core from the first rising edge
 
-.. list-table:: Scan chains, r9f2 final netlist
+.. list-table:: Scan chains, r9g2 final netlist
    :header-rows: 1
 
    * - Chains
@@ -434,7 +433,7 @@ register its regions again afterwards, while the QP table, the address table and
    * - first ``tck`` edge to the last status bit (TAP reset, IDCODE read, request, polls every 8 ``tck`` cycles,
        full status read)
      - 10,797 core cycles, against the specification's 50,000
-     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r9f2
+     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r9g2
 
 Power
 -----
@@ -443,7 +442,7 @@ Power is averaged over each testbench workload at TT in the functional mode. The
 without cell delays, so glitch power is left out. The macro figures add the specification's 5 mW for each 256x128 and 2 mW for each 64x64 (43 mW in all)
 to the power of the macros' own Liberty views, which is how sign-off reads its macro power setting.
 
-.. list-table:: Power, r9f2 (estimates)
+.. list-table:: Power, r9g2 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -453,7 +452,7 @@ to the power of the macros' own Liberty views, which is how sign-off reads its m
      - Leakage, included
      - Source
    * - sustained traffic (``test=workload``)
-     - 153.6 mW
+     - 153.5 mW
      - 42.5 mW (clock 12.5, registers 13.4, logic 16.6)
      - 111.0 mW (68.0 from their views, 43.0 added)
      - 2.0 mW
@@ -473,7 +472,7 @@ are therefore the block's own share of a chip's IR budget. The drop of the chip'
 those feed points adds to them, because the drops of the levels add up, and the chip's budget must keep room for the
 block's share.
 
-.. list-table:: Static IR drop, r9f2 (estimates)
+.. list-table:: Static IR drop, r9g2 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -483,7 +482,7 @@ block's share.
      - Scaled to 1.25 times the power
      - Source
    * - sustained traffic
-     - 153.6 mW
+     - 153.5 mW
      - 1.54% (10.8 mV)
      - 1.75% (12.2 mV)
      - 1.92% VDD, 2.18% VSS
@@ -504,29 +503,37 @@ run.
 Open items
 ----------
 
-The last whole sign-off run, on r9f2, reads SIGNOFF FAIL on one pin for data slew and one for clock-pin slew, and
-every other check passes. Both are fixed in the ECO rounds, and run r9g, which makes the rounds again with the fixes,
-is not yet signed off. The insertion delay at SS stands in ``signoff/pending`` with its figure.
+The whole sign-off run on r9g2 reads SIGNOFF PASS, and each of its 29 checks that apply passes. Data slew (worst
+0.306 ns at SS against 0.32 ns) and clock-pin slew (worst 41.9 ps at TT against 60 ps) are met on every pin. The
+block is not signed off because of the items below. The insertion delay at SS stands in ``signoff/pending`` with its
+figure.
 
-.. list-table:: Open items, r9f2
+.. list-table:: Open items, r9g2
    :header-rows: 1
 
    * - Item
      - Measured
      - Limit
      - Where
-   * - data slew at SS
-     - 0.3224 ns on ``_083063_/B``, one pin
-     - 0.32 ns
-     - sign-off ``electrical``
-   * - clock-pin slew at TT
-     - 65.9 ps on ``jtag_tap.done_sync.stage2[0]_reg/CLK``, one pin
-     - 60 ps
-     - sign-off ``clocks``
    * - insertion delay at SS
-     - 391.4 ps
+     - 391.5 ps in every mode
      - 350 ps
      - ``make clock-report``
+   * - worst setup path, from the P1 row select to the read address of window macro 0
+     - +9.2 ps at SS (estimate)
+     - 0 ps
+     - sign-off timing tables, ``runs/r9g2/path_classes.txt``
+
+The ECO rounds met the P1 row path by sizing cells, not at its cause. A register for the row would need the
+lowest-hit pick in P0 or one more cycle of latency.
+
+An ECO round takes about an hour at the flow's 8 threads (73 and 53 minutes for the two rounds of r9g2), because the
+detailed router's first two iterations cover the whole die however small the change is. A late change at the block's
+boundary costs at least that much for each round, before its sign-off run.
+
+Release 1.0 has not been made. Its run must start from an empty build folder and repeat the layout whose views are
+committed, and no such run has made r9g2, whose ECO rounds were made on a copy of r9's earlier stages. The release
+also waits on the insertion delay, or on its row in ``signoff/pending`` being accepted as the release's open item.
 
 Sign-off's DRC ran on 87 of the die's 435 windows, and its LVS traced the metal and vias to the cells' pins, since
 the kit has no LVS deck. Both took the SRAM macros as black boxes of their LEF pins. The SRAM timing, the power and the
