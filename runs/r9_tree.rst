@@ -207,3 +207,45 @@ Not checked
 No trial was routed in detail or signed off. The trials measured the func mode only. The probe ran before any repair at
 global route, as r8's did. The default tree was run again at commit 7461fec and gave T0's figures to the 0.1 ps
 (r9tree/trials.txt holds the run at the earlier commit).
+Routed tree of r9g2
+-------------------
+
+The routed tree of r9g2 (r8's tree on r9's placement, after both ECO rounds) was compared stage by stage with the tree
+stage's own estimate on r9's ``4_cts.odb`` (``r9tree/arrival_compare.tcl``, nominal delays at SS without derate, one
+thread, run on both databases; ``r9tree/routed_vs_estimate.txt``). Routing adds 17.7 ps to the median register and
+35.7 ps to the latest one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late arrival at SS, no derate (ps)
+     - Earliest
+     - Median
+     - 90th percentile
+     - Latest
+   * - estimate after the tree stage (r9)
+     - 318.5
+     - 347.5
+     - 354.1
+     - 363.7
+   * - extracted, routed (r9g2)
+     - 338.8
+     - 365.2
+     - 374.0
+     - 399.4
+
+The tree stage padded every branch towards the gated descriptor registers, which set the target (371 ps at the
+tree's own estimate, delay rounds in ``logs/cts.log``). The latest registers after routing are not gated ones. They
+hang on the east register tap t11, which carries three BUFx2 delay cells (57 ps) from that padding. On the path to
+``lookup_pipeline.p6_stored_address[30]_reg`` the second split's wire adds 14.5 ps over the estimate and the leaf
+buffer ``clkbuf_leaf_22``, fed over about 30 um from its level-4 driver, adds 20.5 ps, so the padded branch grows by
+37.5 ps against 20.7 ps for the latest gated register (``descriptor_buffer.entry[9].data[100]_reg``), whose growth is
+spread evenly over its thirteen stages. The clock report's 391.5 ps is the mean of that register's early and late
+arrivals with the 5% derates.
+
+A tree that meets 350 ps after routing therefore needs its latest branch at about 315 ps at the tree stage's estimate,
+which agrees with J7 and J8 above. Three changes follow from this and have not been tried: clock gates cloned for each
+cluster of their registers, so that the gated branches lose two or three tree levels and stop setting the padding
+target; register taps placed in their clusters rather than on the trunk's row; and leaf feeds kept short, or modelled
+on the layers that they are routed on, so that the balance made at the tree stage holds after routing. Each needs a
+routed run with its ECO rounds to judge.
