@@ -61,7 +61,8 @@ Open:
 - The project's clock report gives 391.5 ps of insertion delay at SS on r9g2 (r9f2: 391.4 ps, r8e3: 371.8 ps) against
   350 ps (in signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
   at SS before routing, but each lost setup or hold against r8's tree at global route (runs/r9_tree.rst), so the
-  tree is still r8's.
+  tree is still r8's. On r9g2, routing added 17.7 ps to the median register's arrival and 35.7 ps to the latest,
+  which hangs on a register tap padded with three delay cells (runs/r9_tree.rst, section on r9g2's routed tree).
 - The ECO router leaves 68 to 89 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
   r9f, r9g), which the second round clears; their cause is not found, and sign-off's routing check does not show
   them, and its DRC samples windows only.
@@ -72,7 +73,6 @@ Open:
   It is again the worst setup path of r9f2 (+9.7 ps) and r9g2 (+9.2 ps). The mbist path into `newest_span` (-2.1 ps
   on r8e) was met the same way.
 - Release 1.0 is not made (see below).
-- The integration notes give r9f2's figures, while the committed views are r9g2's.
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
@@ -141,7 +141,7 @@ signoff/pending being accepted as the release's open item.
 | Insertion delay at SS | open: 391.5 ps (r9g2) against 350 ps |
 | Hand-off package and its views check | closed on r9g2 (`make views`; the rebuilt check passed in its sign-off run) |
 | Register map, scan definitions | closed |
-| Integration notes | figures from r9f2, not yet from r9g2 |
+| Integration notes | closed, figures from r9g2 |
 | Release run from an empty build folder | not made at the head; at 17fe892 it repeated r9 through routing and was stopped |
 
 The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the package
