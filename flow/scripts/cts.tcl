@@ -468,7 +468,11 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
       dict set branches $branch [mean [lmap {net value} $entries { set value }]]
     }
   }
-  set target [tcl::mathfunc::max {*}[dict values $branches]]
+  # At CTS_TRIM_TARGET first the target stays at the first round's latest branch, since a delay
+  # buffer often adds more than a step and a target taken afresh creeps up by that overshoot.
+  if {$round == 1 || $::env(CTS_TRIM_TARGET) ne "first"} {
+    set target [tcl::mathfunc::max {*}[dict values $branches]]
+  }
   set delayed 0
   dict for {branch latency} $branches {
     if {$latency >= $target - $trim_step} {
