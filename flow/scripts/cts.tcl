@@ -465,7 +465,14 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
   set branches {}
   dict for {branch entries} [register_latencies] {
     if {$branch ne ""} {
-      dict set branches $branch [mean [lmap {net value} $entries { set value }]]
+      set values [lmap {net value} $entries { set value }]
+      # at CTS_TRIM_BY latest a branch is judged by its latest register, so that a branch with a
+      # wide spread is not padded past the insertion delay of the others
+      if {$::env(CTS_TRIM_BY) eq "latest"} {
+        dict set branches $branch [tcl::mathfunc::max {*}$values]
+      } else {
+        dict set branches $branch [mean $values]
+      }
     }
   }
   # At CTS_TRIM_TARGET first the target stays at the first round's latest branch, since a delay
