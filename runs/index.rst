@@ -198,6 +198,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not run again
      - 89 router after the first round, 0 after the second; 0 in sign-off's routing check; DRC passes on 87 windows
      - 11,975 in cells (sign-off, macros apart); 78,084 cells placed
+   * - **r10tree**
+     - c85e1fc (tree trials on r9's placement)
+     - clock tree without repair
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
 
 Records
 -------
@@ -221,3 +230,4 @@ Records
    r9g
    r9_scan
    r9_tree
+   r10_tree
