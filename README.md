@@ -63,6 +63,9 @@ Open:
   at SS before routing, but each lost setup or hold against r8's tree at global route (runs/r9_tree.rst), so the
   tree is still r8's. On r9g2, routing added 17.7 ps to the median register's arrival and 35.7 ps to the latest,
   which hangs on a register tap padded with three delay cells (runs/r9_tree.rst, section on r9g2's routed tree).
+  Copies of the large clock gates for each cluster of their registers, a held padding target and branches judged by
+  their latest register took the tree stage's figure on r9's placement from 356.5 to 324.4 ps (runs/r10_tree.rst),
+  which would still land near 359 ps after routing; those settings are not in the flow.
 - The ECO router leaves 68 to 89 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
   r9f, r9g), which the second round clears; their cause is not found, and sign-off's routing check does not show
   them, and its DRC samples windows only.
