@@ -207,6 +207,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not routed
      - not routed
      - not measured
+   * - **rel1**
+     - 8fd2dd0 (release run from an empty build folder)
+     - whole sign-off run with the release bars: SIGNOFF PASS; the own clock report fails on insertion delay
+     - +9.2 sign-off's, every mode and corner
+     - not measured
+     - +4.9 sign-off's
+     - not run again
+     - as r9g2, whose layout it repeats byte for byte
+     - 11,975 in cells (sign-off, macros apart); 78,084 cells placed
 
 Records
 -------
@@ -231,3 +240,4 @@ Records
    r9_scan
    r9_tree
    r10_tree
+   rel1

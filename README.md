@@ -6,45 +6,46 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r9g2, run r9 after two ECO rounds: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r9g2/layout.png)
+![Routed layout of the release run rel1, whose layout equals r9g2's byte for byte: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r9g2/layout.png)
 
-The block is **not signed off**. Sign-off reads SIGNOFF PASS on r9g2 (run r9 after the two ECO rounds of commit
-3841c26), in one `make signoff` from a clean checkout of commit 097cc3d beside the project (runs/r9g.rst). The
-project's clock report still gives 391.5 ps of insertion delay at SS against the specification's 350 ps
-(signoff/pending), so the project's own checks do not all pass. The previous whole sign-off run, on r9f2, failed on
-one data-slew pin and one clock pin (runs/r9f2.rst). Both were fixed at their causes in the ECO rounds (design review
-T8 and T9), and on r9g2 both pass: the worst data slew is 0.306 ns at SS and the worst clock-pin slew 41.9 ps at TT.
+The block is **not signed off**. Release 1.0 is the package of run rel1, one `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder in a clean clone of commit 8fd2dd0 beside the project (runs/rel1.rst), which repeated the
+layout of r9g2 (run r9 after the two ECO rounds of commit 3841c26) byte for byte. Sign-off with the release bars reads SIGNOFF PASS on it, with 30 checks passed. The project's clock report
+gives 391.5 ps of insertion delay at SS against the specification's 350 ps (signoff/pending), so the project's own
+checks do not all pass. The whole sign-off run before it, on r9f2, failed on one data-slew pin and one clock pin
+(runs/r9f2.rst). Both were fixed at their causes in the ECO rounds (design review T8 and T9): the worst data slew is
+now 0.306 ns at SS and the worst clock-pin slew 41.9 ps at TT.
 
 ## Targets
 
-Layout and sign-off figures come from the whole sign-off run on r9g2 unless marked: r9 was made at commit ca3ceae
-(runs/r9.rst), its two ECO rounds at commit 3841c26, and the sign-off run, with the own checks beside it, at commit
-097cc3d (runs/r9g.rst).
+Layout and sign-off figures come from the release run rel1 at commit 8fd2dd0 (runs/rel1.rst), with the own checks
+beside its sign-off run, unless marked. Its layout equals r9g2's (r9 at commit ca3ceae, runs/r9.rst, with two ECO
+rounds at commit 3841c26, runs/r9g.rst), and every figure below is the same in r9g2's sign-off run at commit 097cc3d.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup +9.2 ps, worst at SS into window macro 0's read address; every mode and corner passes; extracted, 5% OCV | signoff, r9g2 |
-| Hold at SS, TT and FF, every mode | 0 or more | +4.9 ps at FF | signoff, r9g2 |
+| Clock | 1.0625 GHz (0.941 ns) | setup +9.2 ps, worst at SS into window macro 0's read address; every mode and corner passes; extracted, 5% OCV | signoff, rel1 |
+| Hold at SS, TT and FF, every mode | 0 or more | +4.9 ps at FF | signoff, rel1 |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
 | BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim` on r9g2's netlist |
-| Insertion delay, skew | 350 ps, 80 ps | 391.5 ps and 60.9 ps at SS (insertion over), 314.5 and 52.1 at TT, 274.4 and 46.6 at FF, SRAM clock pins counted | `make clock-report`, r9g2 |
-| Clock-pin slew | 60 ps | 41.9 ps at TT, worst at `m_axis_tdata[247]_reg/CLK`; 0 of 15,505 clock pins over | signoff `clocks`, r9g2 |
-| SLVT share | 25% of cells or less | 5.1% of the final netlist's 78,098 cells | `make slvt-share`, r9g2 |
-| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r9g2 |
-| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 52 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r9g2 |
-| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.2 mV) at 153.5 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD and 1.70% VSS at 138.9 mW | signoff; `make ir-bist`, r9g2 |
-| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no marker in sign-off's routing check | signoff, r9g2 |
-| Slew | 0.32 ns | 0.306 ns worst, at SS on `_063040_/A1` | signoff, r9g2 |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r9g2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r9g2 |
-| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 78,098 in the final netlist | signoff; `make slvt-share`, r9g2 |
+| Insertion delay, skew | 350 ps, 80 ps | 391.5 ps and 60.9 ps at SS (insertion over), 314.5 and 52.1 at TT, 274.4 and 46.6 at FF, SRAM clock pins counted | `make clock-report`, rel1 |
+| Clock-pin slew | 60 ps | 41.9 ps at TT, worst at `m_axis_tdata[247]_reg/CLK`; 0 of 15,505 clock pins over | signoff `clocks`, rel1 |
+| SLVT share | 25% of cells or less | 5.1% of the final netlist's 78,098 cells | `make slvt-share`, rel1 |
+| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, rel1 |
+| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 52 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, rel1 |
+| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.2 mV) at 153.5 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD and 1.70% VSS at 138.9 mW | signoff; `make ir-bist`, rel1 |
+| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no marker in sign-off's routing check | signoff, rel1 |
+| Slew | 0.32 ns | 0.306 ns worst, at SS on `_063040_/A1` | signoff, rel1 |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, rel1 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, rel1 |
+| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 78,098 in the final netlist | signoff; `make slvt-share`, rel1 |
 
-Exit criterion 2 (scan) stands on the final netlist of r9g2: 16 chains of 953 or 954 flops with 52 lockup latches,
+Exit criterion 2 (scan) stands on the final netlist of rel1, equal to r9g2's: 16 chains of 953 or 954 flops with 52 lockup latches,
 traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist:
 sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles; two more
 runs inject defects into a macro of each type and pass their checks of the status that BIST reports
-(runs/r9g2/gatesim_mbist.txt). The SRAMs have typical views only, so their timing at SS and FF, the power and the IR
+(runs/rel1/gatesim_mbist.txt). The SRAMs have typical views only, so their timing at SS and FF, the power and the IR
 drop are estimates.
 
 ## Status
@@ -75,7 +76,6 @@ Open:
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
   It is again the worst setup path of r9f2 (+9.7 ps) and r9g2 (+9.2 ps). The mbist path into `newest_span` (-2.1 ps
   on r8e) was met the same way.
-- Release 1.0 is not made (see below).
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
@@ -126,29 +126,27 @@ passes when DONE is set and its fail bit is clear, so there is no separate pass 
 
 ## Release 1.0
 
-Release 1.0 is not made. It will be the hand-off package of one `make signoff` from an empty build folder in a clean
-clone that stands beside the lock's folder, with `signoff run signoff/kielder_mra.toml -D build=build/kielder_mra/eco2
---release` last, at a commit whose views/ equal that run's package. The run must repeat the layout whose views are
-committed, so it runs at the flow's 8 threads. From nothing it takes about 2 h 10 min to the finished database (r9),
-45 to 80 min for each ECO round (r9f, r9g) and 57 to 80 min for the sign-off run with the own checks beside it (r9g2,
-r9f2). A release run from an empty build folder at commit 17fe892 (`make signoff SIGNOFF_FLAGS=--release`) was stopped
-after its route stage, once r9f2's two misses had made its ECO rounds out of date. Every stage from synthesis to
-detailed routing gave r9's databases again, byte for byte by the content stamps (runs/r9f2.rst). On r9g2 sign-off
-passes, but the project's clock report does not, so release 1.0 waits on the insertion delay or on its row in
-signoff/pending being accepted as the release's open item.
+Release 1.0 is the hand-off package of run rel1 (runs/rel1.rst): `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone of commit 8fd2dd0 beside the lock's folder, from an empty build folder at the flow's 8 threads, with
+`signoff run signoff/kielder_mra.toml -D build=build/kielder_mra/eco2 --release` last. It took 6 h 56 min. Every
+stage gave r9g2's databases again, byte for byte (the SPEF and GDS differ only in their dates), so the package's LEF
+and Liberty models equal the committed views, as sign-off's rebuilt check shows. Sign-off with the release bars reads SIGNOFF PASS (30 checks passed, the record check among them; frozen, antenna, levels and faults not applicable). The project's clock
+report fails on insertion delay (391.5 ps at SS against 350 ps), so `make signoff` exited 1 and the block is not signed
+off. The package is handed off as the best routed layout, with that item open.
 
 | Item | State |
 |---|---|
-| Function: bench, coverage, mutants, gatesim of the final netlist | closed (r9g2) |
-| Setup, hold, slew, clock-pin slew, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on r9g2 (SIGNOFF PASS) |
-| Insertion delay at SS | open: 391.5 ps (r9g2) against 350 ps |
-| Hand-off package and its views check | closed on r9g2 (`make views`; the rebuilt check passed in its sign-off run) |
+| Function: bench, coverage, mutants, gatesim of the final netlist | closed (rel1) |
+| Setup, hold, slew, clock-pin slew, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on rel1 (SIGNOFF PASS with the release bars) |
+| Insertion delay at SS | open: 391.5 ps (rel1, as r9g2) against 350 ps, in signoff/pending |
+| Hand-off package and its views check | closed on rel1 (`make views`; the rebuilt check passed in its sign-off run) |
 | Register map, scan definitions | closed |
-| Integration notes | closed, figures from r9g2 |
-| Release run from an empty build folder | not made at the head; at 17fe892 it repeated r9 through routing and was stopped |
+| Integration notes | closed, figures from r9g2, whose layout rel1 repeats |
+| Release run from an empty build folder | made (rel1, commit 8fd2dd0) |
 
-The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the package
-and the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
+Later commits add records and documents only; the flow, constraints, RTL and views at the head equal those of
+8fd2dd0. The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the
+package and the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
 
 ## Use
 
