@@ -531,9 +531,9 @@ An ECO round takes about an hour at the flow's 8 threads (73 and 53 minutes for 
 detailed router's first two iterations cover the whole die however small the change is. A late change at the block's
 boundary costs at least that much for each round, before its sign-off run.
 
-Release 1.0 has not been made. Its run must start from an empty build folder and repeat the layout whose views are
-committed, and no such run has made r9g2, whose ECO rounds were made on a copy of r9's earlier stages. The release
-also waits on the insertion delay, or on its row in ``signoff/pending`` being accepted as the release's open item.
+Release 1.0 is the package of run rel1, one ``make signoff`` with the release bars from an empty build folder at
+commit 8fd2dd0. It repeated r9g2's layout byte for byte, and sign-off read SIGNOFF PASS on it. The insertion delay
+above stays open, so the block is handed off as the best routed layout and is not signed off.
 
 Sign-off's DRC ran on 87 of the die's 435 windows, and its LVS traced the metal and vias to the cells' pins, since
 the kit has no LVS deck. Both took the SRAM macros as black boxes of their LEF pins. The SRAM timing, the power and the
