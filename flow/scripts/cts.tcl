@@ -112,6 +112,76 @@ foreach iterm [input_loads $core_root] {
 }
 note "[llength $register_sinks] register and [llength $gate_sinks] clock gate pins on core_clk"
 
+# Clock gates with more than CTS_GATE_CLONE registers take a copy for each cluster of them, placed
+# among its registers, so that the tree behind each gate stays shallow and the gated branches do
+# not set the padding target of every other branch.
+proc cluster_sinks {sinks limit vertical} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set axis [expr {$vertical ? 1 : 0}]
+  set ranked [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [center [$iterm getInst]] $axis] $iterm }]]
+  set half [expr {[llength $ranked] / 2}]
+  concat [cluster_sinks [lmap entry [lrange $ranked 0 [expr {$half - 1}]] { lindex $entry 1 }] $limit [expr {!$vertical}]] \
+    [cluster_sinks [lmap entry [lrange $ranked $half end] { lindex $entry 1 }] $limit [expr {!$vertical}]]
+}
+
+proc move_sinks {sinks net} {
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc place_at {inst sinks} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    lassign [center [$iterm getInst]] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set count [llength $sinks]
+  $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+  $inst setPlacementStatus PLACED
+}
+
+set clone_limit $::env(CTS_GATE_CLONE)
+if {$clone_limit > 0} {
+  set clones 0
+  set cloned 0
+  foreach gate_pin $gate_sinks {
+    set gate [$gate_pin getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [input_loads $gated]
+    if {[llength $loads] <= $clone_limit} {
+      continue
+    }
+    set groups [cluster_sinks $loads $clone_limit 0]
+    place_at $gate [lindex $groups 0]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block [$gated getName]_copy$index]
+      $net setSigType [$gated getSigType]
+      [$copy findITerm GCLK] connect $net
+      move_sinks $group $net
+      place_at $copy $group
+      lappend gate_sinks [$copy findITerm CLK]
+      incr clones
+    }
+    incr cloned
+  }
+  note "$cloned clock gates over $clone_limit registers, $clones copies placed among their registers"
+}
+
 # Balanced split: each level cuts its sinks at the median x, since the band runs west to east,
 # and each split buffer stands midway between its two halves, so both wires are equally long.
 proc split_sinks {sinks levels path} {
@@ -173,13 +243,6 @@ proc add_buffer {master name point input {top ""}} {
   [$inst findITerm Y] connect $output
   lappend placed_buffers $inst
   return $output
-}
-
-proc move_sinks {sinks net} {
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 
 # The clock gates of a subtree leave the split at CTS_GATE_LEVEL for a tap of their own, level
@@ -271,10 +334,17 @@ set tree_nets [concat $tap_nets $gate_nets [nets_below [concat $tap_nets $gate_n
 note "tree on [llength $tree_nets] nets"
 set tree_buffers $::env(CTS_TREE_BUFFERS)
 unset_dont_use $tree_buffers
+# CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER (um) bound a leaf buffer's registers; empty keeps the
+# tree builder's own bounds
+set cluster_args {}
+if {$::env(CTS_CLUSTER_SIZE) ne ""} {
+  lappend cluster_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] \
   -buf_list $tree_buffers \
   -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable \
+  -sink_clustering_enable {*}$cluster_args \
   -apply_ndr none \
   -repair_clock_nets
 set_dont_use $tree_buffers
@@ -402,10 +472,21 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
   set branches {}
   dict for {branch entries} [register_latencies] {
     if {$branch ne ""} {
-      dict set branches $branch [mean [lmap {net value} $entries { set value }]]
+      set values [lmap {net value} $entries { set value }]
+      # at CTS_TRIM_BY latest a branch is judged by its latest register, so that a branch with a
+      # wide spread is not padded past the insertion delay of the others
+      if {$::env(CTS_TRIM_BY) eq "latest"} {
+        dict set branches $branch [tcl::mathfunc::max {*}$values]
+      } else {
+        dict set branches $branch [mean $values]
+      }
     }
   }
-  set target [tcl::mathfunc::max {*}[dict values $branches]]
+  # At CTS_TRIM_TARGET first the target stays at the first round's latest branch, since a delay
+  # buffer often adds more than a step and a target taken afresh creeps up by that overshoot.
+  if {$round == 1 || $::env(CTS_TRIM_TARGET) ne "first"} {
+    set target [tcl::mathfunc::max {*}[dict values $branches]]
+  }
   set delayed 0
   dict for {branch latency} $branches {
     if {$latency >= $target - $trim_step} {
