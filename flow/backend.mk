@@ -83,12 +83,15 @@ eco: $(FINAL)/6_final.gds
 
 # clock tree, repair and detailed placement
 $(BUILD)/cts.stamp: $(PLACE_ODB) flow-force
-	$(call stamp,$@,$< $(CONSTRAINTS) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl \
-	  $(FLOW_SCRIPTS)/common.tcl,$(CTS_VARS) BACKEND_CORNERS)
+	$(call stamp,$@,$< $(CONSTRAINTS) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_repair.tcl \
+	  $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/common.tcl,$(CTS_VARS) BACKEND_CORNERS)
 
+# the tree in one session, then timing, the chain reorder and repair in a second (cts.tcl says why)
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
-	$(call run_stage,cts,$(CTS_VARS),CORNERS='$(BACKEND_CORNERS)' INPUT=$(PLACE_ODB) OUTPUT=$@ \
+	$(call run_stage,cts,$(CTS_VARS),CORNERS='$(BACKEND_CORNERS)' INPUT=$(PLACE_ODB) OUTPUT=$(BUILD)/4_1_tree.odb \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/cts.tcl)
+	$(call run_stage,cts_repair,$(CTS_VARS),CORNERS='$(BACKEND_CORNERS)' INPUT=$(BUILD)/4_1_tree.odb OUTPUT=$@ \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/cts_repair.tcl)
 
 # the same tree on the placed design, without repair, to measure insertion and skew early
 cts-trial: $(PLACE_ODB)

@@ -572,23 +572,9 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# timing against the built tree, with port budgets counted from the new clock arrival
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-report_clock_latency -include_internal_latency
-report_clock_skew
-source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
-if {!$trial} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
-
+# The stage's first session ends with the tree built. Timing against the tree, the chain reorder
+# and repair run in a second session on the written database (cts_repair.tcl): in this session,
+# once clock gates had been copied, repair_design stopped with ORD-2018 (a pin that is neither an
+# instance pin nor a port), while a session that read the same database afresh ran it cleanly.
 close $report
 write_db $::env(OUTPUT)
