@@ -138,6 +138,116 @@ foreach net $slow_leaves {
   incr reach_buffers
 }
 
+# Late clock sinks, judged on the extraction against the 99th percentile of the registers' clock
+# arrivals plus ECO_CLOCK_LATE_PS. On run r11 before its ECO rounds the latest registers were
+# the 30 of one leaf, whose BUFx8 drove 32 fF of routed wire 20 ps after that percentile, and
+# window macros 0 and 1, whose BUFx6f drove 50 fF; together they set skew at 83.5 ps at SS. A
+# leaf buffer with a register past the bound takes the next larger SLVT buffer; then an SRAM still
+# past it takes its clock buffer's feed from one level further up the tree, as the tree stage does
+# on its estimate. A buffer fed from the trunk or the tap stays, and each round changes a sink's
+# branch at most once.
+proc register_clock_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals [list $arrival $pin]
+    }
+  }
+  lsort -real -index 0 $arrivals
+}
+set arrivals [register_clock_arrivals]
+set late_bound [expr {[lindex $arrivals [expr {int(0.99 * [llength $arrivals])}] 0] + $::env(ECO_CLOCK_LATE_PS)}]
+set larger_buffer {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set late_leaves {}
+foreach entry $arrivals {
+  lassign $entry arrival pin
+  if {$arrival <= $late_bound} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  set driver [[$driver getFirstOutput] getInst]
+  if {[dict exists $late_leaves [$driver getName]] || [regexp {^clock_(trunk|split|tap)} [$driver getName]]} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![dict exists $larger_buffer $master]} {
+    puts [format "eco: %s (%s) drives a register at %.1f ps against %.1f ps, and has no larger buffer" \
+      [$driver getName] $master $arrival $late_bound]
+    continue
+  }
+  dict set late_leaves [$driver getName] $master
+  replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */[dict get $larger_buffer $master]] 0]
+  puts [format "eco: %s drives a register at %.1f ps against %.1f ps and grows from %s to %s" [$driver getName] \
+    $arrival $late_bound $master [dict get $larger_buffer $master]]
+}
+puts "eco: [dict size $late_leaves] leaf clock buffers made larger"
+
+# A leaf whose earliest register arrives before the registers' 1st percentile takes a delay
+# buffer ahead of its registers, so that the few earliest leaves do not set the skew: on run
+# r11 the earliest 1% lay 6 to 12 ps ahead of the rest.
+set early_bound [lindex $arrivals [expr {int(0.01 * [llength $arrivals])}] 0]
+set early_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_EARLY_BUFFER)] 0]
+set early_leaves {}
+foreach entry $arrivals {
+  lassign $entry arrival pin
+  if {$arrival >= $early_bound} {
+    break
+  }
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {[dict exists $early_leaves [$net getName]] || [dict exists $late_leaves [$driver getName]] ||
+      ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  dict set early_leaves [$net getName] $arrival
+}
+set early_count [llength [get_cells -quiet clock_early_*]]
+dict for {name arrival} $early_leaves {
+  insert_buffer -net [get_nets $name] -buffer_cell $early_buffer -buffer_name clock_early_$early_count
+  puts [format "eco: clock_early_%d delays %s, whose earliest register arrives at %.1f ps against %.1f ps" \
+    $early_count $name $arrival $early_bound]
+  incr early_count
+}
+puts "eco: [dict size $early_leaves] early leaves delayed"
+
+set arrivals [register_clock_arrivals]
+set late_bound [expr {[lindex $arrivals [expr {int(0.99 * [llength $arrivals])}] 0] + $::env(ECO_CLOCK_LATE_PS)}]
+set macro_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clock_macro_* [$inst getName]]} {
+    continue
+  }
+  set arrival 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$value ne ""} {
+        set arrival [expr {max($arrival, $value)}]
+      }
+    }
+  }
+  if {$arrival <= $late_bound} {
+    continue
+  }
+  set feed [[$inst findITerm A] getNet]
+  set driver [[$feed getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || [regexp {^clock_(trunk|split|tap)} [$driver getName]]} {
+    puts [format "eco: %s at %.1f ps against %.1f ps stays on %s" [$inst getName] $arrival $late_bound [$feed getName]]
+    continue
+  }
+  set above [[$driver findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $above
+  puts [format "eco: %s at %.1f ps against %.1f ps moves up to %s" [$inst getName] $arrival $late_bound [$above getName]]
+  incr macro_moves
+}
+puts "eco: $macro_moves macro clock buffers moved up a level"
+
 # A port must meet a buffer, not logic. The flow inserts none at the ports, and the repairs
 # leave some ports on logic, so each such port gets a buffer that the repairs may not remove.
 # A register or a latch counts as logic there too.
