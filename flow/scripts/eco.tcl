@@ -104,6 +104,7 @@ set reach_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_REACH_BUFFER)] 0]
 set reach_buffers 0
 foreach net $slow_leaves {
   set far {}
+  set far_iterms {}
   set x 0.0
   set y 0.0
   foreach iterm [$net getITerms] {
@@ -122,6 +123,7 @@ foreach net $slow_leaves {
     set sink_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     if {hypot($sink_x - $driver_x, $sink_y - $driver_y) > $::env(ECO_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron]} {
       lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend far_iterms $iterm
       set x [expr {$x + $sink_x}]
       set y [expr {$y + $sink_y}]
     }
@@ -133,6 +135,16 @@ foreach net $slow_leaves {
   set y [expr {($y / [llength $far] + $driver_y) / 2.0 / [$block getDbUnitsPerMicron]}]
   insert_buffer -load_pins $far -buffer_cell $reach_buffer -location [list $x $y] \
     -buffer_name clock_reach_$reach_buffers -net_name clock_reach_net_$reach_buffers
+  # The reach buffer takes the leaf buffer's own input, so that it stands beside the leaf buffer
+  # in the tree rather than behind it: behind it, on run r11's first round, its register came
+  # 17.6 ps after any other (356.1 ps at SS with the late derate) and set the skew.
+  set reach_inst [[[lindex $far_iterms 0] getNet] getFirstOutput]
+  set leaf_driver [[$net getFirstOutput] getInst]
+  if {$reach_inst ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set reach_inst [$reach_inst getInst]
+    [$reach_inst findITerm A] disconnect
+    [$reach_inst findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  }
   puts [format "eco: clock_reach_%d at (%.2f, %.2f) takes %d registers of %s" $reach_buffers $x $y \
     [llength $far] [$net getName]]
   incr reach_buffers
@@ -175,9 +187,24 @@ foreach entry $arrivals {
     continue
   }
   set master [[$driver getMaster] getName]
+  set feed [[$driver findITerm A] getNet]
+  set feed_driver [expr {$feed eq "NULL" ? "NULL" : [$feed getFirstOutput]}]
+  if {[string match clock_reach_* [$driver getName]] && $feed_driver ne "NULL" &&
+      [string match BUF* [[[$feed_driver getInst] getMaster] getName]] &&
+      ![regexp {^clock_(trunk|split|tap)} [[$feed_driver getInst] getName]]} {
+    # a reach buffer of an earlier round behind its leaf buffer moves up beside it
+    set above [[[$feed_driver getInst] findITerm A] getNet]
+    dict set late_leaves [$driver getName] $master
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $above
+    puts [format "eco: %s drives a register at %.1f ps against %.1f ps and moves up to %s" [$driver getName] \
+      $arrival $late_bound [$above getName]]
+    continue
+  }
   if {![dict exists $larger_buffer $master]} {
     puts [format "eco: %s (%s) drives a register at %.1f ps against %.1f ps, and has no larger buffer" \
       [$driver getName] $master $arrival $late_bound]
+    dict set late_leaves [$driver getName] $master
     continue
   }
   dict set late_leaves [$driver getName] $master
@@ -185,7 +212,7 @@ foreach entry $arrivals {
   puts [format "eco: %s drives a register at %.1f ps against %.1f ps and grows from %s to %s" [$driver getName] \
     $arrival $late_bound $master [dict get $larger_buffer $master]]
 }
-puts "eco: [dict size $late_leaves] leaf clock buffers made larger"
+puts "eco: [dict size $late_leaves] late leaf clock buffers judged"
 
 # A leaf whose earliest register arrives before the registers' 1st percentile takes a delay
 # buffer ahead of its registers, so that the few earliest leaves do not set the skew: on run
