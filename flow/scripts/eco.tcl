@@ -214,10 +214,11 @@ foreach entry $arrivals {
 }
 puts "eco: [dict size $late_leaves] late leaf clock buffers judged"
 
-# A leaf whose earliest register arrives before the registers' 1st percentile takes a delay
-# buffer ahead of its registers, so that the few earliest leaves do not set the skew: on run
-# r11 the earliest 1% lay 6 to 12 ps ahead of the rest.
-set early_bound [lindex $arrivals [expr {int(0.01 * [llength $arrivals])}] 0]
+# A leaf with a register more than ECO_CLOCK_SPAN_PS ahead of the late bound takes a delay buffer
+# ahead of its leaf buffer, which keeps driving the leaf, so that the few earliest leaves do not
+# set the skew: on run r11 the earliest 1% lay 6 to 12 ps ahead of the rest. A delay buffer that
+# drove the leaf itself, as on r11's second round, gave a 30-register leaf 82 ps of clock slew.
+set early_bound [expr {$late_bound - $::env(ECO_CLOCK_SPAN_PS)}]
 set early_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_EARLY_BUFFER)] 0]
 set early_leaves {}
 foreach entry $arrivals {
@@ -227,15 +228,15 @@ foreach entry $arrivals {
   }
   set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
   set driver [[$net getFirstOutput] getInst]
-  if {[dict exists $early_leaves [$net getName]] || [dict exists $late_leaves [$driver getName]] ||
-      ![string match BUF* [[$driver getMaster] getName]]} {
+  if {[dict exists $early_leaves [$driver getName]] || [dict exists $late_leaves [$driver getName]] ||
+      ![string match BUF* [[$driver getMaster] getName]] || [regexp {^clock_(trunk|split|tap)} [$driver getName]]} {
     continue
   }
-  dict set early_leaves [$net getName] $arrival
+  dict set early_leaves [$driver getName] $arrival
 }
 set early_count [llength [get_cells -quiet clock_early_*]]
 dict for {name arrival} $early_leaves {
-  insert_buffer -net [get_nets $name] -buffer_cell $early_buffer -buffer_name clock_early_$early_count
+  insert_buffer -load_pins [get_pins $name/A] -buffer_cell $early_buffer -buffer_name clock_early_$early_count
   puts [format "eco: clock_early_%d delays %s, whose earliest register arrives at %.1f ps against %.1f ps" \
     $early_count $name $arrival $early_bound]
   incr early_count
