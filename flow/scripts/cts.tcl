@@ -133,7 +133,8 @@ proc move_sinks {sinks net} {
   }
 }
 
-proc place_at {inst sinks} {
+# the mean point of a list of pins' instances, in database units
+proc centroid {sinks} {
   set x 0.0
   set y 0.0
   foreach iterm $sinks {
@@ -142,7 +143,11 @@ proc place_at {inst sinks} {
     set y [expr {$y + $sink_y}]
   }
   set count [llength $sinks]
-  $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+  list [expr {round($x / $count)}] [expr {round($y / $count)}]
+}
+
+proc place_at {inst sinks} {
+  $inst setLocation {*}[centroid $sinks]
   $inst setPlacementStatus PLACED
 }
 
@@ -187,15 +192,7 @@ if {$clone_limit > 0} {
 proc split_sinks {sinks levels path} {
   global taps
   if {$levels == 0} {
-    set x 0.0
-    set y 0.0
-    foreach iterm $sinks {
-      lassign [center [$iterm getInst]] sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
-    set count [llength $sinks]
-    set point [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+    set point [centroid $sinks]
     lappend taps [list $path $point $sinks]
     return [list tap $path $point $sinks]
   }
