@@ -219,3 +219,13 @@ These rows come from the sign-off reports of routed runs rather than from a read
      - On a leaf clock net over 50 ps of slew at SS, each register more than 40 um from the leaf buffer gets a clock
        buffer halfway to it.
      - sign-off ``clocks`` of run r9g2
+   * - T10
+     - The release layout (rel1, equal to r9g2) gives 391.5 ps of insertion delay at SS against the specification's
+       350 ps: the descriptor data's clock gates sat two trees deep, every other branch was padded up to them, and the
+       script's own H-tree of split buffers added two stages ahead of each tap.
+     - serious
+     - One register tap at the trunk's end, copies of each large clock gate among its registers, a trunk of two
+       buffers, leaf clusters of at most 30 registers and a 30 ps padding step; each ECO round balances late and early
+       clock sinks on the extraction. On run r11's third round: 308.1 ps of insertion delay and 61.5 ps of skew at
+       SS; no whole sign-off run has read the new tree yet.
+     - ``make clock-report`` on run r11's rounds (records r11tree and r11)

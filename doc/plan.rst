@@ -167,29 +167,27 @@ southwest corner. Signals route on M1 to M7, and M8 and M9 carry power only.
 Clock tree
 ----------
 
-``core_clk`` enters at the southwest corner, and most of its sinks lie 150 to 250 um to the east. A trunk of SLVT
-buffers runs east from the clock pin on M6 and M7, with a non-default rule of three times the width and twice the
-spacing, and feeds four taps along the band. Below each tap a balanced tree of SLVT buffers is built by
-``clock_tree_synthesis -clk_nets``, with the tree's wire resistance and capacitance set to the trunk's layers. The clock
-gates of the buffer entries, the table entries and the output slice sit at branch roots, on a tap of their own behind
-the trunk, with a trunk repeater every 100 um. The SRAM clock pins are taken off the net before the tree is built and
-joined to nearby leaves of the register tree afterwards, so that the macros are clocked with their registers. Each macro
-gets a buffer of its own, fed from the net above the nearest leaf buffer. Leaves that arrive early are delayed by trim
-buffers towards the latest branch. A macro that still arrives later than the latest register then takes its buffer's
-input from one level further up the tree, because the macros would otherwise set the insertion delay.
+``core_clk`` enters at the southwest corner, and most of its sinks lie 150 to 250 um to the east. A trunk of two
+SLVT BUFx24 buffers, one every 110 um, runs from the clock pin on M6 and M7 to the centre of the sinks, with a
+non-default rule of three times the width and twice the spacing. At its end stand two taps: one for every register and
+one for the clock gates. Below each a balanced tree of SLVT buffers is built by ``clock_tree_synthesis -clk_nets``,
+with leaf clusters of at most 30 registers within 60 um and the tree's wire resistance and capacitance set to the
+trunk's layers. Each of the 13 clock gates of the descriptor data, which have 384 registers each, is copied for every
+cluster of at most 96 of its registers, and each copy stands among its registers, so that the tree behind a gate stays
+two levels deep. The SRAM clock pins are taken off the net before the tree is built and joined to nearby leaves of the
+register tree afterwards, so that the macros are clocked with their registers. Each macro gets a buffer of its own,
+fed from the net above the nearest leaf buffer. A branch whose latest register arrives more than 30 ps before the
+first estimate's latest branch takes a delay buffer at its root; a smaller step overshoots, since a delay buffer adds
+20 to 30 ps. A macro that still arrives later than the latest register then takes its buffer's input from one level
+further up the tree.
 
-The latest branches of this tree are the 13 clock gates of the descriptor data. Each has 384 registers behind it and a
-second tree four levels deep, and every other branch is padded up to them. Trials on r8's placement tried a faster
-tree through four settings of the tree script (commit a8cdcca; taken out of the flow again, since none won at global
-route and an unused setting in the script would renew the tree stage's stamp): a tap of their own for gates with more than ``CTS_LARGE_GATE`` registers, a padding target
-held at the first round's latest branch with any overshoot given back (``CTS_TRIM_TARGET = first``), register-tap
-padding ahead of the tap buffer (``CTS_TAP_TRIM = input``), and SRAM buffers kept on their leaf nets when within
-``CTS_MACRO_LATE_PS`` of the latest register. The gates' tap can also hang on the clock root beside the trunk's first
-buffer (``CTS_GATE_LEVEL = -1``, still in the script). On r8's placement, the first four settings with a trunk repeater every 110 um and
-BUFx12f SRAM buffers gave 312.6 ps of insertion delay and 40.7 ps of skew at SS at global route, against 357.6 ps and
-34.1 ps for r8's tree. A global-route probe without repair then gave -113.2 ps of setup and -29.9 ps of hold against
--90.5 ps and -13.9 ps, and the root tap lost timing in the same way (records r8 and r9tree). With r8's trunk of three
-buffers instead, the same tree gave 326.4 ps, -100.8 ps of setup and -24.7 ps of hold. The flow keeps r8's tree.
+This tree replaced r8's (four taps behind an H-tree of split buffers, with the gates behind the descriptor data two
+trees deep and every other branch padded up to them) after the trials of records r9tree, r10tree and r11tree. On r9's
+placement it took the tree stage's insertion delay at SS from 356.5 ps to 287.0 ps. Routing made it about 35 ps later
+and spread it, so each ECO round also balances the clock on the layout's extraction: a leaf buffer whose registers
+come more than 10 ps after the 99th percentile takes the next larger buffer, a leaf with a register before the 1st
+percentile takes a delay buffer, an SRAM past the late bound takes its buffer's feed from one level up, and a far
+register's own clock buffer stands beside its leaf buffer (record r11).
 
 The targets are an insertion delay of 350 ps or less and a skew of 80 ps or less at every corner. An LVT network would
 miss the cap by about 30 ps at SS, so the whole clock network is SLVT. ``scripts/clock_report.tcl`` measures both on the

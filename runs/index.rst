@@ -216,6 +216,24 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not run again
      - as r9g2, whose layout it repeats byte for byte
      - 11,975 in cells (sign-off, macros apart); 78,084 cells placed
+   * - **r11tree**
+     - c85e1fc with leaf-cluster bounds (tree trials on r9's placement)
+     - clock tree without repair
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - **r11**
+     - 4d15a14; ECO rounds at 4d15a14, f3d21ff and d405fd1 (r9's placement)
+     - three ECO rounds; sign-off's timing, clocks and equivalence checks only
+     - -0.9 sign-off's on the second round, -1.6 on the third
+     - not measured
+     - +2.8 sign-off's on the second round, -1.9 on the third
+     - 0 at global route
+     - 0 after the second round's routing
+     - 76,102 cells after routing
 
 Records
 -------
@@ -241,3 +259,5 @@ Records
    r9_tree
    r10_tree
    rel1
+   r11_tree
+   r11

@@ -16,6 +16,14 @@ checks do not all pass. The whole sign-off run before it, on r9f2, failed on one
 (runs/r9f2.rst). Both were fixed at their causes in the ECO rounds (design review T8 and T9): the worst data slew is
 now 0.306 ns at SS and the worst clock-pin slew 41.9 ps at TT.
 
+Since the release, the flow has a shallower clock tree and balances the clock in its ECO rounds (design review T10).
+Run r11 took r9's placement through it (runs/r11.rst): after its second ECO round the clock report gives 336.8 ps of
+insertion delay at SS, under the 350 ps limit, but 92.7 ps of skew, over the 80 ps limit; after its third round,
+whose clock steps also moved a late reach buffer, 308.1 ps and 61.5 ps at SS (250.9 and 55.0 at TT, 221.9 and 52.9
+at FF), within both limits. No whole sign-off run has read a layout of the new tree yet, and the flow at the head has
+not run from the start. Sign-off's timing and equivalence checks on r11's rounds pass equivalence with the copied
+clock gates, and miss setup by 0.9 ps (second round) and 1.6 ps, and hold by 1.9 ps (third round) (runs/r11.rst).
+
 ## Targets
 
 Layout and sign-off figures come from the release run rel1 at commit 8fd2dd0 (runs/rel1.rst), with the own checks
@@ -59,19 +67,22 @@ run with stuck-at-0 defects now catches mutant 13.
 
 Open:
 
-- The project's clock report gives 391.5 ps of insertion delay at SS on r9g2 (r9f2: 391.4 ps, r8e3: 371.8 ps) against
-  350 ps (in signoff/pending); skew, TT and FF pass. The tree trials on r8's placement reached 308 to 326 ps
-  at SS before routing, but each lost setup or hold against r8's tree at global route (runs/r9_tree.rst), so the
-  tree is still r8's. On r9g2, routing added 17.7 ps to the median register's arrival and 35.7 ps to the latest,
-  which hangs on a register tap padded with three delay cells (runs/r9_tree.rst, section on r9g2's routed tree).
-  Copies of the large clock gates for each cluster of their registers, a held padding target and branches judged by
-  their latest register took the tree stage's figure on r9's placement from 356.5 to 324.4 ps (runs/r10_tree.rst),
-  which would still land near 359 ps after routing; those settings are not in the flow.
+- Insertion delay and skew (signoff/pending): the release layout (rel1, r9g2) gives 391.5 ps of insertion delay at
+  SS against 350 ps. The flow's tree since commit e30d56d (one register tap at the trunk's end, copies of the large
+  clock gates, a trunk of two buffers, leaf clusters of 30 and a 30 ps padding step; runs/r11_tree.rst) gave 287.0 ps
+  at the tree stage on r9's placement. On run r11 routing made it 322.2 ps and spread it to 83.5 ps of skew, the
+  first ECO round's reach buffer raised skew to 94.5 ps, and after the second round the figures are 336.8 ps and
+  92.7 ps at SS (TT 269.7 and 75.9). The third round gives 308.1 ps and 61.5 ps at SS, within both limits, but the
+  item stays open until a whole run of the head's flow signs it off. The ECO script of commit 91bce95, whose clock steps
+  a dry run on the second round's layout put at 261.7 to 325.8 ps (late-derated register arrivals, runs/r11.rst), has
+  not run as a round. Leaf clusters of 30 gave heavy leaves after routing; the tree stage's own leaf trim no longer
+  acts at a 30 ps padding step, since its bound is two steps below the median.
 - The ECO router leaves 68 to 89 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
-  r9f, r9g), which the second round clears; their cause is not found, and sign-off's routing check does not show
+  r9f, r9g) and 101 on r11's first round, which the second round clears; their cause is not found, and sign-off's routing check does not show
   them, and its DRC samples windows only.
 - ECO setup repair leaves `scan_mode` free, so it also works on paths that no sign-off mode has (runs/r9f.rst).
-- An ECO round takes 45 to 80 minutes at 8 threads, since the router's first two iterations cover the whole die.
+- An ECO round takes 45 to 80 minutes at 8 threads, since the router's first two iterations cover the whole die; on
+  r11 the rounds took 57, 36 and 59 minutes (12, 12 and 6 threads), and the first stopped once with DRT-1231.
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
   It is again the worst setup path of r9f2 (+9.7 ps) and r9g2 (+9.2 ps). The mbist path into `newest_span` (-2.1 ps
