@@ -187,7 +187,11 @@ placement it took the tree stage's insertion delay at SS from 356.5 ps to 287.0 
 and spread it, so each ECO round also balances the clock on the layout's extraction: a leaf buffer whose registers
 come more than 10 ps after the 99th percentile takes the next larger buffer, a leaf with a register before the 1st
 percentile takes a delay buffer, an SRAM past the late bound takes its buffer's feed from one level up, and a far
-register's own clock buffer stands beside its leaf buffer (record r11).
+register's own clock buffer stands beside its leaf buffer (record r11). A round takes the steps on arrivals only while
+the clock is outside 345 ps of insertion delay or 70 ps of skew in late arrivals at SS (about 22 ps above the clock
+report's midway figures on r11); otherwise it repairs data paths alone, since its session times new clock wires on
+estimates until they are routed, which on r11's third round put sign-off's setup and hold 5 to 7 ps below the
+session's (record r12).
 
 The targets are an insertion delay of 350 ps or less and a skew of 80 ps or less at every corner. An LVT network would
 miss the cap by about 30 ps at SS, so the whole clock network is SLVT. ``scripts/clock_report.tcl`` measures both on the

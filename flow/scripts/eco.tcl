@@ -173,6 +173,36 @@ proc register_clock_arrivals {} {
 }
 set arrivals [register_clock_arrivals]
 set late_bound [expr {[lindex $arrivals [expr {int(0.99 * [llength $arrivals])}] 0] + $::env(ECO_CLOCK_LATE_PS)}]
+
+# The steps below change clock wires that this session can only estimate until they are routed,
+# so a round that takes them misses its own view of the data paths by a few ps. On r11's third
+# round, which delayed 12 early leaves, repair left setup at +3.4 ps and hold at +5.0 ps, and
+# sign-off then read -1.6 ps and -1.9 ps; a session like this one on the routed result reads
+# the same misses. Once the clock is within ECO_CLOCK_INSERTION_GOAL_PS and ECO_CLOCK_SKEW_GOAL_PS
+# (late arrivals at the slow corner, macro clock pins counted), the steps on arrivals stay out,
+# and the round repairs data paths on the clock as routed.
+proc macro_clock_arrivals {} {
+  set found {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend found $arrival
+      }
+    }
+  }
+  return $found
+}
+set sink_times [concat [lmap entry $arrivals { lindex $entry 0 }] [macro_clock_arrivals]]
+set clock_insertion [tcl::mathfunc::max {*}$sink_times]
+set clock_skew [expr {$clock_insertion - [tcl::mathfunc::min {*}$sink_times]}]
+set arrival_steps [expr {$clock_insertion > $::env(ECO_CLOCK_INSERTION_GOAL_PS) || $clock_skew > $::env(ECO_CLOCK_SKEW_GOAL_PS)}]
+puts [format "eco: clock insertion %.1f ps and skew %.1f ps against goals of %s and %s ps, steps on arrivals %s" \
+  $clock_insertion $clock_skew $::env(ECO_CLOCK_INSERTION_GOAL_PS) $::env(ECO_CLOCK_SKEW_GOAL_PS) \
+  [expr {$arrival_steps ? "taken" : "left out"}]]
+if {!$arrival_steps} {
+  set arrivals {}
+}
 set larger_buffer {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set late_leaves {}
@@ -247,7 +277,7 @@ set arrivals [register_clock_arrivals]
 set late_bound [expr {[lindex $arrivals [expr {int(0.99 * [llength $arrivals])}] 0] + $::env(ECO_CLOCK_LATE_PS)}]
 set macro_moves 0
 foreach inst [$block getInsts] {
-  if {![string match clock_macro_* [$inst getName]]} {
+  if {!$arrival_steps || ![string match clock_macro_* [$inst getName]]} {
     continue
   }
   set arrival 0.0
@@ -306,12 +336,31 @@ if {[llength [get_cells -quiet port_buffer_*]]} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
 # Setup repair holds scan_en low, as sign-off's func and capture modes do. The flow's SDC leaves
 # it free, so the scan enable tree's paths to the clock gates were setup endpoints, and two of
 # its nets on r8e2's layout have global routes short of their pins, which stopped the repair
 # there (RSZ-0074). Rebuffering is off, since rounds r8e and r8e2 inserted no setup buffer.
+# Gate cloning is off too: on r11's third round repair cloned 8 gates, four of them onto
+# net14193, and on that round's layout the next setup repair stopped with RSZ-0074 at the net's
+# driver (its global route reached 1 of its 9 loads).
+# Repairs run again stopped there as well: after the extraction was read anew, with the net and
+# its cells set dont_touch, with changed nets estimated from placement (then GRT-0703), and with
+# the net routed globally anew.
+# With ECO_SETUP_VT = SLVT, setup repair may also take the SLVT flavour of a data cell. Its layout
+# differs from the RVT and LVT ones only in the implant layers, so a swap moves no pin and keeps
+# the cell's wires. On r11's third round 621 endpoints stood within the 10 ps margin and repair
+# ended at +3.4 ps with LVT and RVT alone, while SLVT was 5.1% of rel1's cells against the 25%
+# cap. Hold repair runs without it again.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
+if {$::env(ECO_SETUP_VT) eq "SLVT"} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $::env(SYNTH_DONT_USE)
+} elseif {$::env(ECO_SETUP_VT) ne ""} {
+  error "eco: ECO_SETUP_VT is SLVT or empty, not $::env(ECO_SETUP_VT)"
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning -verbose
+set_dont_use [concat $::env(SYNTH_DONT_USE) $::env(PLACE_DONT_USE)]
 unset_case_analysis [get_ports scan_en]
 
 # hold repair may add delay behind a port buffer, but cannot drive a dont_touch cell
@@ -437,17 +486,31 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
+# A cell that only changed its threshold voltage keeps its place and its wires, but takes the
+# access points of its new master below.
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
 set changed {}
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     dict set changed $name 1
+  } elseif {[dict get $before $name] ne $master} {
+    if {[vt_base [dict get $before $name]] eq [vt_base $master]} {
+      dict set swapped $name 1
+    } else {
+      dict set changed $name 1
+    }
   }
 }
 foreach name $moved {
   dict set changed $name 1
+  dict unset swapped $name
 }
-puts "eco: [dict size $changed] cells added, resized or moved"
+puts "eco: [dict size $changed] cells added, resized or moved, [dict size $swapped] swapped to another threshold voltage"
 
 # A net loses its wires when its pins changed, or when one of them sits on a changed cell.
 set rerouted 0
@@ -522,7 +585,7 @@ proc access_class {inst pitch} {
 }
 set twins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore] && ![dict exists $changed [$inst getName]]} {
+  if {[[$inst getMaster] isCore] && ![dict exists $changed [$inst getName]] && ![dict exists $swapped [$inst getName]]} {
     set class [access_class $inst $pitch]
     if {![dict exists $twins $class]} {
       dict set twins $class $inst
@@ -530,7 +593,7 @@ foreach inst [$block getInsts] {
   }
 }
 set orphans {}
-foreach name [dict keys $changed] {
+foreach name [concat [dict keys $changed] [dict keys $swapped]] {
   set inst [$block findInst $name]
   if {![[$inst getMaster] isCore]} {
     continue
