@@ -37,8 +37,10 @@ HOLD_MARGIN_PS ?= 5
 # routing
 ROUTE_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 
-# eco rounds, each on the layout of the round before
-ECO_ROUNDS ?= 2
+# eco rounds, each on the layout of the round before; the first two balance the clock, and the last
+# repairs data paths on the clock as routed once it is within the goals below (run r12: 70.4 ps of
+# skew after the first round against the 70 ps goal, so the second round took clock steps too)
+ECO_ROUNDS ?= 3
 ECO_FOLDERS := eco eco2 eco3 eco4 eco5
 ECO_SETUP_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN ?= 10
