@@ -37,10 +37,9 @@ HOLD_MARGIN_PS ?= 5
 # routing
 ROUTE_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 
-# eco rounds, each on the layout of the round before; the first two balance the clock, and the last
-# repairs data paths on the clock as routed once it is within the goals below (run r12: 70.4 ps of
-# skew after the first round against the 70 ps goal, so the second round took clock steps too)
-ECO_ROUNDS ?= 3
+# eco rounds, each on the layout of the round before; the first balances the clock, and the second
+# repairs data paths on the clock as routed once it is within the goals below
+ECO_ROUNDS ?= 2
 ECO_FOLDERS := eco eco2 eco3 eco4 eco5
 ECO_SETUP_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN ?= 10
@@ -55,12 +54,16 @@ ECO_CLOCK_LATE_PS ?= 10
 ECO_CLOCK_EARLY_BUFFER ?= BUFx2_ASAP7_75t_SL
 ECO_CLOCK_SPAN_PS ?= 70
 # a round takes the steps on clock arrivals only while the clock is outside these goals, in late arrivals at SS,
-# which on r11 read about 22 ps above the clock report's midway latencies (330.3 and 65.7 ps against 308.1 and 61.5)
+# which on r11 read about 22 ps above the clock report's midway insertion delay and 4 ps above its skew (330.3 and
+# 65.7 ps against 308.1 and 61.5); 75 ps of late skew leaves about 9 ps under the 80 ps limit. At 70 ps, run r12's
+# second round took clock steps again for 70.4 ps
 ECO_CLOCK_INSERTION_GOAL_PS ?= 345
-ECO_CLOCK_SKEW_GOAL_PS ?= 70
+ECO_CLOCK_SKEW_GOAL_PS ?= 75
 # setup repair may take SLVT data cells (SLVT or empty)
 ECO_SETUP_VT ?= SLVT
-ECO_ROUTE ?= incremental
+# full routes every signal wire again along the kept global routes: incremental routing stalled at 2,615
+# violations after five iterations in run r12's second round, and at 324 in a trial round on r11's layout
+ECO_ROUTE ?= full
 
 CTS_VARS := CTS_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_LEVELS CTS_GATE_LEVEL CTS_TAP_BUFFER \
   CTS_ROOT_BUFFER CTS_TREE_BUFFERS CTS_TRIM_BUFFER CTS_LEAF_BUFFER CTS_TRIM_PS CTS_TRIM_ROUNDS CTS_LEAF_TRIM_PERCENT \

@@ -170,7 +170,7 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make model` | both Murphi models (needs Debian's rumur); not in CI |
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/kielder_mra |
 | `make finish` | the flow to GDS, the final netlist and SPEF |
-| `make eco` | the ECO rounds (`ECO_ROUNDS`, 3 by default), each on the layout of the round before with its extraction: leaf clock buffers moved to their registers and far registers given clock buffers of their own, port buffers, slew and setup repair, slew judged again on the extraction, hold repair, the trunk laid again, an incremental routing patch and the GDS, in build/kielder_mra/eco, eco2 and eco3 |
+| `make eco` | the ECO rounds (`ECO_ROUNDS`, 2 by default), each on the layout of the round before with its extraction: leaf clock buffers moved to their registers and far registers given clock buffers of their own, port buffers, slew and setup repair, slew judged again on the extraction, hold repair, the trunk laid again, every signal net routed again along the kept global routes (`ECO_ROUTE=full`; `incremental` routes only the changed nets) and the GDS, in build/kielder_mra/eco and eco2 |
 | `make signoff` | everything from a clean checkout to the last ECO round's GDS, then `views`, and the whole sign-off run with `clock-report`, `slvt-share`, the scan and reset checks, `ir-bist` and `register-map` beside it, each into its log under build/signoff/logs |
 | `make views` | the hand-off package of the signed-off layout (`FINAL`, by default the last ECO round's folder) in its folder package/; `RUN=` names the run in its manifest |
 | `make views-commit` | `make views`, then copies its LEF and Liberty models to views/ |
