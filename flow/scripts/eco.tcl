@@ -5,6 +5,46 @@ set_wire_rc -clock -layers $::env(CTS_LAYERS)
 set block [ord::get_db_block]
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
+set eco_script [file normalize [info script]]
+
+# A net whose global route, as this session builds it from the stored wiring, reaches only some
+# of its pins stops timing repair with RSZ-0074 once a move touches it, and every later repair in
+# the session stops there too: net14193 on r11's third-round layout (1 of 9 loads) and net17226 on
+# run r12's first-round layout (1 of 7), the latter a net that the first round had not changed.
+# Neither the extraction read again, nor dont_touch on the net and its cells, nor estimates from
+# placement (then GRT-0703), nor a reconnected pin cleared it; a session on the layout with the
+# net's wires and guides removed repaired without a stop. So the round starts again in a new
+# session with the nets named in ECO_UNWIRE_NETS unwired, and the router routes them anew.
+set unwire_nets [expr {[info exists ::env(ECO_UNWIRE_NETS)] ? $::env(ECO_UNWIRE_NETS) : ""}]
+foreach name $unwire_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: ECO_UNWIRE_NETS names $name, which the layout does not have"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+  puts "eco: $name loses its wires and guides"
+}
+proc repair_or_restart {args} {
+  global unwire_nets eco_script
+  utl::teeStringBegin
+  set failed [catch {repair_timing {*}$args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {RSZ-0074\] .* and net '([^']+)'} $output -> net_name] || $net_name in $unwire_nets ||
+      [llength $unwire_nets] >= 10} {
+    error $message
+  }
+  lappend unwire_nets $net_name
+  puts "eco: $net_name stops repair (RSZ-0074); the round starts again with $unwire_nets unwired"
+  set ::env(ECO_UNWIRE_NETS) $unwire_nets
+  exec openroad -no_init -threads $::env(THREADS) -exit $eco_script >@ stdout 2>@ stderr
+  exit 0
+}
 
 # the layout's own extraction at every corner, as sign-off reads it
 set divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
@@ -341,12 +381,8 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # it free, so the scan enable tree's paths to the clock gates were setup endpoints, and two of
 # its nets on r8e2's layout have global routes short of their pins, which stopped the repair
 # there (RSZ-0074). Rebuffering is off, since rounds r8e and r8e2 inserted no setup buffer.
-# Gate cloning is off too: on r11's third round repair cloned 8 gates, four of them onto
-# net14193, and on that round's layout the next setup repair stopped with RSZ-0074 at the net's
-# driver (its global route reached 1 of its 9 loads).
-# Repairs run again stopped there as well: after the extraction was read anew, with the net and
-# its cells set dont_touch, with changed nets estimated from placement (then GRT-0703), and with
-# the net routed globally anew.
+# Gate cloning is off too, since r11's third round cloned four buffers onto net14193, on which
+# the next round stopped (see ECO_UNWIRE_NETS above).
 # With ECO_SETUP_VT = SLVT, setup repair may also take the SLVT flavour of a data cell. Its layout
 # differs from the RVT and LVT ones only in the implant layers, so a swap moves no pin and keeps
 # the cell's wires. On r11's third round 621 endpoints stood within the 10 ps margin and repair
@@ -359,7 +395,7 @@ if {$::env(ECO_SETUP_VT) eq "SLVT"} {
 } elseif {$::env(ECO_SETUP_VT) ne ""} {
   error "eco: ECO_SETUP_VT is SLVT or empty, not $::env(ECO_SETUP_VT)"
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning -verbose
+repair_or_restart -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning -verbose
 set_dont_use [concat $::env(SYNTH_DONT_USE) $::env(PLACE_DONT_USE)]
 unset_case_analysis [get_ports scan_en]
 
@@ -484,7 +520,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_or_restart -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
 # A cell that only changed its threshold voltage keeps its place and its wires, but takes the
 # access points of its new master below.
