@@ -229,3 +229,14 @@ These rows come from the sign-off reports of routed runs rather than from a read
        clock sinks on the extraction. On run r11's third round: 308.1 ps of insertion delay and 61.5 ps of skew at
        SS; no whole sign-off run has read the new tree yet.
      - ``make clock-report`` on run r11's rounds (records r11tree and r11)
+   * - T11
+     - Run r11's third ECO round missed sign-off setup by 1.6 ps and hold by 1.9 ps, while its own session had left
+       +3.4 ps and +5.0 ps: the round's clock steps (twelve early leaves delayed) changed clock wires that the session
+       times on estimates until they are routed, and its setup repair, limited to LVT and RVT, ended short of its
+       10 ps margin on 621 endpoints.
+     - minor
+     - A round takes the clock steps only while the clock is outside its goals (345 ps of insertion delay and 75 ps of
+       skew in late arrivals at SS); the last round then repairs data paths on the clock as routed. Setup repair may
+       swap data cells to SLVT, which keeps their wires, and clones no gate. A round that stops on RSZ-0074 starts
+       again with that net unwired. Every signal net is routed again in each round.
+     - run r12 (record r12)

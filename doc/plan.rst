@@ -185,10 +185,10 @@ This tree replaced r8's (four taps behind an H-tree of split buffers, with the g
 trees deep and every other branch padded up to them) after the trials of records r9tree, r10tree and r11tree. On r9's
 placement it took the tree stage's insertion delay at SS from 356.5 ps to 287.0 ps. Routing made it about 35 ps later
 and spread it, so each ECO round also balances the clock on the layout's extraction: a leaf buffer whose registers
-come more than 10 ps after the 99th percentile takes the next larger buffer, a leaf with a register before the 1st
-percentile takes a delay buffer, an SRAM past the late bound takes its buffer's feed from one level up, and a far
+come more than 10 ps after the 99th percentile takes the next larger buffer, a leaf with a register more than 70 ps
+ahead of that bound takes a delay buffer ahead of its leaf buffer, an SRAM past the late bound takes its buffer's feed from one level up, and a far
 register's own clock buffer stands beside its leaf buffer (record r11). A round takes the steps on arrivals only while
-the clock is outside 345 ps of insertion delay or 70 ps of skew in late arrivals at SS (about 22 ps above the clock
+the clock is outside 345 ps of insertion delay or 75 ps of skew in late arrivals at SS (about 22 and 4 ps above the clock
 report's midway figures on r11); otherwise it repairs data paths alone, since its session times new clock wires on
 estimates until they are routed, which on r11's third round put sign-off's setup and hold 5 to 7 ps below the
 session's (record r12).

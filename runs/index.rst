@@ -234,6 +234,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 at global route
      - 0 after the second round's routing
      - 76,102 cells after routing
+   * - **r12**
+     - 509ccec to route; first ECO round e1926b3; second round 74738d0 and 8eeb7c2 (stopped)
+     - first ECO round, whole sign-off run begun; second round not routed
+     - +7.2 on the flow SDC (scan_en low) after the first round's repair; sign-off's not read
+     - not measured
+     - +5.1 on the flow SDC after the first round's repair; sign-off's not read
+     - 0 at global route
+     - 112 router violations after the first round
+     - 76,260 cells after the first round
 
 Records
 -------
@@ -261,3 +270,4 @@ Records
    rel1
    r11_tree
    r11
+   r12

@@ -17,12 +17,23 @@ checks do not all pass. The whole sign-off run before it, on r9f2, failed on one
 now 0.306 ns at SS and the worst clock-pin slew 41.9 ps at TT.
 
 Since the release, the flow has a shallower clock tree and balances the clock in its ECO rounds (design review T10).
-Run r11 took r9's placement through it (runs/r11.rst): after its second ECO round the clock report gives 336.8 ps of
-insertion delay at SS, under the 350 ps limit, but 92.7 ps of skew, over the 80 ps limit; after its third round,
-whose clock steps also moved a late reach buffer, 308.1 ps and 61.5 ps at SS (250.9 and 55.0 at TT, 221.9 and 52.9
-at FF), within both limits. No whole sign-off run has read a layout of the new tree yet, and the flow at the head has
-not run from the start. Sign-off's timing and equivalence checks on r11's rounds pass equivalence with the copied
-clock gates, and miss setup by 0.9 ps (second round) and 1.6 ps, and hold by 1.9 ps (third round) (runs/r11.rst).
+Run r11 took r9's placement through it (runs/r11.rst): its third ECO round gives 308.1 ps of insertion delay and
+61.5 ps of skew at SS (250.9 and 55.0 at TT, 221.9 and 52.9 at FF), within both limits, but sign-off's timing read
+setup 1.6 ps and hold 1.9 ps short, since that round's clock steps changed wires that its session could only
+estimate. The ECO rounds now take clock steps only while the clock is outside its goals, so that the last round
+repairs data paths on the clock as routed; setup repair may swap data cells to SLVT and clones no gate, a round that
+stops on RSZ-0074 starts again with that net unwired, and every round routes all signal nets again (design review
+T11, runs/r12.rst).
+
+Run r12 is the head's flow from a clean clone beside the lock's folder, at 12 threads. Its stages to routing repeat
+r11's; its first ECO round (commit e1926b3) took the clock from 344.2 ps and 99.4 ps of late insertion and skew at
+SS to 332.7 ps and 70.4 ps; its second round, at commit 8eeb7c2 with the first round held, left the clock steps out
+and repaired setup with 16 SLVT swaps and hold with 93 buffers, but its detailed routing stalled (1,570 violations
+after five iterations, as an incremental attempt had at 2,615) and was stopped. `make signoff ECO_ROUNDS=1` then ran
+on the first round's layout: the project's clock report passes there, with 310.1 ps of insertion delay and 65.3 ps of
+skew at SS (253.3 and 58.6 at TT, 224.4 and 56.1 at FF), and the SLVT share, scan report, scan flush and xcheck pass;
+sign-off's rebuilt check fails, since the committed views are rel1's, and its other checks had not ended when this
+was written (runs/r12.rst). The targets below are still rel1's.
 
 ## Targets
 
@@ -73,16 +84,21 @@ Open:
   at the tree stage on r9's placement. On run r11 routing made it 322.2 ps and spread it to 83.5 ps of skew, the
   first ECO round's reach buffer raised skew to 94.5 ps, and after the second round the figures are 336.8 ps and
   92.7 ps at SS (TT 269.7 and 75.9). The third round gives 308.1 ps and 61.5 ps at SS, within both limits, but the
-  item stays open until a whole run of the head's flow signs it off. The ECO script of commit 91bce95, whose clock steps
-  a dry run on the second round's layout put at 261.7 to 325.8 ps (late-derated register arrivals, runs/r11.rst), has
-  not run as a round. Leaf clusters of 30 gave heavy leaves after routing; the tree stage's own leaf trim no longer
+  item stays open until a whole run of the head's flow signs it off (run r12, runs/r12.rst). Leaf clusters of 30 gave heavy leaves after routing; the tree stage's own leaf trim no longer
   acts at a 30 ps padding step, since its bound is two steps below the median.
 - The ECO router leaves 68 to 89 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
   r9f, r9g) and 101 on r11's first round, which the second round clears; their cause is not found, and sign-off's routing check does not show
   them, and its DRC samples windows only.
 - ECO setup repair leaves `scan_mode` free, so it also works on paths that no sign-off mode has (runs/r9f.rst).
 - An ECO round takes 45 to 80 minutes at 8 threads, since the router's first two iterations cover the whole die; on
-  r11 the rounds took 57, 36 and 59 minutes (12, 12 and 6 threads), and the first stopped once with DRT-1231.
+  r11 the rounds took 57, 36 and 59 minutes (12, 12 and 6 threads), and the first stopped once with DRT-1231. On r12
+  the first round's incremental routing ran all 64 iterations and left 112 violations of its own, and the first
+  attempt at its second round stalled at 2,615 (a trial round on r11's layout at 324), so rounds now route every
+  signal net again; the cause of the stall is not found.
+- OpenROAD's timing repair in an ECO session stops with RSZ-0074 on a net whose global route, as the session builds it
+  from the stored wiring, reaches only some of its pins (net14193 on r11's layout, net17226 on r12's first round, one
+  of them unchanged by any round). The round then starts again with the net's wires removed, which costs a second
+  session of about ten minutes; the cause inside the tool is not found.
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
   It is again the worst setup path of r9f2 (+9.7 ps) and r9g2 (+9.2 ps). The mbist path into `newest_span` (-2.1 ps
@@ -155,8 +171,8 @@ off. The package is handed off as the best routed layout, with that item open.
 | Integration notes | closed, figures from r9g2, whose layout rel1 repeats |
 | Release run from an empty build folder | made (rel1, commit 8fd2dd0) |
 
-Later commits add records and documents only; the flow, constraints, RTL and views at the head equal those of
-8fd2dd0. The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the
+The flow at the head differs from 8fd2dd0's in the clock tree and the ECO rounds (design review T10 and T11); the
+constraints, RTL and views equal 8fd2dd0's. The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the
 package and the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
 
 ## Use
