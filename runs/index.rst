@@ -237,9 +237,9 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
    * - **r12**
      - 509ccec to route; first ECO round e1926b3; second round 74738d0 and 8eeb7c2 (stopped)
      - first ECO round, whole sign-off run begun; second round not routed
-     - +7.2 on the flow SDC (scan_en low) after the first round's repair; sign-off's not read
+     - -2.6 sign-off's on the first round (tables read before the verdict); +7.2 on the flow SDC after its repair
      - not measured
-     - +5.1 on the flow SDC after the first round's repair; sign-off's not read
+     - -5.7 sign-off's at FF on the first round; +5.1 on the flow SDC after its repair
      - 0 at global route
      - 112 router violations after the first round
      - 76,260 cells after the first round

@@ -111,7 +111,13 @@ this record was written:
 - sign-off passes lock, size, structure, design and placement, and fails ``rebuilt``: the committed views are rel1's,
   and every Liberty view differs from this layout's (for example the clock-to-output arcs at SS, 314.6 ps against
   232.2 ps), as expected of a new tree until its views are committed;
-- the remaining checks (timing, clocks, routing, DRC, LVS, power, IR, gatesim and the rest), ``ir-bist`` and
+- sign-off also passes lvs, equiv, grid, coverage, bench and rtl;
+- its timing tables, read before the timing verdict (func at FF not yet written), miss setup at SS by 2.6 ps on the
+  path that r11's third round missed by 1.6 ps (``descriptor_buffer.head_select[8]`` to ``m_axis_tdata[357]``, in
+  func, scan_capture, mbist and tap) and hold at FF by 5.7 ps from ``s_axis_tdata[352]`` to
+  ``descriptor_buffer.p0_data[352]`` (scan_shift, scan_capture, mbist, tap); the first round's own session had left
+  +7.2 ps of setup and +5.1 ps of hold. These are the misses that the data-only second round is there to repair;
+- the remaining checks (timing's verdict, clocks, routing, DRC, power, IR, gatesim and the rest), ``ir-bist`` and
   ``register-map`` had not ended.
 
 ``r12/layout.png`` is the first round's layout (``scripts/layout_picture.py`` on its DEF).
