@@ -117,8 +117,10 @@ this record was written:
   func, scan_capture, mbist and tap) and hold at FF by 5.7 ps from ``s_axis_tdata[352]`` to
   ``descriptor_buffer.p0_data[352]`` (scan_shift, scan_capture, mbist, tap); the first round's own session had left
   +7.2 ps of setup and +5.1 ps of hold. These are the misses that the data-only second round is there to repair;
-- the remaining checks (timing's verdict, clocks, routing, DRC, power, IR, gatesim and the rest), ``ir-bist`` and
-  ``register-map`` had not ended.
+- by 18:38 the run had also passed crossings, drc, macros, gatesim, mutants, power, parasitics, electrical (slew
+  included) and corners, and failed slack on 9 of 102 items: setup at SS in func, scan_capture, mbist and tap (4
+  endpoints, -2.6 ps worst) and hold at FF in all five modes (21 endpoints, -5.7 ps worst, 54 ps in all)
+  (``r12/signoff_partial.txt``); clocks, routing, IR and the rest, ``ir-bist`` and ``register-map`` had not ended.
 
 ``r12/layout.png`` is the first round's layout (``scripts/layout_picture.py`` on its DEF).
 

@@ -33,7 +33,7 @@ after five iterations, as an incremental attempt had at 2,615) and was stopped. 
 on the first round's layout: the project's clock report passes there, with 310.1 ps of insertion delay and 65.3 ps of
 skew at SS (253.3 and 58.6 at TT, 224.4 and 56.1 at FF), and the SLVT share, scan report, scan flush and xcheck pass;
 sign-off's rebuilt check fails, since the committed views are rel1's; lvs, equiv, grid, bench and the other function
-checks pass; its timing tables miss setup at SS by 2.6 ps and hold at FF by 5.7 ps (a port input), the misses that a
+checks, drc, gatesim, power, electrical and corners pass; slack fails, setup at SS by 2.6 ps (4 endpoints) and hold at FF by 5.7 ps (21 endpoints, a port input first), the misses that a
 clock-step round leaves and the data-only second round would repair; its other checks had not ended when this was
 written (runs/r12.rst). The targets below are still rel1's.
 
