@@ -14,7 +14,9 @@ report_clock_latency -include_internal_latency
 report_clock_skew
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -520,7 +520,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
+unset_dont_use $::env(HOLD_CELLS)
 repair_or_restart -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+set_dont_use $::env(HOLD_CELLS)
 
 # A cell that only changed its threshold voltage keeps its place and its wires, but takes the
 # access points of its new master below.

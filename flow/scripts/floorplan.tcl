@@ -246,7 +246,9 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$core_lx - 1.0}]
   -pin_names [ports core_clk]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$core_lx + 2.0}] $south_end] \
   -pin_names [concat [ports rst_n] [ports scan_*] [ports tap_*]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
+# At one track apart, place_pins packed the 514 descriptor pins into 16 um of the 51 um west band, and the
+# hold buffers of those inputs crowded in beside them until detailed routing no longer converged there.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks
 note [format "pins: s_axis west below %.3f um, m_axis east, clock, reset, scan and tap south from %.3f to %.3f um" \
   $band_top $core_lx $south_end]
 

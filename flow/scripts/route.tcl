@@ -21,7 +21,9 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC)
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
