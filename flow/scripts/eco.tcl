@@ -520,9 +520,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
-unset_dont_use $::env(HOLD_CELLS)
+# Hold repair here keeps the BUFx2 and not the tree stage's delay cell. A port buffer that a round adds can drive a
+# long wire to the first flop of a chain, and with HB4xp67, whose limit is 23 fF, repair left scan_in[5]'s 38 fF net
+# at -31.4 ps (run r13's first round).
 repair_or_restart -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-set_dont_use $::env(HOLD_CELLS)
 
 # A cell that only changed its threshold voltage keeps its place and its wires, but takes the
 # access points of its new master below.
