@@ -240,3 +240,12 @@ These rows come from the sign-off reports of routed runs rather than from a read
        swap data cells to SLVT, which keeps their wires, and clones no gate. A round that stops on RSZ-0074 starts
        again with that net unwired. Every signal net is routed again in each round.
      - run r12 (record r12)
+   * - T12
+     - Run r12's second ECO round stalled in detailed routing twice (1,570 and 2,615 violations after five
+       iterations), and its first round left 112 of its own, 67 of them within 20 um of the west edge. There
+       ``place_pins``, at one track apart, had packed the 514 descriptor pins into 16 um of the 51 um band, and about
+       1,800 BUFx2 hold buffers of those inputs stood beside them, about five to an input.
+     - major
+     - Pins stand at least three tracks apart, so the descriptor pins fill the band. Hold repair at the tree and route
+       stages may use the HB4xp67 delay cell, two to an input instead of five BUFx2. The ECO rounds keep the BUFx2.
+     - run r13 (record r13)

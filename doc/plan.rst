@@ -162,7 +162,10 @@ placement, record r8). The pockets above the short stacks hold cells like the ch
 Soft blockages keep cells out of the channel mouths, where the buses from the band turn north. The 512-bit
 descriptor bus and the record bus run east along the band south of the macro row. The descriptor pins are on the west
 edge, the record pins on the east edge, and the clock, reset, scan and TAP pins on the south edge within 40 um of the
-southwest corner. Signals route on M1 to M7, and M8 and M9 carry power only.
+southwest corner. Pins stand at least three tracks apart, so the 514 descriptor pins fill the west band from 5.8 to
+52.8 um. One track apart, they were packed into 16 um of it, and the hold buffers of those inputs crowded in beside
+them until detailed routing no longer converged there (records r12 and r13). Signals route on M1 to M7, and M8 and M9
+carry power only.
 
 Clock tree
 ----------
@@ -346,8 +349,13 @@ at the registers, so the insertion delay of the tree is not charged to the ports
      - 4
 
 The parser sits next to the west edge and keeps 40% of the cycle. That leaves 941 - 376 - 28 = 537 ps, less the setup
-time, from the port to the input register at the edge. The writer sits across a channel and keeps half the cycle, which
-leaves 443 ps for clock-to-output and the wire from the east edge register. Scan ports take 376 ps at speed and
+time, from the port to the input register at the edge. The input delays count from the clock's mean arrival, and the
+input registers at the edge are clocked about 60 ps later at FF, so each descriptor input needs about 65 ps of hold
+delay. Hold repair at the tree and route stages may use the HB4xp67 delay cell, which gives 2.7 times a BUFx2's delay
+for 1.4 times its area, so an input takes two cells instead of five. On r12's tree, the tree stage's hold repair
+inserted 560 cells with it instead of 1,581. The ECO rounds keep the BUFx2, since a port buffer that a round adds can
+drive more wire than the delay cell's 23 fF limit (record r13). The writer sits across a channel and keeps half the
+cycle, which leaves 443 ps for clock-to-output and the wire from the east edge register. Scan ports take 376 ps at speed and
 4,000 ps in shift. ``tap_tdo`` and ``tap_tdo_en`` are launched on the falling edge of ``tck`` and sampled by the next
 device on the rising edge, which leaves them 20,000 - 16,000 = 4,000 ps.
 

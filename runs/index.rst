@@ -243,6 +243,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 at global route
      - 112 router violations after the first round
      - 76,260 cells after the first round
+   * - **r13**
+     - 512df41 to route; ECO rounds, views and sign-off e1d81b6
+     - sign-off of the second ECO round (SIGNOFF FAIL: clocks, rebuilt, record)
+     - +4.0 sign-off's (a macro path; +8.6 on register paths); -10.67 at global route
+     - 0 sign-off's; -72.0 at global route
+     - +4.1 sign-off's at FF
+     - 0 at global route
+     - 0 in sign-off's routing check; DRC deck clean on 87 windows
+     - 11,697 cell area, 75,367 cells
 
 Records
 -------
@@ -271,3 +280,4 @@ Records
    r11_tree
    r11
    r12
+   r13

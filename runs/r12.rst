@@ -121,6 +121,9 @@ this record was written:
   included) and corners, and failed slack on 9 of 102 items: setup at SS in func, scan_capture, mbist and tap (4
   endpoints, -2.6 ps worst) and hold at FF in all five modes (21 endpoints, -5.7 ps worst, 54 ps in all)
   (``r12/signoff_partial.txt``); clocks, routing, IR and the rest, ``ir-bist`` and ``register-map`` had not ended.
+  Later, ``ir-bist`` passed power and IR with the BIST workload (133.6 mW) and ``register-map`` passed. The session
+  then ended, which stopped the sign-off run after slack, so its clocks, routing, antenna, IR and project checks
+  never ended and it gave no verdict.
 
 ``r12/layout.png`` is the first round's layout (``scripts/layout_picture.py`` on its DEF).
 

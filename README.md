@@ -6,112 +6,94 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of the release run rel1, whose layout equals r9g2's byte for byte: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below](runs/r9g2/layout.png)
+![Routed layout of run r13 after its second ECO round: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below, the descriptor pins along the west edge](runs/r13/layout.png)
 
-The block is **not signed off**. Release 1.0 is the package of run rel1, one `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder in a clean clone of commit 8fd2dd0 beside the project (runs/rel1.rst), which repeated the
-layout of r9g2 (run r9 after the two ECO rounds of commit 3841c26) byte for byte. Sign-off with the release bars reads SIGNOFF PASS on it, with 30 checks passed. The project's clock report
-gives 391.5 ps of insertion delay at SS against the specification's 350 ps (signoff/pending), so the project's own
-checks do not all pass. The whole sign-off run before it, on r9f2, failed on one data-slew pin and one clock pin
-(runs/r9f2.rst). Both were fixed at their causes in the ECO rounds (design review T8 and T9): the worst data slew is
-now 0.306 ns at SS and the worst clock-pin slew 41.9 ps at TT.
+The block is **not signed off**. Run r13 (runs/r13.rst) is one `make signoff` from an empty build folder in a clean
+clone of commit e1d81b6 beside the project, at 12 threads. Every project check passes on its final layout, the clock
+report among them (303.1 ps of insertion delay and 58.2 ps of skew at SS), and sign-off passes 27 checks, setup, hold,
+slew, IR, routing and DRC among them. It fails three:
 
-Since the release, the flow has a shallower clock tree and balances the clock in its ECO rounds (design review T10).
-Run r11 took r9's placement through it (runs/r11.rst): its third ECO round gives 308.1 ps of insertion delay and
-61.5 ps of skew at SS (250.9 and 55.0 at TT, 221.9 and 52.9 at FF), within both limits, but sign-off's timing read
-setup 1.6 ps and hold 1.9 ps short, since that round's clock steps changed wires that its session could only
-estimate. The ECO rounds now take clock steps only while the clock is outside its goals, so that the last round
-repairs data paths on the clock as routed; setup repair may swap data cells to SLVT and clones no gate, a round that
-stops on RSZ-0074 starts again with that net unwired, and every round routes all signal nets again (design review
-T11, runs/r12.rst).
+- `clocks`: the slew at 17 clock pins at TT, 84.9 ps at worst against 60 ps, all on one leaf net of 30 registers
+  (`clknet_leaf_9_clock_tap_t_registers_out`) that spreads over 38 um of the pockets above the short macro stacks;
+- `rebuilt`: the committed views were rel1's. The views of r13's layout are now committed (commit d0b317d), and the
+  rebuilt check passes with them;
+- `record`: cell area, power and wire length moved more than 2% from rel1's figures in runs/signoff.csv, which is
+  renewed only by a whole run with `--record`, not yet made on r13.
 
-Run r12 is the head's flow from a clean clone beside the lock's folder, at 12 threads. Its stages to routing repeat
-r11's; its first ECO round (commit e1926b3) took the clock from 344.2 ps and 99.4 ps of late insertion and skew at
-SS to 332.7 ps and 70.4 ps; its second round, at commit 8eeb7c2 with the first round held, left the clock steps out
-and repaired setup with 16 SLVT swaps and hold with 93 buffers, but its detailed routing stalled (1,570 violations
-after five iterations, as an incremental attempt had at 2,615) and was stopped. `make signoff ECO_ROUNDS=1` then ran
-on the first round's layout: the project's clock report passes there, with 310.1 ps of insertion delay and 65.3 ps of
-skew at SS (253.3 and 58.6 at TT, 224.4 and 56.1 at FF), and the SLVT share, scan report, scan flush and xcheck pass;
-sign-off's rebuilt check fails, since the committed views are rel1's; lvs, equiv, grid, bench and the other function
-checks, drc, gatesim, power, electrical and corners pass; slack fails, setup at SS by 2.6 ps (4 endpoints) and hold at FF by 5.7 ps (21 endpoints, a port input first), the misses that a
-clock-step round leaves and the data-only second round would repair; its other checks had not ended when this was
-written (runs/r12.rst). The targets below are still rel1's.
+Release 1.0 is still the package of run rel1 (commit 8fd2dd0, runs/rel1.rst), on which sign-off with the release bars
+reads SIGNOFF PASS and the project's clock report fails on insertion delay (391.5 ps at SS against 350 ps). Since then
+the flow has a shallower clock tree that the ECO rounds balance (design review T10 and T11), and the descriptor pins
+stand three tracks apart, with delay cells for hold at the tree and route stages (design review T12). The second
+change is what let r13's second ECO round route: on run r12 the 514 descriptor pins had been packed into 16 um of
+the west edge beside about 1,800 hold buffers, and that round stalled in detailed routing (runs/r12.rst).
 
 ## Targets
 
-Layout and sign-off figures come from the release run rel1 at commit 8fd2dd0 (runs/rel1.rst), with the own checks
-beside its sign-off run, unless marked. Its layout equals r9g2's (r9 at commit ca3ceae, runs/r9.rst, with two ECO
-rounds at commit 3841c26, runs/r9g.rst), and every figure below is the same in r9g2's sign-off run at commit 097cc3d.
+Layout and sign-off figures come from run r13 at commit e1d81b6 (runs/r13.rst), one `make signoff` in a clean clone,
+with the own checks beside its sign-off run, unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup +9.2 ps, worst at SS into window macro 0's read address; every mode and corner passes; extracted, 5% OCV | signoff, rel1 |
-| Hold at SS, TT and FF, every mode | 0 or more | +4.9 ps at FF | signoff, rel1 |
+| Clock | 1.0625 GHz (0.941 ns) | setup +4.0 ps at SS, from the sequence macro's read data to `newest_start[4]` (an estimate, as the SRAM views are typical only); +8.6 ps on register paths; every mode and corner passes; extracted, 5% OCV | signoff, r13 |
+| Hold at SS, TT and FF, every mode | 0 or more | +4.1 ps at FF | signoff, r13 |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
-| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim` on r9g2's netlist |
-| Insertion delay, skew | 350 ps, 80 ps | 391.5 ps and 60.9 ps at SS (insertion over), 314.5 and 52.1 at TT, 274.4 and 46.6 at FF, SRAM clock pins counted | `make clock-report`, rel1 |
-| Clock-pin slew | 60 ps | 41.9 ps at TT, worst at `m_axis_tdata[247]_reg/CLK`; 0 of 15,505 clock pins over | signoff `clocks`, rel1 |
-| SLVT share | 25% of cells or less | 5.1% of the final netlist's 78,098 cells | `make slvt-share`, rel1 |
-| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, rel1 |
-| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 52 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, rel1 |
-| Static IR drop | 2.4% at the worse workload's power | 1.54% VDD (10.8 mV), 1.75% VSS (12.2 mV) at 153.5 mW of sustained traffic; with the all-macro BIST workload, 1.50% VDD and 1.70% VSS at 138.9 mW | signoff; `make ir-bist`, rel1 |
-| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no marker in sign-off's routing check | signoff, rel1 |
-| Slew | 0.32 ns | 0.306 ns worst, at SS on `_063040_/A1` | signoff, rel1 |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, rel1 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, rel1 |
-| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 78,098 in the final netlist | signoff; `make slvt-share`, rel1 |
+| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim`, r13 |
+| Insertion delay, skew | 350 ps, 80 ps | 303.1 ps and 58.2 ps at SS, 244.0 and 50.2 at TT, 215.4 and 48.2 at FF, in every mode, SRAM clock pins counted | `make clock-report`, r13 |
+| Clock-pin slew | 60 ps | **over**: 84.9 ps at TT, worst at `lookup_pipeline.u_request_window.entry[186]_reg/CLK`; 17 of 15,466 clock pins over, all on one leaf | signoff `clocks`, r13 |
+| SLVT share | 25% of cells or less | 2.9% of the final netlist's 75,367 cells | `make slvt-share`, r13 |
+| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r13 |
+| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 13 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r13 |
+| Static IR drop | 2.4% at the worse workload's power | 1.53% VDD (10.7 mV), 1.78% VSS (12.4 mV) at 147.4 mW of sustained traffic; with the all-macro BIST workload, 1.48% VDD and 1.68% VSS at 133.1 mW | signoff; `make ir-bist`, r13 |
+| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no violation, short or open in sign-off's routing check | signoff, r13 |
+| Slew | 0.32 ns | 0.287 ns worst, at SS on `_070212_/Y` | signoff, r13 |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r13 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r13 |
+| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 75,367 in the final netlist | signoff; `make slvt-share`, r13 |
 
-Exit criterion 2 (scan) stands on the final netlist of rel1, equal to r9g2's: 16 chains of 953 or 954 flops with 52 lockup latches,
+Exit criterion 2 (scan) stands on the final netlist of r13: 16 chains of 953 or 954 flops with 13 lockup latches,
 traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist:
-sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles; two more
-runs inject defects into a macro of each type and pass their checks of the status that BIST reports
-(runs/rel1/gatesim_mbist.txt). The SRAMs have typical views only, so their timing at SS and FF, the power and the IR
-drop are estimates.
+sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles. The
+SRAMs have typical views only, so their timing at SS and FF, the power and the IR drop are estimates.
 
 ## Status
 
 Closed: the interface specification, the design plan with its derived sizes, the design review table, the register map
 and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
 reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO
-rounds, and the hand-off package (`make views`, see below). On r9g2 every sign-off check passes (SIGNOFF PASS), and of
-the project's own checks only the clock report fails, on insertion delay. Its figures are in runs/signoff.csv. A BIST
-run with stuck-at-0 defects now catches mutant 13.
+rounds, and the hand-off package (`make views`, see below). On r13 every project check passes, the clock report
+included, and sign-off fails only on clock-pin slew at TT and on the two project checks named above. On rel1
+(r9g2's layout) every sign-off check passes (SIGNOFF PASS); its figures are in runs/signoff.csv.
 
 Open:
 
-- Insertion delay and skew (signoff/pending): the release layout (rel1, r9g2) gives 391.5 ps of insertion delay at
-  SS against 350 ps. The flow's tree since commit e30d56d (one register tap at the trunk's end, copies of the large
-  clock gates, a trunk of two buffers, leaf clusters of 30 and a 30 ps padding step; runs/r11_tree.rst) gave 287.0 ps
-  at the tree stage on r9's placement. On run r11 routing made it 322.2 ps and spread it to 83.5 ps of skew, the
-  first ECO round's reach buffer raised skew to 94.5 ps, and after the second round the figures are 336.8 ps and
-  92.7 ps at SS (TT 269.7 and 75.9). The third round gives 308.1 ps and 61.5 ps at SS, within both limits, but the
-  item stays open until a whole run of the head's flow signs it off (run r12, runs/r12.rst). Leaf clusters of 30 gave heavy leaves after routing; the tree stage's own leaf trim no longer
-  acts at a 30 ps padding step, since its bound is two steps below the median.
-- The ECO router leaves 68 to 89 violations of its own beside supply straps on M3 and M4 on r9's first round (r9e,
-  r9f, r9g) and 101 on r11's first round, which the second round clears; their cause is not found, and sign-off's routing check does not show
-  them, and its DRC samples windows only.
+- Clock-pin slew at TT (signoff/pending): 84.9 ps against 60 ps on 17 pins of `clknet_leaf_9_clock_tap_t_registers_out`
+  in r13, a BUFx8 leaf of 30 registers that spans 2.6 to 40 um in x in the pockets above the short macro stacks. The
+  tree stage's leaf clusters of 30 within 60 um allow such a leaf. The slew was there after the route stage (86.2 ps
+  at TT, 93.5 ps at SS), and the first ECO round saw the leaf over its 50 ps bound, but its slew steps only move a
+  buffer that stands more than 8 um from its registers' middle or add a reach buffer for registers more than 40 um
+  away, and this leaf had neither (runs/r13.rst). Splitting such a leaf, or a larger leaf buffer, is not yet built.
+- The record of sign-off's main figures (runs/signoff.csv) is rel1's; a whole run with `--record` on r13's layout is
+  still to be made, and with it a whole run that reads SIGNOFF PASS.
+- An ECO round routes every signal net again, about 44 to 50 minutes at 12 threads on r13. The same second round,
+  routed incrementally by hand, had 12 violations halfway through its first iteration after 15 minutes at 3 threads
+  and was stopped to free memory for sign-off, so whether incremental rounds now converge is not known.
 - ECO setup repair leaves `scan_mode` free, so it also works on paths that no sign-off mode has (runs/r9f.rst).
-- An ECO round takes 45 to 80 minutes at 8 threads, since the router's first two iterations cover the whole die; on
-  r11 the rounds took 57, 36 and 59 minutes (12, 12 and 6 threads), and the first stopped once with DRT-1231. On r12
-  the first round's incremental routing ran all 64 iterations and left 112 violations of its own, and the first
-  attempt at its second round stalled at 2,615 (a trial round on r11's layout at 324), so rounds now route every
-  signal net again; the cause of the stall is not found.
 - OpenROAD's timing repair in an ECO session stops with RSZ-0074 on a net whose global route, as the session builds it
-  from the stored wiring, reaches only some of its pins (net14193 on r11's layout, net17226 on r12's first round, one
-  of them unchanged by any round). The round then starts again with the net's wires removed, which costs a second
-  session of about ten minutes; the cause inside the tool is not found.
+  from the stored wiring, reaches only some of its pins (net14193 on r11's layout, net17226 on r12's first round). The
+  round then starts again with the net's wires removed; the cause inside the tool is not found. It did not arise on
+  r13.
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
-  It is again the worst setup path of r9f2 (+9.7 ps) and r9g2 (+9.2 ps). The mbist path into `newest_span` (-2.1 ps
-  on r8e) was met the same way.
+  The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way; on r13 the worst setup path is again a
+  macro read into the request window's newest registers (+4.0 ps).
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
 VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing test.
 
 Known weaknesses: one of the 30 and two of the 20 control mutants survive in the default draw (sign-off's function
-checks of r9g2's run). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
+checks of r9g2's and r13's runs). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
 by a BIST run with stuck-at-0 defects. The three survivors change a register that no port can show under the inputs
 that the specification allows, for the reasons in the table below, and none of them changed a port in a comparison of
 every port in every cycle of all ten runs of the time, with and without the mutant. That is an argument with
@@ -128,7 +110,7 @@ which the bench's TAP sequences seldom or never enter. The scan-mode reset case 
 that the core is in reset from the first edge while `scan_mode` is high and `rst_n` low. The flow inserts no port
 buffers; the ECO stage buffers each port that meets logic. The SRAMs have typical timing views only, so paths that
 touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435 windows. The SDC sets no clock-path
-slew limit, so no clock slew script is needed; sign-off's own clocks check judges clock-pin slew. The ir check's power
+slew limit, so no clock slew script is needed; sign-off's own clocks check judges clock-pin slew, at TT. The ir check's power
 counts each SRAM's Liberty power and power.macro_mw together, which is the command's documented reading of that key;
 the drop at the requirements' 43 mW of macro power alone was not computed. An ECO round routes incrementally, but the
 detailed router still walks the whole die twice, whatever changed: its first two iterations build a worker on every
@@ -146,8 +128,8 @@ set the worst setup path. Once the extraction is read, `repair_design` weighs it
 (EST-0027), so the ECO rounds judge slew on the extraction with a script of their own, which upsizes a driver or,
 where the flow may use no larger cell, buffers it once; after a buffer went in, the driver still read its old slew,
 for a reason not found (runs/r9f2.rst). A whole sign-off run from a clone compares the lock only where the clone
-stands beside the lock's folder; r8e's clone did not. CI took about 25 minutes at the last landing, with the function
-checks and the flow one after the other; they now run side by side.
+stands beside the lock's folder; r8e's clone did not. CI runs the function checks and the flow side by side, and took
+about 15 minutes (914 s) at the last landing.
 
 The TAP has the standard controller, BYPASS and IDCODE, but no boundary-scan register and no EXTEST, SAMPLE or
 PRELOAD, and code 0000 selects BYPASS. BIST_STATUS gives each macro a fail bit and a first failing address; a macro
@@ -167,14 +149,14 @@ off. The package is handed off as the best routed layout, with that item open.
 |---|---|
 | Function: bench, coverage, mutants, gatesim of the final netlist | closed (rel1) |
 | Setup, hold, slew, clock-pin slew, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on rel1 (SIGNOFF PASS with the release bars) |
-| Insertion delay at SS | open: 391.5 ps (rel1, as r9g2) against 350 ps, in signoff/pending |
+| Insertion delay at SS | open on rel1: 391.5 ps (as r9g2) against 350 ps; met on run r13 (303.1 ps), which is not released |
 | Hand-off package and its views check | closed on rel1 (`make views`; the rebuilt check passed in its sign-off run) |
 | Register map, scan definitions | closed |
 | Integration notes | closed, figures from r9g2, whose layout rel1 repeats |
 | Release run from an empty build folder | made (rel1, commit 8fd2dd0) |
 
-The flow at the head differs from 8fd2dd0's in the clock tree and the ECO rounds (design review T10 and T11); the
-constraints, RTL and views equal 8fd2dd0's. The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the
+The flow at the head differs from 8fd2dd0's in the clock tree, the ECO rounds, the pin spacing and the hold cells
+(design review T10 to T12); the constraints and RTL equal 8fd2dd0's, and the committed views are r13's. The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the
 package and the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
 
 ## Use
