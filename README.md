@@ -9,14 +9,15 @@ about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 ![Routed layout of run r13 after its second ECO round: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below, the descriptor pins along the west edge](runs/r13/layout.png)
 
 The block is **not signed off**. Run r13 (runs/r13.rst) is one `make signoff` from an empty build folder in a clean
-clone of commit e1d81b6 beside the project, at 12 threads. Every project check passes on its final layout, the clock
+clone beside the project, at 12 threads, begun at commit 512df41 and, after one stop in its first ECO round, finished
+at commit e1d81b6. Every project check passes on its final layout, the clock
 report among them (303.1 ps of insertion delay and 58.2 ps of skew at SS), and sign-off passes 27 checks, setup, hold,
 slew, IR, routing and DRC among them. It fails three:
 
 - `clocks`: the slew at 17 clock pins at TT, 84.9 ps at worst against 60 ps, all on one leaf net of 30 registers
   (`clknet_leaf_9_clock_tap_t_registers_out`) that spreads over 38 um of the pockets above the short macro stacks;
-- `rebuilt`: the committed views were rel1's. The views of r13's layout are now committed (commit d0b317d), and the
-  rebuilt check passes with them;
+- `rebuilt`: the committed views were rel1's. The views of r13's layout are now committed (commit d0b317d), and
+  `signoff run --only rebuilt` passes with them;
 - `record`: cell area, power and wire length moved more than 2% from rel1's figures in runs/signoff.csv, which is
   renewed only by a whole run with `--record`, not yet made on r13.
 
@@ -24,8 +25,9 @@ Release 1.0 is still the package of run rel1 (commit 8fd2dd0, runs/rel1.rst), on
 reads SIGNOFF PASS and the project's clock report fails on insertion delay (391.5 ps at SS against 350 ps). Since then
 the flow has a shallower clock tree that the ECO rounds balance (design review T10 and T11), and the descriptor pins
 stand three tracks apart, with delay cells for hold at the tree and route stages (design review T12). The second
-change is what let r13's second ECO round route: on run r12 the 514 descriptor pins had been packed into 16 um of
-the west edge beside about 1,800 hold buffers, and that round stalled in detailed routing (runs/r12.rst).
+change answers run r12, where the 514 descriptor pins had been packed into 16 um of the west edge beside about 1,800
+hold buffers and the second ECO round stalled in detailed routing (runs/r12.rst); on r13 both rounds routed to no
+violation.
 
 ## Targets
 
