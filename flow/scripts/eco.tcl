@@ -142,6 +142,7 @@ puts "eco: [llength $moved] clock buffers moved"
 # the leaf buffer and them, so that neither half of the wire carries the whole length.
 set reach_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_REACH_BUFFER)] 0]
 set reach_buffers 0
+set reached {}
 foreach net $slow_leaves {
   set far {}
   set far_iterms {}
@@ -188,7 +189,84 @@ foreach net $slow_leaves {
   puts [format "eco: clock_reach_%d at (%.2f, %.2f) takes %d registers of %s" $reach_buffers $x $y \
     [llength $far] [$net getName]]
   incr reach_buffers
+  lappend reached $net
 }
+
+# A leaf over ECO_CLOCK_SPLIT_PS whose registers lie in two groups on either side of a buffer
+# that stands in their middle is left alone by both steps above: on run r13, a BUFx8 at
+# (23.2, 71.3) drove 30 registers, 15 at x 3 to 22 um and 15 at x 35 to 41 um, over 17.6 fF of
+# routed wire, and gave them 84.9 ps at TT against 60 ps (92.2 ps at SS), while its own output
+# read 52.8 ps at SS: the slew came from the wire. Such a leaf, when its registers span more
+# than ECO_CLOCK_SPLIT_UM, is cut at the median along the longer side of their box; a copy of
+# the leaf buffer, fed from the leaf buffer's own input so that it stands beside it in the tree,
+# drives the half farther from it at that half's middle, and the leaf buffer moves to the
+# middle of the half that it keeps. Each buffer then drives half the registers over half the
+# wire.
+set split_count [llength [get_cells -quiet clock_half_*]]
+set split_first $split_count
+foreach net $slow_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  if {$net in $reached || [$driver getName] in $moved || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm]
+  }
+  if {$worst <= $::env(ECO_CLOCK_SPLIT_PS) || [llength $sinks] < 4} {
+    continue
+  }
+  set width [expr {[lindex [lsort -real -index 0 $sinks] end 0] - [lindex [lsort -real -index 0 $sinks] 0 0]}]
+  set height [expr {[lindex [lsort -real -index 1 $sinks] end 1] - [lindex [lsort -real -index 1 $sinks] 0 1]}]
+  if {max($width, $height) <= $::env(ECO_CLOCK_SPLIT_UM) * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set cut [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+  set middles {}
+  foreach half $halves {
+    set x 0.0
+    set y 0.0
+    foreach sink $half {
+      set x [expr {$x + [lindex $sink 0]}]
+      set y [expr {$y + [lindex $sink 1]}]
+    }
+    lappend middles [list [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]]
+  }
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set distances [lmap middle $middles { expr {hypot([lindex $middle 0] - $driver_x, [lindex $middle 1] - $driver_y)} }]
+  set kept [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+  set given [expr {1 - $kept}]
+  lassign [lindex $middles $kept] x y
+  $driver setLocation [expr {round($x - ([$box xMax] - [$box xMin]) / 2.0)}] [expr {round($y - ([$box yMax] - [$box yMin]) / 2.0)}]
+  lappend moved [$driver getName]
+  set loads [lmap sink [lindex $halves $given] {
+    set iterm [lindex $sink 2]
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  lassign [lindex $middles $given] x y
+  set um [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins $loads -buffer_cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] \
+    -location [list [expr {$x / $um}] [expr {$y / $um}]] -buffer_name clock_half_$split_count \
+    -net_name clock_half_net_$split_count
+  set half [$block findInst clock_half_$split_count]
+  [$half findITerm A] disconnect
+  [$half findITerm A] connect [[$driver findITerm A] getNet]
+  puts [format "eco: %s (%.1f ps) splits: %s moves to (%.2f, %.2f) with %d registers, clock_half_%d at (%.2f, %.2f) takes %d" \
+    [$net getName] $worst [$driver getName] [expr {[lindex $middles $kept 0] / $um}] [expr {[lindex $middles $kept 1] / $um}] \
+    [llength [lindex $halves $kept]] $split_count [expr {$x / $um}] [expr {$y / $um}] [llength $loads]]
+  incr split_count
+}
+puts "eco: [expr {$split_count - $split_first}] leaves split in two"
 
 # Late clock sinks, judged on the extraction against the 99th percentile of the registers' clock
 # arrivals plus ECO_CLOCK_LATE_PS. On run r11 before its ECO rounds the latest registers were
