@@ -258,7 +258,10 @@ foreach net $slow_leaves {
   insert_buffer -load_pins $loads -buffer_cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] \
     -location [list [expr {$x / $um}] [expr {$y / $um}]] -buffer_name clock_half_$split_count \
     -net_name clock_half_net_$split_count
-  set half [$block findInst clock_half_$split_count]
+  set half [[[[lindex [lindex $halves $given] 0 2] getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$half getMaster] getName]]} {
+    error "eco: the split of [$net getName] left [[$half getMaster] getName] [$half getName] on its loads"
+  }
   [$half findITerm A] disconnect
   [$half findITerm A] connect [[$driver findITerm A] getNet]
   puts [format "eco: %s (%.1f ps) splits: %s moves to (%.2f, %.2f) with %d registers, clock_half_%d at (%.2f, %.2f) takes %d" \
