@@ -249,3 +249,13 @@ These rows come from the sign-off reports of routed runs rather than from a read
      - Pins stand at least three tracks apart, so the descriptor pins fill the band. Hold repair at the tree and route
        stages may use the HB4xp67 delay cell, two to an input instead of five BUFx2. The ECO rounds keep the BUFx2.
      - run r13 (record r13)
+   * - T13
+     - Run r13 failed sign-off's clock-pin slew at TT, 84.9 ps against 60 ps, on one leaf: a BUFx8 standing between
+       two groups of 15 registers 38 um apart in the pockets above the short macro stacks. Its own output read
+       52.8 ps at SS; the rest came from 17.6 fF of routed wire. The ECO's slew steps, which move a misplaced leaf
+       buffer or give far registers a buffer of their own, did not fit it.
+     - minor
+     - An ECO round cuts such a leaf (over 63 ps at SS, registers spread over more than 20 um) in two at the median,
+       with a copy of its buffer beside it in the tree for the farther half. On run r14 the leaf's worst pin reads
+       27.1 ps at TT, and the worst clock pin of the layout 50.5 ps.
+     - run r14 (record r14)

@@ -190,7 +190,9 @@ placement it took the tree stage's insertion delay at SS from 356.5 ps to 287.0 
 and spread it, so each ECO round also balances the clock on the layout's extraction: a leaf buffer whose registers
 come more than 10 ps after the 99th percentile takes the next larger buffer, a leaf with a register more than 70 ps
 ahead of that bound takes a delay buffer ahead of its leaf buffer, an SRAM past the late bound takes its buffer's feed from one level up, and a far
-register's own clock buffer stands beside its leaf buffer (record r11). A round takes the steps on arrivals only while
+register's own clock buffer stands beside its leaf buffer (record r11). A leaf whose registers lie in two groups on
+either side of its buffer, over 63 ps at SS and spread over more than 20 um, is cut in two at the median, with a copy
+of its buffer beside it in the tree for the farther half (record r14). A round takes the steps on arrivals only while
 the clock is outside 345 ps of insertion delay or 75 ps of skew in late arrivals at SS (about 22 and 4 ps above the clock
 report's midway figures on r11); otherwise it repairs data paths alone, since its session times new clock wires on
 estimates until they are routed, which on r11's third round put sign-off's setup and hold 5 to 7 ps below the

@@ -252,6 +252,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 at global route
      - 0 in sign-off's routing check; DRC deck clean on 87 windows
      - 11,697 cell area, 75,367 cells
+   * - **r14**
+     - r13's stages to route; ECO rounds 00d34f9; views and record 80c076a
+     - sign-off of the second ECO round (SIGNOFF PASS at 80c076a)
+     - +10.8 sign-off's (a macro path; +11.1 on register paths)
+     - 0 sign-off's
+     - +5.2 sign-off's at FF
+     - 0 at global route (r13's route stage)
+     - 0 in sign-off's routing check; DRC deck clean on 87 windows
+     - 11,698 cell area, 75,388 cells
 
 Records
 -------
@@ -281,3 +290,4 @@ Records
    r11
    r12
    r13
+   r14

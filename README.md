@@ -6,54 +6,50 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r13 after its second ECO round: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below, the descriptor pins along the west edge](runs/r13/layout.png)
+![Routed layout of run r14 after its second ECO round: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below, the descriptor pins along the west edge](runs/r14/layout.png)
 
-The block is **not signed off**. Run r13 (runs/r13.rst) is one `make signoff` from an empty build folder in a clean
-clone beside the project, at 12 threads, begun at commit 512df41 and, after one stop in its first ECO round, finished
-at commit e1d81b6. Every project check passes on its final layout, the clock
-report among them (303.1 ps of insertion delay and 58.2 ps of skew at SS), and sign-off passes 27 checks, setup, hold,
-slew, IR, routing and DRC among them. It fails three:
+The block is **signed off** on run r14 (runs/r14.rst): `make signoff` at commit 80c076a reads SIGNOFF PASS, with
+every project check passing beside it (the clock report, SLVT share, scan report, scan flush, xcheck, `ir-bist` and
+the register map). r14 is run r13's clean clone and build folder taken on after the ECO script changed: make kept
+every stage up to the route stage's finish, which r13 had run from an empty build folder, and ran both ECO rounds, the
+views and sign-off again at 12 threads. Its first whole sign-off run, with `--record`, wrote runs/signoff.csv; the
+layout's views and that record were then committed (commit 80c076a) and a second `make signoff` gave the verdict.
 
-- `clocks`: the slew at 17 clock pins at TT, 84.9 ps at worst against 60 ps, all on one leaf net of 30 registers
-  (`clknet_leaf_9_clock_tap_t_registers_out`) that spreads over 38 um of the pockets above the short macro stacks;
-- `rebuilt`: the committed views were rel1's. The views of r13's layout are now committed (commit d0b317d), and
-  `signoff run --only rebuilt` passes with them;
-- `record`: cell area, power and wire length moved more than 2% from rel1's figures in runs/signoff.csv, which is
-  renewed only by a whole run with `--record`, not yet made on r13.
+The change from r13 is one ECO step (design review T13): r13 failed clock-pin slew at TT on one leaf, a BUFx8 standing
+between two groups of 15 registers 38 um apart (84.9 ps against 60 ps). An ECO round now cuts such a leaf in two, with
+a copy of its buffer beside it in the tree; on r14 that leaf reads 27.1 ps at TT and the worst clock pin 50.5 ps.
 
 Release 1.0 is still the package of run rel1 (commit 8fd2dd0, runs/rel1.rst), on which sign-off with the release bars
 reads SIGNOFF PASS and the project's clock report fails on insertion delay (391.5 ps at SS against 350 ps). Since then
-the flow has a shallower clock tree that the ECO rounds balance (design review T10 and T11), and the descriptor pins
-stand three tracks apart, with delay cells for hold at the tree and route stages (design review T12). The second
-change answers run r12, where the 514 descriptor pins had been packed into 16 um of the west edge beside about 1,800
-hold buffers and the second ECO round stalled in detailed routing (runs/r12.rst); on r13 both rounds routed to no
-violation.
+the flow has a shallower clock tree that the ECO rounds balance (design review T10 and T11), the descriptor pins
+stand three tracks apart, with delay cells for hold at the tree and route stages (design review T12), and the ECO
+rounds cut slow leaves (T13). No release run has been made of r14.
 
 ## Targets
 
-Layout and sign-off figures come from run r13 at commit e1d81b6 (runs/r13.rst), one `make signoff` in a clean clone,
-with the own checks beside its sign-off run, unless marked.
+Layout and sign-off figures come from run r14 (runs/r14.rst): sign-off's whole run of `make signoff` at commit 80c076a
+on the layout that r14's ECO rounds made at commit 00d34f9, with the own checks beside it, unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup +4.0 ps at SS, from the sequence macro's read data to `newest_start[4]` (an estimate, as the SRAM views are typical only); +8.6 ps on register paths; every mode and corner passes; extracted, 5% OCV | signoff, r13 |
-| Hold at SS, TT and FF, every mode | 0 or more | +4.1 ps at FF | signoff, r13 |
+| Clock | 1.0625 GHz (0.941 ns) | setup +10.8 ps at SS, from the sequence macro's read data to `newest_start[14]` (an estimate, as the SRAM views are typical only); +11.1 ps on register paths; every mode and corner passes; extracted, 5% OCV | signoff, r14 |
+| Hold at SS, TT and FF, every mode | 0 or more | +5.2 ps at FF, into the sequence macro's write data | signoff, r14 |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11 | bench `test=workload` |
-| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim`, r13 |
-| Insertion delay, skew | 350 ps, 80 ps | 303.1 ps and 58.2 ps at SS, 244.0 and 50.2 at TT, 215.4 and 48.2 at FF, in every mode, SRAM clock pins counted | `make clock-report`, r13 |
-| Clock-pin slew | 60 ps | **over**: 84.9 ps at TT, worst at `lookup_pipeline.u_request_window.entry[186]_reg/CLK`; 17 of 15,466 clock pins over, all on one leaf | signoff `clocks`, r13 |
-| SLVT share | 25% of cells or less | 2.9% of the final netlist's 75,367 cells | `make slvt-share`, r13 |
-| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r13 |
-| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 13 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r13 |
-| Static IR drop | 2.4% at the worse workload's power | 1.53% VDD (10.7 mV), 1.78% VSS (12.4 mV) at 147.4 mW of sustained traffic; with the all-macro BIST workload, 1.48% VDD and 1.68% VSS at 133.1 mW | signoff; `make ir-bist`, r13 |
-| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no violation, short or open in sign-off's routing check | signoff, r13 |
-| Slew | 0.32 ns | 0.287 ns worst, at SS on `_070212_/Y` | signoff, r13 |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r13 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r13 |
-| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 75,367 in the final netlist | signoff; `make slvt-share`, r13 |
+| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim`, r14 |
+| Insertion delay, skew | 350 ps, 80 ps | 303.7 ps and 57.7 ps at SS, 244.9 and 50.1 at TT, 216.3 and 48.1 at FF, in every mode, SRAM clock pins counted | `make clock-report`, r14 |
+| Clock-pin slew | 60 ps | 50.5 ps at TT, worst at `qp_match.level1[5].node.valid[1]_reg/CLK`; none of 15,466 clock pins over | signoff `clocks`, r14 |
+| SLVT share | 25% of cells or less | 2.9% of the final netlist's 75,388 cells | `make slvt-share`, r14 |
+| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r14 |
+| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 13 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r14 |
+| Static IR drop | 2.4% at the worse workload's power | 1.53% VDD (10.7 mV), 1.78% VSS (12.4 mV) at 147.4 mW of sustained traffic; with the all-macro BIST workload, 1.48% VDD and 1.68% VSS at 133.1 mW | signoff; `make ir-bist`, r14 |
+| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no violation, short or open in sign-off's routing check | signoff, r14 |
+| Slew | 0.32 ns | 0.295 ns worst, at SS on `_086960_/B2` | signoff, r14 |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r14 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r14 |
+| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 75,388 in the final netlist | signoff; `make slvt-share`, r14 |
 
-Exit criterion 2 (scan) stands on the final netlist of r13: 16 chains of 953 or 954 flops with 13 lockup latches,
+Exit criterion 2 (scan) stands on the final netlist of r14: 16 chains of 953 or 954 flops with 13 lockup latches,
 traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist:
 sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles. The
 SRAMs have typical views only, so their timing at SS and FF, the power and the IR drop are estimates.
@@ -63,39 +59,34 @@ SRAMs have typical views only, so their timing at SS and FF, the power and the I
 Closed: the interface specification, the design plan with its derived sizes, the design review table, the register map
 and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
 reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO
-rounds, and the hand-off package (`make views`, see below). On r13 every project check passes, the clock report
-included, and sign-off fails only on clock-pin slew at TT and on the two project checks named above. On rel1
-(r9g2's layout) every sign-off check passes (SIGNOFF PASS); its figures are in runs/signoff.csv.
+rounds, and the hand-off package (`make views`, see below). On r14 sign-off reads SIGNOFF PASS and every project
+check passes, the clock report included; its figures are in runs/signoff.csv. signoff/pending lists nothing. On rel1
+(r9g2's layout) sign-off also read SIGNOFF PASS, with the release bars, and the clock report failed.
 
 Open:
 
-- Clock-pin slew at TT (signoff/pending): 84.9 ps against 60 ps on 17 pins of `clknet_leaf_9_clock_tap_t_registers_out`
-  in r13, a BUFx8 leaf of 30 registers that spans 2.6 to 40 um in x in the pockets above the short macro stacks. The
-  tree stage's leaf clusters of 30 within 60 um allow such a leaf. The slew was there after the route stage (86.2 ps
-  at TT, 93.5 ps at SS), and the first ECO round saw the leaf over its 50 ps bound, but its slew steps only move a
-  buffer that stands more than 8 um from its registers' middle or add a reach buffer for registers more than 40 um
-  away, and this leaf had neither (runs/r13.rst). Splitting such a leaf, or a larger leaf buffer, is not yet built.
-- The record of sign-off's main figures (runs/signoff.csv) is rel1's; a whole run with `--record` on r13's layout is
-  still to be made, and with it a whole run that reads SIGNOFF PASS.
-- An ECO round routes every signal net again, about 44 to 50 minutes at 12 threads on r13. The same second round,
-  routed incrementally by hand, had 12 violations halfway through its first iteration after 15 minutes at 3 threads
-  and was stopped to free memory for sign-off, so whether incremental rounds now converge is not known.
+- An ECO round routes every signal net again (`ECO_ROUTE = full`), 41 to 58 minutes at 12 threads on r13 and r14,
+  even when it changes a dozen cells. A trial round by hand with `ECO_ROUTE = incremental` on r13's final layout, at
+  3 threads, cut the same two leaves as r14, changed 24 cells and routed from 210 violations to 0 in four iterations,
+  in 50 minutes for the whole session with 13 of them in pin access (runs/r14.rst). That incremental round converged,
+  with the hold buffers of r13's flow, but no whole run has been made with incremental rounds, so the flow still
+  routes every net again.
 - ECO setup repair leaves `scan_mode` free, so it also works on paths that no sign-off mode has (runs/r9f.rst).
 - OpenROAD's timing repair in an ECO session stops with RSZ-0074 on a net whose global route, as the session builds it
   from the stored wiring, reaches only some of its pins (net14193 on r11's layout, net17226 on r12's first round). The
   round then starts again with the net's wires removed; the cause inside the tool is not found. It did not arise on
-  r13.
+  r13 or r14.
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
-  The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way; on r13 the worst setup path is again a
-  macro read into the request window's newest registers (+4.0 ps).
+  The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way; on r14 the worst setup path is again a
+  macro read into the request window's newest registers (+10.8 ps).
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
 VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing test.
 
 Known weaknesses: one of the 30 and two of the 20 control mutants survive in the default draw (sign-off's function
-checks of r9g2's and r13's runs). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
+checks of r9g2's, r13's and r14's runs). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
 by a BIST run with stuck-at-0 defects. The three survivors change a register that no port can show under the inputs
 that the specification allows, for the reasons in the table below, and none of them changed a port in a comparison of
 every port in every cycle of all ten runs of the time, with and without the mutant. That is an argument with
@@ -131,7 +122,7 @@ set the worst setup path. Once the extraction is read, `repair_design` weighs it
 where the flow may use no larger cell, buffers it once; after a buffer went in, the driver still read its old slew,
 for a reason not found (runs/r9f2.rst). A whole sign-off run from a clone compares the lock only where the clone
 stands beside the lock's folder; r8e's clone did not. CI runs the function checks and the flow side by side, and took
-about 15 minutes (914 s) at the last landing.
+about 16 minutes (963 s) at the last landing.
 
 The TAP has the standard controller, BYPASS and IDCODE, but no boundary-scan register and no EXTEST, SAMPLE or
 PRELOAD, and code 0000 selects BYPASS. BIST_STATUS gives each macro a fail bit and a first failing address; a macro
@@ -151,14 +142,14 @@ off. The package is handed off as the best routed layout, with that item open.
 |---|---|
 | Function: bench, coverage, mutants, gatesim of the final netlist | closed (rel1) |
 | Setup, hold, slew, clock-pin slew, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on rel1 (SIGNOFF PASS with the release bars) |
-| Insertion delay at SS | open on rel1: 391.5 ps (as r9g2) against 350 ps; met on run r13 (303.1 ps), which is not released |
+| Insertion delay at SS | open on rel1: 391.5 ps (as r9g2) against 350 ps; met on runs r13 and r14 (303.7 ps at SS on r14), which are not released |
 | Hand-off package and its views check | closed on rel1 (`make views`; the rebuilt check passed in its sign-off run) |
 | Register map, scan definitions | closed |
 | Integration notes | closed, figures from r9g2, whose layout rel1 repeats |
 | Release run from an empty build folder | made (rel1, commit 8fd2dd0) |
 
 The flow at the head differs from 8fd2dd0's in the clock tree, the ECO rounds, the pin spacing and the hold cells
-(design review T10 to T12); the constraints and RTL equal 8fd2dd0's, and the committed views are r13's. The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the
+(design review T10 to T13); the constraints and RTL equal 8fd2dd0's, and the committed views are r14's. The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the
 package and the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
 
 ## Use
