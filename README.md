@@ -65,6 +65,9 @@ check passes, the clock report included; its figures are in runs/signoff.csv. si
 
 Open:
 
+- No single `make signoff` from an empty build folder has been made at the head: r14 kept r13's stages up to the
+  route stage's finish (made from an empty folder at commit 512df41, whose flow up to the ECO script equals the
+  head's) and ran the ECO rounds and sign-off again. No release run of r14 has been made.
 - An ECO round routes every signal net again (`ECO_ROUTE = full`), 41 to 58 minutes at 12 threads on r13 and r14,
   even when it changes a dozen cells. A trial round by hand with `ECO_ROUTE = incremental` on r13's final layout, at
   3 threads, cut the same two leaves as r14, changed 24 cells and routed from 210 violations to 0 in four iterations,
