@@ -65,7 +65,7 @@ check passes, the clock report included; its figures are in runs/signoff.csv. si
 
 Open:
 
-- Run r15 (runs/r15/): `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of commit d931ba6 beside the lock's folder, from an empty build folder, read SIGNOFF PASS with the release bars (30 passed) and every own check passing, in 4 h 36 min; its DEF, SPEF and netlist equal r14's. Its record (runs/r15.rst) and this README's figures are not yet rewritten for it.
+- Run r15 (runs/r15/): `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of commit d931ba6 beside the lock's folder, from an empty build folder, read SIGNOFF PASS with the release bars (30 passed) and every own check passing, in 4 h 36 min; its DEF, SPEF and netlist equal r14's. No record runs/r15.rst is written yet, and the Targets table still names r14, whose figures r15 repeats.
 - Before r15, no single `make signoff` from an empty build folder had been made at the head: r14 kept r13's stages up to the
   route stage's finish (made from an empty folder at commit 512df41, whose flow up to the ECO script equals the
   head's) and ran the ECO rounds and sign-off again. No release run of r14 has been made.
