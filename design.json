@@ -71,7 +71,8 @@
       "+test=mbist",
       "+test=mbist +ram_defect_address=77 +regfile_defect_address=21 +defect_bit=5",
       "+test=mbist +ram_defect_address=200 +regfile_defect_address=50 +defect_bit=40 +defect_value=0",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=bist_reset +ram_defect_address=77 +regfile_defect_address=21 +defect_bit=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,6 +37,10 @@ package kielder_mra_model;
   localparam logic [7:0] ATOMIC_ACKNOWLEDGE = 8'h12;
   localparam logic [7:0] COMPARE_SWAP = 8'h13;
   localparam logic [7:0] FETCH_ADD = 8'h14;
+  localparam logic [7:0] SEND_LAST_INVALIDATE = 8'h16;
+  localparam logic [7:0] SEND_ONLY_INVALIDATE = 8'h17;
+  localparam logic [7:0] FLUSH = 8'h1C;
+  localparam logic [7:0] ATOMIC_WRITE = 8'h1D;
 
   // record flag bits
   localparam int HIT = 106;
@@ -47,6 +51,7 @@ package kielder_mra_model;
 
   localparam int SLOTS = 16;
   localparam int ROWS = 64;
+  localparam longint AGE_LIMIT = 64'h800000;
 
   // psn arithmetic
   function automatic bit psn_ahead(logic [23:0] p, logic [23:0] expected);
@@ -92,7 +97,7 @@ package kielder_mra_model;
 
   // opcode classes
   function automatic bit is_tracked_opcode(logic [7:0] opcode);
-    return opcode <= FETCH_ADD;
+    return opcode <= FETCH_ADD || opcode inside {SEND_LAST_INVALIDATE, SEND_ONLY_INVALIDATE, FLUSH, ATOMIC_WRITE};
   endfunction
 
   function automatic bit is_response(logic [7:0] opcode);
@@ -172,6 +177,7 @@ package kielder_mra_model;
     logic [63:0] store_address [ROWS][SLOTS];
     logic [31:0] store_length [ROWS][SLOTS];
     logic [31:0] store_key [ROWS][SLOTS];
+    longint      slot_age [ROWS][SLOTS];
 
     // region table
     logic [23:0] region_key [256];
@@ -196,6 +202,7 @@ package kielder_mra_model;
           store_address[row][slot] = 0;
           store_length[row][slot] = 0;
           store_key[row][slot] = 0;
+          slot_age[row][slot] = 0;
         end
       end
       for (int row = 0; row < 256; row++) begin
@@ -276,16 +283,31 @@ package kielder_mra_model;
       return {40'd0, to_expected};
     endfunction
 
+    // a slot whose age is past 2^23 matches nothing until it is written again
     function int window_search(int row, logic [23:0] psn);
       int newest;
       int slot;
       newest = (oldest[row] + count[row] - 1 + SLOTS) % SLOTS;
       for (int k = 0; k < written[row]; k++) begin
         slot = (newest - k + SLOTS) % SLOTS;
+        if (slot_age[row][slot] > AGE_LIMIT)
+          continue;
         if ({40'd0, psn - slot_start[row][slot]} < slot_extent(row, slot, k == 0, 0))
           return slot;
       end
       return -1;
+    endfunction
+
+    // E moves from the row's stored value, also when a clear request flag lets the packet take its own PSN
+    function void set_expected_request(int row, logic [23:0] expected);
+      logic [23:0] advance;
+      advance = expected - expected_request[row];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_age[row][slot] += longint'(advance);
+        if (slot_age[row][slot] > 2 * AGE_LIMIT)
+          slot_age[row][slot] = 2 * AGE_LIMIT;
+      end
+      expected_request[row] = expected;
     endfunction
 
     function void retire(int row, logic [23:0] psn);
@@ -323,6 +345,7 @@ package kielder_mra_model;
       bit          resend;
       logic [23:0] expected;
       logic [23:0] offset;
+      logic [23:0] age;
       logic [63:0] byte_offset;
       logic [63:0] count_n;
       record_t     record;
@@ -408,11 +431,13 @@ package kielder_mra_model;
         if (!resend && psn == expected) begin
           if (is_allocating(opcode)) begin
             count_n = packet_count(reth_length, mtu_code);
-            expected_request[row] = is_read_request(opcode) ? psn + count_n[23:0] : psn + 24'd1;
+            set_expected_request(row, is_read_request(opcode) ? psn + count_n[23:0] : psn + 24'd1);
             request_learned[row] = 1;
             if (count[row] < SLOTS) begin
               slot = (oldest[row] + count[row]) % SLOTS;
               slot_start[row][slot] = psn;
+              age = expected_request[row] - psn;
+              slot_age[row][slot] = longint'(age);
               slot_span[row][slot] = span_code(count_n);
               store_address[row][slot] = reth_address;
               store_length[row][slot] = reth_length;
@@ -425,7 +450,7 @@ package kielder_mra_model;
               last_note = "request, ring full";
             end
           end else begin
-            expected_request[row] = psn + 24'd1;
+            set_expected_request(row, psn + 24'd1);
             request_learned[row] = 1;
             slot = window_search(row, psn);
             last_note = "request, at expected";

@@ -11,7 +11,9 @@ module egress #(
 
   output [511:0] m_axis_tdata,
   output reg     m_axis_tvalid,
-  input          m_axis_tready
+  input          m_axis_tready,
+
+  output reg     output_stall
 );
 
 localparam WIDTH = 512 / GROUPS;
@@ -35,6 +37,17 @@ always @(posedge clk) begin
 end
 
 assign in_ready = ~skid_valid;
+
+// stall flag for the ingress hold
+// The ingress refuses one input cycle for each edge that keeps a descriptor
+// in the output register. Such an edge delays every descriptor behind it by a
+// cycle, and the idle input cycle takes that delay out of the buffer.
+always @(posedge clk) begin
+  if (rst)
+    output_stall <= 1'b0;
+  else
+    output_stall <= m_axis_tvalid & ~m_axis_tready;
+end
 
 // data registers
 // Both data registers load through clock gates. m_axis_tready then reaches

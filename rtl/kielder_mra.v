@@ -47,6 +47,7 @@ reset_sync reset_sync (
 
 // P0
 wire         bist_hold;
+wire         output_stall;
 wire         credit_return;
 wire         p0_valid;
 wire [383:0] p0_data;
@@ -61,7 +62,7 @@ ingress #(.CREDITS(BUFFER_DEPTH)) ingress (
   .s_axis_tdata(s_axis_tdata[383:0]),
   .s_axis_tvalid(s_axis_tvalid),
   .s_axis_tready(s_axis_tready),
-  .hold(bist_hold | rst_next),
+  .hold(bist_hold | rst_next | output_stall),
   .credit_return(credit_return),
   .address_write(p0_address_write),
   .address_read_data(address_read_data),
@@ -279,7 +280,8 @@ egress egress (
   .in_ready(head_ready),
   .m_axis_tdata(m_axis_tdata),
   .m_axis_tvalid(m_axis_tvalid),
-  .m_axis_tready(m_axis_tready)
+  .m_axis_tready(m_axis_tready),
+  .output_stall(output_stall)
 );
 
 endmodule

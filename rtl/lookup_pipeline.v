@@ -147,6 +147,7 @@ module lookup_pipeline #(
   reg  [23:0] p3_psn;
   reg  [23:0] p3_next_psn;
   reg  [23:0] p3_end_psn;
+  reg  [23:0] p3_expected_next;
   reg  [25:0] p3_count;
   reg  [25:0] p3_dropped;
   reg  [63:0] p3_address;
@@ -188,6 +189,7 @@ module lookup_pipeline #(
     p3_psn <= p2_psn;
     p3_next_psn <= p2_next_psn;
     p3_end_psn <= p2_psn + whole[23:0] + {23'd0, round_up};
+    p3_expected_next <= read_request ? p2_psn + whole[23:0] + {23'd0, round_up} : p2_next_psn;
     p3_count <= count;
     p3_dropped <= dropped;
     p3_address <= p2_address;
@@ -217,14 +219,19 @@ module lookup_pipeline #(
   wire        capped_allocation = p3_read_request ? (span_exact & (p3_count[25:24] == 2'b00))
                                                   : (p3_count == 26'd1);
 
+  // a READ of more than 2^23 packets, modulo 2^24, leaves its slot expired as it writes it
+  wire        allocation_expired = p3_read_request & p3_count[23] & |p3_count[22:0];
+
   // P3 sequence state and window
   wire [SLOTS-1:0] p2_older_newest;
   wire [SLOTS-1:0] slot_done;
+  wire [SLOTS-1:0] slot_expired;
   wire             newest_done;
   wire             capped_request;
   wire             same_written;
   wire             same_allocated;
   wire             same_cleared;
+  wire             copy_expired;
   wire [23:0]      copy_expected;
   wire [23:0]      older_expected;
   wire             copy_capped;
@@ -262,12 +269,15 @@ module lookup_pipeline #(
     .p3_next_psn          (p3_next_psn),
     .p3_end_psn           (p3_end_psn),
     .p3_capped_allocation (capped_allocation),
+    .p3_allocation_expired (allocation_expired),
     .p3_slot_done         (slot_done),
+    .p3_slot_expired      (slot_expired),
     .p3_newest_done       (newest_done),
     .p3_capped_request    (capped_request),
     .p3_same_written      (same_written),
     .p3_same_allocated    (same_allocated),
     .p3_same_cleared      (same_cleared),
+    .p3_copy_expired      (copy_expired),
     .p3_copy_expected     (copy_expected),
     .p3_older_expected    (older_expected),
     .p3_copy_capped       (copy_capped),
@@ -309,6 +319,7 @@ module lookup_pipeline #(
     .p3_psn             (p3_psn),
     .p3_next_psn        (p3_next_psn),
     .p3_end_psn         (p3_end_psn),
+    .p3_expected_next   (p3_expected_next),
     .p3_span_code       (span_code),
     .p3_span            (span),
     .p3_span_large      (span_large),
@@ -316,6 +327,7 @@ module lookup_pipeline #(
     .p3_same_written    (same_written),
     .p3_same_allocated  (same_allocated),
     .p3_same_cleared    (same_cleared),
+    .p3_copy_expired    (copy_expired),
     .p3_copy_expected   (copy_expected),
     .p3_older_expected  (older_expected),
     .p3_copy_capped     (copy_capped),
@@ -328,6 +340,7 @@ module lookup_pipeline #(
     .p3_search          (search),
     .p3_allocate        (allocate),
     .p3_slot_done       (slot_done),
+    .p3_slot_expired    (slot_expired),
     .p3_newest_done     (newest_done),
     .p3_capped_request  (capped_request),
     .p3_access          (access),

@@ -211,7 +211,7 @@ assign bist_write = write;
 assign bist_address = address;
 assign bist_pattern = pattern;
 
-// collar flags are held while done is high
+// collar flags, still from the end of a run until the next run starts
 assign status_fail = bist_fail;
 assign status_fail_address = bist_fail_address;
 

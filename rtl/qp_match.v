@@ -44,8 +44,9 @@ module qp_match (
   output     [37:0]  p1_qp_read_data
 );
 
-// request opcodes 0x00 to 0x0C, 0x13, 0x14 and responses 0x0D to 0x12
-wire reliable_opcode = (p0_opcode <= 8'h14);
+// request opcodes 0x00 to 0x0C, 0x13, 0x14, 0x16, 0x17, 0x1C, 0x1D and responses 0x0D to 0x12
+wire reliable_opcode = (p0_opcode <= 8'h14) | (p0_opcode == 8'h16) | (p0_opcode == 8'h17) |
+                       (p0_opcode == 8'h1C) | (p0_opcode == 8'h1D);
 wire response_opcode = (p0_opcode >= 8'h0D) & (p0_opcode <= 8'h12);
 
 // P1 descriptor register

@@ -18,6 +18,7 @@ module request_window #(
   input  [23:0]            p3_psn,
   input  [23:0]            p3_next_psn,
   input  [23:0]            p3_end_psn,
+  input  [23:0]            p3_expected_next,
   input  [7:0]             p3_span_code,
   input  [23:0]            p3_span,
   input                    p3_span_large,
@@ -27,6 +28,7 @@ module request_window #(
   input                    p3_same_written,
   input                    p3_same_allocated,
   input                    p3_same_cleared,
+  input                    p3_copy_expired,
   input  [23:0]            p3_copy_expected,
   input  [23:0]            p3_older_expected,
   input                    p3_copy_capped,
@@ -41,6 +43,7 @@ module request_window #(
 
   // P3 results
   output [SLOTS-1:0]       p3_slot_done,
+  output [SLOTS-1:0]       p3_slot_expired,
   output                   p3_newest_done,
   output                   p3_capped_request,
   output                   p3_access,
@@ -232,6 +235,39 @@ module request_window #(
     end
   endgenerate
 
+  // Slot expiry at this packet's E. A slot expires once E has moved more than 2^23 past its start, counted over
+  // every move since it was written, so that a slot behind a whole turn of the PSN stays out. For a move of at
+  // most 2^23 that holds exactly when the start lies from E0 + 1 to E1 + 2^23 - 1 around the circle, which is
+  // taken from two compares of each start instead of an age subtract and compare in series.
+  wire [23:0]      expected_before = p3_same_written ? p3_copy_expected : p3_older_expected;
+  wire [23:0]      advance = p3_expected_next - expected_before;
+  wire             far_move = advance[23] & |advance[22:0];
+  wire             wrapped_move = p3_expected_next < expected_before;
+  wire             high_next = p3_expected_next[23];
+  wire [23:0]      half_turn = p3_expected_next ^ 24'h800000;
+
+  wire [SLOTS-1:0] entry_expired;
+
+  generate
+    for (k = 0; k < SLOTS; k = k + 1) begin : g_expiry
+      wire [23:0] start = entry[32*k +: 24];
+      wire        after_old = start > expected_before;
+      wire        below_half = start < half_turn;
+      assign entry_expired[k] = far_move | (wrapped_move ? (after_old | below_half)
+                                                         : ((after_old & (high_next | below_half)) |
+                                                            (high_next & below_half)));
+    end
+  endgenerate
+
+  wire             copy_after_old = copy_start > expected_before;
+  wire             copy_below_half = copy_start < half_turn;
+  wire             copy_expired = far_move | (wrapped_move ? (copy_after_old | copy_below_half)
+                                                           : ((copy_after_old & (high_next | copy_below_half)) |
+                                                              (high_next & copy_below_half)));
+
+  assign p3_slot_expired = p3_same_allocated ? ((entry_expired & ~p3_newest) | ({SLOTS{copy_expired}} & p3_newest))
+                                             : entry_expired;
+
   // slot k covers the PSN up to the next slot's start, as a circular interval
   wire [SLOTS-1:0] above_next = {above[0], above[SLOTS-1:1]};
   wire [SLOTS-1:0] covered = (ordered & above & ~above_next) | (~ordered & (above | ~above_next));
@@ -339,7 +375,7 @@ module request_window #(
 
   // pick: the copy's slot, then the older newest slot, then the older slots
   wire        enabled = p3_search & ~p3_same_cleared;
-  wire        pick_copy = enabled & p3_same_allocated & copy_covered;
+  wire        pick_copy = enabled & p3_same_allocated & copy_covered & ~p3_copy_expired;
   wire        pick_newest = enabled & ~pick_copy & older_present &
                             (p3_same_allocated ? second_covered : newest_covered);
   wire        pick_older = enabled & ~pick_copy & ~pick_newest & |candidate;

@@ -27,9 +27,11 @@ module seq_tracker #(
   input  [23:0]      p3_next_psn,
   input  [23:0]      p3_end_psn,
   input              p3_capped_allocation,
+  input              p3_allocation_expired,
 
   // P3 window results
   input  [SLOTS-1:0] p3_slot_done,
+  input  [SLOTS-1:0] p3_slot_expired,
   input              p3_newest_done,
   input              p3_capped_request,
 
@@ -37,6 +39,7 @@ module seq_tracker #(
   output             p3_same_written,
   output             p3_same_allocated,
   output             p3_same_cleared,
+  output             p3_copy_expired,
   output [23:0]      p3_copy_expected,
   output [23:0]      p3_older_expected,
   output             p3_copy_capped,
@@ -75,7 +78,8 @@ module seq_tracker #(
   reg  [SLOTS-1:0] c4_written_mask, c5_written_mask, c6_written_mask;
   reg  [SLOTS-1:0] c4_newest, c5_newest, c6_newest;
   reg  [INDEX-1:0] c4_newest_index, c5_newest_index, c6_newest_index;
-  reg  [4:0]       c4_written_count, c5_written_count, c6_written_count;
+  reg  [SLOTS-1:0] c4_expired;
+  reg  [4:0]       c5_written_count;
   reg              c4_capped, c5_capped, c6_capped;
   reg  [4:0]       c5_count;
 
@@ -143,7 +147,6 @@ module seq_tracker #(
   wire [SLOTS-1:0] memory_written_mask = memory_empty ? {SLOTS{1'b0}} : word_written_mask;
   wire [SLOTS-1:0] memory_newest = memory_empty ? {1'b1, {(SLOTS-1){1'b0}}} : word_newest;
   wire [INDEX-1:0] memory_newest_index = memory_empty ? {INDEX{1'b1}} : word_newest_index;
-  wire [4:0]       memory_written_count = memory_empty ? 5'd0 : word_written_count;
   wire             memory_capped = ~memory_empty & memory_word[62];
 
   // row equalities with the descriptors ahead, registered from P1
@@ -174,7 +177,6 @@ module seq_tracker #(
   reg  [SLOTS-1:0] m_written_mask;
   reg  [SLOTS-1:0] m_newest;
   reg  [INDEX-1:0] m_newest_index;
-  reg  [4:0]       m_written_count;
   reg              m_capped;
 
   always @(*) begin
@@ -187,7 +189,6 @@ module seq_tracker #(
       m_written_mask = c4_written_mask;
       m_newest = c4_newest;
       m_newest_index = c4_newest_index;
-      m_written_count = c4_written_count;
       m_capped = c4_capped;
     end else if (take5) begin
       m_request_learned = c5_request_learned;
@@ -198,7 +199,6 @@ module seq_tracker #(
       m_written_mask = c5_written_mask;
       m_newest = c5_newest;
       m_newest_index = c5_newest_index;
-      m_written_count = c5_written_count;
       m_capped = c5_capped;
     end else if (take6) begin
       m_request_learned = c6_request_learned;
@@ -209,7 +209,6 @@ module seq_tracker #(
       m_written_mask = c6_written_mask;
       m_newest = c6_newest;
       m_newest_index = c6_newest_index;
-      m_written_count = c6_written_count;
       m_capped = c6_capped;
     end else begin
       m_request_learned = memory_request;
@@ -220,7 +219,6 @@ module seq_tracker #(
       m_written_mask = memory_written_mask;
       m_newest = memory_newest;
       m_newest_index = memory_newest_index;
-      m_written_count = memory_written_count;
       m_capped = memory_capped;
     end
   end
@@ -237,11 +235,11 @@ module seq_tracker #(
   reg  [SLOTS-1:0] o_written_mask;
   reg  [SLOTS-1:0] o_newest;
   reg  [INDEX-1:0] o_newest_index;
-  reg  [4:0]       o_written_count;
   reg              o_capped;
   reg              same_written;
   reg              same_allocated;
   reg              same_cleared;
+  reg              same_expired;
 
   always @(posedge clk) begin
     o_request_learned <= m_request_learned;
@@ -252,7 +250,6 @@ module seq_tracker #(
     o_written_mask <= m_written_mask;
     o_newest <= m_newest;
     o_newest_index <= m_newest_index;
-    o_written_count <= m_written_count;
     o_capped <= m_capped;
   end
 
@@ -266,7 +263,6 @@ module seq_tracker #(
   wire [SLOTS-1:0] written_mask_now = sel ? c4_written_mask : o_written_mask;
   wire [SLOTS-1:0] newest_now = sel ? c4_newest : o_newest;
   wire [INDEX-1:0] newest_index_now = sel ? c4_newest_index : o_newest_index;
-  wire [4:0]       written_count_now = sel ? c4_written_count : o_written_count;
   wire             capped_now = sel ? c4_capped : o_capped;
 
   // PSN compares, both candidates ahead of the select
@@ -293,12 +289,13 @@ module seq_tracker #(
   assign p3_same_written = same_written;
   assign p3_same_allocated = same_allocated;
   assign p3_same_cleared = same_cleared;
+  assign p3_copy_expired = same_expired;
   assign p3_copy_expected = c4_expected;
   assign p3_older_expected = o_expected;
   assign p3_copy_capped = c4_capped;
   assign p3_older_capped = o_capped;
   assign p3_older_newest = o_newest;
-  assign p3_older_written = o_written_mask;
+  assign p3_older_written = o_written_mask & ~({SLOTS{same_written}} & c4_expired);
   assign p3_newest = newest_now;
   assign p3_newest_index = {{(4-INDEX){1'b0}}, newest_index_now};
   assign p3_older_newest_index = {{(4-INDEX){1'b0}}, o_newest_index};
@@ -349,11 +346,10 @@ module seq_tracker #(
   wire [23:0]      next_expected = request_at ? (p3_read_request ? p3_end_psn : p3_next_psn) : expected_now;
   wire [23:0]      next_response_expected = response_at ? p3_next_psn : response_expected_now;
   wire [SLOTS-1:0] next_live = allocate ? (live_now | allocation_slot) : (response_at ? kept : live_now);
-  wire [SLOTS-1:0] next_written_mask = allocate ? (written_mask_now | allocation_slot) : written_mask_now;
+  wire [SLOTS-1:0] next_written_mask = (written_mask_now & ~({SLOTS{request_at}} & p3_slot_expired)) |
+                                       ({SLOTS{allocate & ~p3_allocation_expired}} & allocation_slot);
   wire [SLOTS-1:0] next_newest = allocate ? allocation_slot : newest_now;
   wire [INDEX-1:0] next_newest_index = newest_index_now + {{(INDEX-1){1'b0}}, allocate};
-  wire             written_full = written_count_now == SLOTS;
-  wire [4:0]       next_written_count = written_count_now + {4'd0, allocate & ~written_full};
   wire             next_capped = allocate ? p3_capped_allocation : (request_at ? p3_capped_request : capped_now);
 
   always @(posedge clk) begin
@@ -363,12 +359,14 @@ module seq_tracker #(
       same_written <= 1'b0;
       same_allocated <= 1'b0;
       same_cleared <= 1'b0;
+      same_expired <= 1'b0;
     end else begin
       c4_written <= p3_valid & (written | p3_row_clear);
       c4_store <= p3_valid & written;
       same_written <= p3_valid & (written | p3_row_clear) & same_as_p2;
       same_allocated <= p3_valid & allocate & same_as_p2;
       same_cleared <= p3_valid & p3_row_clear & same_as_p2;
+      same_expired <= p3_valid & allocate & p3_allocation_expired & same_as_p2;
     end
   end
 
@@ -384,7 +382,7 @@ module seq_tracker #(
       c4_written_mask <= {SLOTS{1'b0}};
       c4_newest <= {1'b1, {(SLOTS-1){1'b0}}};
       c4_newest_index <= {INDEX{1'b1}};
-      c4_written_count <= 5'd0;
+      c4_expired <= {SLOTS{1'b0}};
       c4_capped <= 1'b0;
     end else begin
       c4_request_learned <= next_request_learned;
@@ -395,7 +393,7 @@ module seq_tracker #(
       c4_written_mask <= next_written_mask;
       c4_newest <= next_newest;
       c4_newest_index <= next_newest_index;
-      c4_written_count <= next_written_count;
+      c4_expired <= written_mask_now & ~next_written_mask;
       c4_capped <= next_capped;
     end
   end
@@ -416,6 +414,24 @@ module seq_tracker #(
 
   wire [INDEX-1:0] live_span = c4_newest_index + 1'b1 - oldest_encoded;
   wire [4:0]       count_value = live_all ? SLOTS : (live_none ? 5'd0 : {{(5-INDEX){1'b0}}, live_span});
+
+  // P4 written count, the same way from the written mask
+  wire             written_none = ~|c4_written_mask;
+  wire             written_all = &c4_written_mask;
+  wire [SLOTS-1:0] c4_previous_written = {c4_written_mask[SLOTS-2:0], c4_written_mask[SLOTS-1]};
+  wire [SLOTS-1:0] oldest_written_onehot = c4_written_mask & ~c4_previous_written;
+  reg  [INDEX-1:0] oldest_written_encoded;
+  integer          w;
+
+  always @(*) begin
+    oldest_written_encoded = {INDEX{1'b0}};
+    for (w = 0; w < SLOTS; w = w + 1)
+      oldest_written_encoded = oldest_written_encoded | ({INDEX{oldest_written_onehot[w]}} & w[INDEX-1:0]);
+  end
+
+  wire [INDEX-1:0] written_span = c4_newest_index + 1'b1 - oldest_written_encoded;
+  wire [4:0]       written_count_value = written_all ? SLOTS :
+                                         (written_none ? 5'd0 : {{(5-INDEX){1'b0}}, written_span});
 
   always @(posedge clk) begin
     if (rst) begin
@@ -439,9 +455,9 @@ module seq_tracker #(
     c5_written_mask <= c4_written_mask;
     c5_newest <= c4_newest;
     c5_newest_index <= c4_newest_index;
-    c5_written_count <= c4_written_count;
     c5_capped <= c4_capped;
     c5_count <= count_value;
+    c5_written_count <= written_count_value;
 
     c6_request_learned <= c5_request_learned;
     c6_response_learned <= c5_response_learned;
@@ -451,7 +467,6 @@ module seq_tracker #(
     c6_written_mask <= c5_written_mask;
     c6_newest <= c5_newest;
     c6_newest_index <= c5_newest_index;
-    c6_written_count <= c5_written_count;
     c6_capped <= c5_capped;
   end
 

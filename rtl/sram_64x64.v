@@ -62,8 +62,10 @@ end
 // entering every bit's compare across the macro row.
 wire mismatch = check & (expected ? ~&read_data : |read_data);
 
+// only a run's start clears the flags, not a core reset, because the tap
+// samples them unsynchronized until its copy of done has fallen
 always @(posedge clk) begin
-  if (rst | bist_clear) begin
+  if (bist_clear) begin
     fail <= 1'b0;
     fail_address <= 8'd0;
   end else if (mismatch & ~fail) begin

@@ -94,6 +94,9 @@ register-map:
 	$(call require,register-map,python3,$(REGISTER_MAP) $(RTL_FILES))
 	python3 scripts/register_map.py --map $(REGISTER_MAP) --rtl rtl
 
+# lockup latch $latch made a buffer, which passes the chain on unclocked
+LATCH_TO_BUFFER := s{\bDLLx1_(ASAP7_75t_[A-Z]+)(\s+\Q$$ENV{latch}\E\s*)\(([^;]*)\);}{my ($$vt, $$name, $$pins) = ($$1, $$2, $$3); my %pin = $$pins =~ /\.(\w+)\s*\(([^()]*)\)/g; "BUFx2_$$vt$$name(.A($$pin{D}), .Y($$pin{Q}));"}e
+
 # each run spoils a copy of an input and must fail for that reason
 scan-report-fault:
 	$(call require,scan-report-fault,perl,$(NETLIST) $(SCAN_HANDOFF))
@@ -119,6 +122,23 @@ scan-report-fault:
 	  > $(FAULT_BUILD)/mode_enable.v
 	$(call expect_failure,scan-report-fault,scan-report NETLIST=$(FAULT_BUILD)/mode_enable.v \
 	  SCAN_REPORT=$(FAULT_BUILD)/mode_enable.txt,$(FAULT_BUILD)/mode_enable.log,SE of 1 flop not driven from scan_en)
+	@$(MAKE) --no-print-directory scan-report SCAN_REPORT=$(FAULT_BUILD)/unspoiled.txt > $(FAULT_BUILD)/unspoiled.log 2>&1 \
+	  || { cat $(FAULT_BUILD)/unspoiled.log; echo "scan-report-fault: FAIL, the unspoiled netlist fails"; exit 1; }
+	@latch=$$(sed -n 's/^  chain [0-9]* position [0-9]*: .*, lockup \(scan_lockup_[0-9_]*\)$$/\1/p' \
+	  $(FAULT_BUILD)/unspoiled.log | head -n 1); \
+	test -n "$$latch" || { echo "scan-report-fault: FAIL, no crossing between trunk taps has a lockup latch"; exit 1; }; \
+	export latch; \
+	perl -0pe '$(LATCH_TO_BUFFER)' $(NETLIST) > $(FAULT_BUILD)/open_crossing.v; \
+	grep -q "BUFx2_ASAP7_75t_[A-Z]* $$latch *(" $(FAULT_BUILD)/open_crossing.v \
+	  || { echo "scan-report-fault: FAIL, $$latch not found"; exit 1; }; \
+	awk -v latch=$$latch '!/^#/ && $$3 == latch {chain = $$1; dropped = 1; next} \
+	  !/^#/ && dropped && $$1 == chain {$$2 = $$2 - 1} {print}' $(SCAN_HANDOFF) > $(FAULT_BUILD)/open_crossing_chains.txt
+	$(call expect_failure,scan-report-fault,scan-report NETLIST=$(FAULT_BUILD)/open_crossing.v \
+	  SCAN_HANDOFF=$(FAULT_BUILD)/open_crossing_chains.txt SCAN_REPORT=$(FAULT_BUILD)/open_crossing.txt,\
+	  $(FAULT_BUILD)/open_crossing.log,crosses from .* without a lockup latch)
+	sed 's/\bclock_tap_/clock_pad_/g' $(NETLIST) > $(FAULT_BUILD)/no_taps.v
+	$(call expect_failure,scan-report-fault,scan-report NETLIST=$(FAULT_BUILD)/no_taps.v \
+	  SCAN_REPORT=$(FAULT_BUILD)/no_taps.txt,$(FAULT_BUILD)/no_taps.log,no trunk tap in the netlist)
 
 scan-flush-fault:
 	$(call require,scan-flush-fault,,$(NETLIST))

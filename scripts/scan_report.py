@@ -11,6 +11,7 @@ parser.add_argument("--def", dest="def_file", help="write the traced chains here
 parser.add_argument("--table", help="write the traced chains here as a plain table")
 parser.add_argument("--sync-first", default="*sync*.stage1*",
                     help="names of synchronizer first stages, which must not end a chain")
+parser.add_argument("--tap", default="clock_tap_*", help="names of the clock trunk's tap buffers")
 arguments = parser.parse_args()
 
 lines = []
@@ -319,6 +320,127 @@ for chain, traced in enumerate(chains):
 say(f"total  {flop_total:5d}  {lockup_total:7d}")
 say()
 
+# Trunk tap of each chain element's clock, traced through buffers, inverters and clock gates.
+# Each tap must hang on the trunk itself, which runs from a clock port through buffers alone.
+taps = sorted(name for name in instances if fnmatch.fnmatchcase(name, arguments.tap))
+traced_taps = {}
+
+
+def clock_tap(net):
+    path = []
+    result = None
+    while result is None:
+        if net in traced_taps:
+            result = traced_taps[net]
+            break
+        if net is None:
+            result = (None, "an open clock pin")
+            break
+        if net in path:
+            result = (None, f"a loop at net {net}")
+            break
+        path.append(net)
+        if net in aliases:
+            net = aliases[net]
+            continue
+        if ports.get(net) == "input":
+            result = (None, f"port {net} without passing a trunk tap")
+            break
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            result = (None, f"net {net}, which has {len(found)} drivers")
+            break
+        name, pin = found[0]
+        cell, nets = instances[name]
+        if fnmatch.fnmatchcase(name, arguments.tap):
+            result = (name, None)
+        elif matches(cell, "BUF", "HB", "INV", "CKINV") and pin == "Y":
+            net = nets.get("A")
+        elif matches(cell, "ICG") and pin == "GCLK":
+            net = nets.get("CLK")
+        else:
+            result = (None, f"{cell} {name}")
+    for each in path:
+        traced_taps[each] = result
+    return result
+
+
+def feeds_from_trunk(tap):
+    net = instances[tap][1].get("A")
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if net in aliases:
+            net = aliases[net]
+            continue
+        if ports.get(net) == "input":
+            return True
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return False
+        name, pin = found[0]
+        cell, nets = instances[name]
+        if fnmatch.fnmatchcase(name, arguments.tap) or not (matches(cell, "BUF") and pin == "Y"):
+            return False
+        net = nets.get("A")
+    return False
+
+
+if not taps:
+    problems.append(f"no trunk tap in the netlist: no instance matches {arguments.tap}")
+for tap in taps:
+    if not feeds_from_trunk(tap):
+        problems.append(f"tap {tap} is not fed from the clock trunk")
+
+# Every link between two flops whose clocks come from different taps needs a lockup latch,
+# clocked from the tap of the flop before it.
+say(f"trunk taps: {', '.join(taps) or 'none'}")
+say("chain  links  leaf links  crossings  lockups  on crossings")
+totals = [0, 0, 0, 0, 0]
+crossing_lines = []
+for chain, traced in enumerate(chains):
+    if not traced["traced"] or not taps:
+        continue
+    counts = [0, 0, 0, 0, 0]
+    before = None
+    lockup = None
+    for position, (kind, name, cell) in enumerate(traced["elements"]):
+        clock = instances[name][1].get("CLK")
+        tap, reason = clock_tap(clock)
+        if tap is None:
+            problems.append(f"chain {chain} position {position}: the clock of {name} reaches {reason}")
+        if kind == "lockup":
+            counts[3] += 1
+            lockup = (name, tap)
+            continue
+        if before is not None:
+            before_name, before_clock, before_tap = before
+            counts[0] += 1
+            counts[1] += clock != before_clock
+            known = None not in (tap, before_tap) and (lockup is None or lockup[1] is not None)
+            if known and lockup is not None and lockup[1] != before_tap:
+                problems.append(f"chain {chain} position {position}: lockup {lockup[0]} after {before_name} is "
+                                f"clocked from {lockup[1]}, not from {before_tap}")
+            if known and tap != before_tap:
+                counts[2] += 1
+                if lockup is None:
+                    problems.append(f"chain {chain} position {position}: {before_name} to {name} crosses from "
+                                    f"{before_tap} to {tap} without a lockup latch")
+                elif lockup[1] == before_tap:
+                    counts[4] += 1
+                    crossing_lines.append(f"  chain {chain} position {position}: {before_tap} to {tap}, "
+                                          f"lockup {lockup[0]}")
+        before = (name, clock, tap)
+        lockup = None
+    totals = [total + count for total, count in zip(totals, counts)]
+    say(f"{chain:5d}  {counts[0]:5d}  {counts[1]:10d}  {counts[2]:9d}  {counts[3]:7d}  {counts[4]:12d}")
+say(f"total  {totals[0]:5d}  {totals[1]:10d}  {totals[2]:9d}  {totals[3]:7d}  {totals[4]:12d}")
+say(f"crossings between trunk taps {totals[2]}, lockup latches {totals[3]}: {totals[4]} on crossings, "
+    f"{totals[3] - totals[4]} on links within a tap")
+for line in crossing_lines:
+    say(line)
+say()
+
 # coverage, balance and synchronizers
 scan_flops = sorted(name for name, (cell, nets) in instances.items() if matches(cell, "SDFH", "SDFL"))
 missing = [name for name in scan_flops if name not in on_chains]
@@ -375,5 +497,6 @@ def write_definitions():
 
 write_definitions()
 say(f"scan_report: PASS, {chain_count} chains of {min(lengths)} to {max(lengths)} flops, "
-    f"{lockup_total} lockup latches, in the order of the hand-off, every flop shifted by scan_en")
+    f"{lockup_total} lockup latches, in the order of the hand-off, every flop shifted by scan_en, "
+    f"all {totals[2]} crossings between trunk taps behind a lockup latch")
 finish()

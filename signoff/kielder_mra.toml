@@ -114,4 +114,4 @@ reason = "BIST done level from the core, registered in the core domain, into the
 [[crossing]]
 scheme = "qualified"
 from = ["lookup_pipeline.*bist_fail_reg", "bist_fail_address*"]
-reason = "per-macro fail flags and first fail addresses, stable while done is high; the TAP captures them only with the synchronized done"
+reason = "per-macro fail flags and first fail addresses; a core reset leaves them, and only the start of a run clears them, which needs a new request after the TAP's synchronized done has fallen, so they are stable while that done is high; the TAP captures them only with it"

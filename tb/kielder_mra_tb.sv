@@ -62,7 +62,8 @@ module kielder_mra_tb;
   int      checks_done;
   longint  cycle;
   bit      judging;
-  bit      writer_always_ready;
+  longint  writer_low_edges;
+  int      latency_judged;
   int      min_latency;
   int      max_latency;
   int      reset_low_count;
@@ -89,6 +90,7 @@ module kielder_mra_tb;
     logic [511:0] data;
     logic [127:0] either;
     longint       accepted;
+    longint       writer_low_edges;
     string        note;
   } expected_t;
 
@@ -113,6 +115,7 @@ module kielder_mra_tb;
   longint     first_tck_cycle;
   longint     last_status_cycle;
   event       tap_exit1_edge;
+  realtime    capture_dr_time;
   longint     request_cycle;
   bit         bist_hold;
   int         expected_fail_address [14];
@@ -125,6 +128,7 @@ module kielder_mra_tb;
   int      writer_ready_percent;
   int      writer_stall_cycles;
   int      writer_stall_left;
+  bit      writer_pattern [$];
 
   // stimulus generator; a class, so that its methods stay out of line
   localparam int CONNECTIONS = 16;
@@ -385,12 +389,16 @@ module kielder_mra_tb;
       middle_acknowledge = (count > 2 && chance(15)) ? random_range(0, int'(count) - 2) : -1;
       flow_last_requests[flow].delete();
       for (int index = 0; index < int'(count); index++) begin
-        if (count == 1)
-          opcode = send ? SEND_ONLY : (chance(20) ? WRITE_ONLY_IMMEDIATE : WRITE_ONLY);
+        if (count == 1 && send)
+          opcode = chance(25) ? SEND_ONLY_INVALIDATE : SEND_ONLY;
+        else if (count == 1)
+          opcode = chance(20) ? WRITE_ONLY_IMMEDIATE : WRITE_ONLY;
         else if (index == 0)
           opcode = send ? SEND_FIRST : WRITE_FIRST;
+        else if (index == int'(count) - 1 && send)
+          opcode = chance(25) ? SEND_LAST_INVALIDATE : SEND_LAST;
         else if (index == int'(count) - 1)
-          opcode = send ? SEND_LAST : (chance(20) ? WRITE_LAST_IMMEDIATE : WRITE_LAST);
+          opcode = chance(20) ? WRITE_LAST_IMMEDIATE : WRITE_LAST;
         else
           opcode = send ? SEND_MIDDLE : WRITE_MIDDLE;
         if (index == 0 && !send)
@@ -450,13 +458,21 @@ module kielder_mra_tb;
       flow_psn[flow] = first + count[23:0];
     endfunction
 
+    // FLUSH and ATOMIC WRITE are answered by a plain acknowledge
     function void queue_atomic(int flow);
       logic [23:0] first;
+      logic [7:0]  opcode;
       first = flow_psn[flow];
-      flow_pending[flow].push_back(request_packet(flow, chance(50) ? COMPARE_SWAP : FETCH_ADD, first,
-                                                  flow_base[flow][0] + (random64() & 64'hFF8),
+      case (random_range(0, 3))
+        0: opcode = COMPARE_SWAP;
+        1: opcode = FETCH_ADD;
+        2: opcode = FLUSH;
+        default: opcode = ATOMIC_WRITE;
+      endcase
+      flow_pending[flow].push_back(request_packet(flow, opcode, first, flow_base[flow][0] + (random64() & 64'hFF8),
                                                   flow_key[flow][0], random32()));
-      flow_pending[flow].push_back(response_packet(flow, ATOMIC_ACKNOWLEDGE, first, acknowledge_field(8'd0)));
+      flow_pending[flow].push_back(response_packet(flow, opcode inside {FLUSH, ATOMIC_WRITE} ? ACKNOWLEDGE :
+                                                   ATOMIC_ACKNOWLEDGE, first, acknowledge_field(8'd0)));
       flow_psn[flow] = first + 24'd1;
     endfunction
 
@@ -499,6 +515,7 @@ module kielder_mra_tb;
     // descriptors that the block must pass through or leave untracked
     function logic [511:0] other_descriptor();
       logic [511:0] descriptor;
+      logic [7:0] opcode;
       int connection;
       connection = random_range(0, connection_count - 1);
       case (random_range(0, 5))
@@ -509,8 +526,12 @@ module kielder_mra_tb;
             descriptor[7:0] = random32();
           while (descriptor[7:0] == TYPE_PACKET || descriptor[7:0] == TYPE_CONFIG);
         end
-        1: descriptor = request_packet(2 * connection, 8'(random_range(8'h15, 8'hFF)), random32(), random64(),
-                                       random32(), random32());
+        1: begin
+          do
+            opcode = 8'(random_range(8'h15, 8'hFF));
+          while (is_tracked_opcode(opcode));
+          descriptor = request_packet(2 * connection, opcode, random32(), random64(), random32(), random32());
+        end
         2: begin
           descriptor = request_packet(2 * connection, WRITE_ONLY, random32(), random64(), random32(), random32());
           descriptor[71:48] = 24'h800000 | 24'(random32());
@@ -741,7 +762,9 @@ module kielder_mra_tb;
       end
     end
 
-    if (writer_stall_left > 0) begin
+    if (writer_pattern.size() > 0) begin
+      m_axis_tready <= writer_pattern.pop_front();
+    end else if (writer_stall_left > 0) begin
       writer_stall_left <= writer_stall_left - 1;
       m_axis_tready <= 1'b0;
     end else if (writer_stall_cycles > 0 && chance(2)) begin
@@ -776,8 +799,12 @@ module kielder_mra_tb;
       max_latency = latency;
     if (latency < min_latency)
       min_latency = latency;
-    if (writer_always_ready && latency > 12)
-      fail($sformatf("latency %0d cycles with the writer ready", latency));
+    if (writer_low_edges == entry.writer_low_edges) begin
+      latency_judged++;
+      if (latency > 12)
+        fail($sformatf("latency %0d cycles with the writer ready from acceptance at cycle %0d", latency,
+                       entry.accepted));
+    end
     if ({data[511:384] & ~entry.either, data[383:0]} !== {entry.data[511:384] & ~entry.either, entry.data[383:0]}) begin
       if (data[383:0] !== entry.data[383:0])
         fail($sformatf("descriptor out of order or changed: got %s, expected %s", descriptor_text(data),
@@ -897,6 +924,7 @@ module kielder_mra_tb;
           entry.data = model.process(in_data);
           entry.either = model.last_either;
           entry.accepted = cycle;
+          entry.writer_low_edges = writer_low_edges;
           entry.note = model.last_note;
           expected_queue.push_back(entry);
           accepted++;
@@ -926,6 +954,10 @@ module kielder_mra_tb;
     previous_out_ready = out_ready;
     previous_out_data = out_data;
     previous_exempt = window || !reset_in;
+
+    // a descriptor that sees this count unchanged from acceptance to departure had the writer ready throughout
+    if (!out_ready)
+      writer_low_edges++;
   end
 
   // waits
@@ -996,7 +1028,6 @@ module kielder_mra_tb;
     int last;
     real rate;
     total = 12000;
-    writer_always_ready = 1;
     plan.plan_traffic(12, 8);
     load_configuration();
     run_traffic(total);
@@ -1036,6 +1067,37 @@ module kielder_mra_tb;
     source_valid_percent = 90;
     run_traffic(1000);
     drain(5000);
+    writer_stalls();
+  endtask
+
+  // writer stalls of 1 to 8 edges after long ready stretches, then short random ones; the parser offers every cycle
+  task automatic writer_stalls();
+    logic [511:0] descriptor;
+    $display("cycle %0d: writer stalls of 1 to 8 edges", cycle);
+    source_valid_percent = 100;
+    writer_ready_percent = 100;
+    writer_stall_cycles = 0;
+    for (int length = 1; length <= 8; length++) begin
+      repeat (100) writer_pattern.push_back(1);
+      repeat (length) writer_pattern.push_back(0);
+    end
+    repeat (100) writer_pattern.push_back(1);
+    while (writer_pattern.size() > 0) begin
+      keep_source(16);
+      descriptor = push(configuration(OP_REGISTER_READ, 16'd0, 32'd0, 64'd0, 64'd0));
+      expect_reply(descriptor, {96'd0, ID_VALUE}, "ID read around a writer stall");
+    end
+
+    $display("cycle %0d: short random writer stalls", cycle);
+    repeat (150) begin
+      repeat (random_range(1, 4)) writer_pattern.push_back(0);
+      repeat (random_range(1, 24)) writer_pattern.push_back(1);
+    end
+    while (writer_pattern.size() > 0) begin
+      keep_source(16);
+      void'(push(plan.next_descriptor()));
+    end
+    drain(2000);
   endtask
 
   // configuration traffic
@@ -1214,7 +1276,6 @@ module kielder_mra_tb;
 
   task automatic test_config();
     logic [511:0] descriptor;
-    writer_always_ready = 1;
     plan.junk_top_bits = 1;
     plan.plan_traffic(8, 6);
     descriptor = push(configuration(OP_REGISTER_READ, 16'd0, 32'd0, 64'd0, 64'd0));
@@ -1886,7 +1947,7 @@ module kielder_mra_tb;
     drain(500);
   endtask
 
-  // a READ whose span code reaches 2^24, so that it covers every PSN
+  // a READ whose span code reaches 2^24; at more than 2^23 packets its slot is past the age limit from the start
   task automatic case_huge_read();
     logic [511:0] d;
     logic [63:0] va;
@@ -1903,9 +1964,9 @@ module kielder_mra_tb;
     d = push(configuration(OP_REGISTER_READ, 16'd0, 32'd0, 64'd0, 64'd0));
     expect_reply(d, {96'd0, ID_VALUE}, "ID read after the READ request");
     d = response(READ_FIRST, 24'h494949, 3, first, 8'h00);
-    expect_hit(d, 48, 0, va, key, 0, 0, "first response of the long READ");
+    expect_untracked(d, 0, "first response of the long READ");
     d = response(READ_MIDDLE, 24'h494949, 3, first + 24'h654321, 8'h00);
-    expect_hit(d, 48, 0, va + 64'h65432100, key, 0, 0, "response far into the long READ");
+    expect_untracked(d, 0, "response far into the long READ");
     drain(500);
   endtask
 
@@ -2044,9 +2105,144 @@ module kielder_mra_tb;
     drain(500);
   endtask
 
+  // two 2 GiB READs at MTU 256 take E round 2^24; a slot is still matched at an age of 2^23 and not past it
+  task automatic case_psn_turn(logic [23:0] first);
+    logic [511:0] d;
+    logic [63:0] va [2];
+    logic [31:0] key [2];
+    va = '{64'h1_0000_0000, 64'h2_0000_0000};
+    key = '{32'h0000A000, 32'h0000A001};
+    for (int index = 0; index < 2; index++)
+      void'(set_region(key[index], va[index], 39'h80000000, 1));
+    set_qp(52, 24'h525252, 2, 53, 1);
+    set_qp(53, 24'h535353, 3, 52, 1);
+
+    d = request(READ_REQUEST, 24'h525252, 2, first, va[0], key[0], 32'h80000000);
+    expect_hit(d, 52, 0, va[0], key[0], 0, 0, "first 2 GiB READ");
+    d = response(READ_FIRST, 24'h535353, 3, first, 8'h00);
+    expect_hit(d, 52, 0, va[0], key[0], 0, 0, "response to a READ of age 2^23");
+    d = request(READ_REQUEST, 24'h525252, 2, first, va[0], key[0], 32'h80000000);
+    expect_hit(d, 52, 0, va[0], key[0], 1, 0, "resend of a READ of age 2^23");
+    d = response(READ_LAST, 24'h535353, 3, first + 24'h7FFFFF, 8'h00);
+    expect_hit(d, 52, 0, va[0] + 64'h7FFFFF00, key[0], 0, 0, "last response of the first READ");
+
+    d = request(READ_REQUEST, 24'h525252, 2, first + 24'h800000, va[1], key[1], 32'h80000000);
+    expect_hit(d, 52, 1, va[1], key[1], 0, 0, "second 2 GiB READ, E round to the first");
+    d = response(READ_FIRST, 24'h535353, 3, first + 24'h800000, 8'h00);
+    expect_hit(d, 52, 1, va[1], key[1], 0, 0, "first response of the second READ");
+    d = response(READ_LAST, 24'h535353, 3, first - 24'd1, 8'h00);
+    expect_hit(d, 52, 1, va[1] + 64'h7FFFFF00, key[1], 0, 0, "last response of the second READ");
+
+    d = request(SEND_ONLY, 24'h525252, 2, first, 64'd0, 32'd0, 32'd0);
+    expect_untracked(d, 0, "SEND at the first READ's PSN after the turn");
+    d = response(ACKNOWLEDGE, 24'h535353, 3, first, 8'h1F);
+    expect_untracked(d, 0, "ACK at the first READ's PSN after the turn");
+    d = response(ACKNOWLEDGE, 24'h535353, 3, first, 8'h1F);
+    expect_untracked(d, 1, "duplicate ACK after the turn");
+    d = response(READ_MIDDLE, 24'h535353, 3, first - 24'h400000, 8'h00);
+    expect_untracked(d, 1, "late response of the second READ, past the age of 2^23");
+    d = request(READ_REQUEST, 24'h525252, 2, first, va[0], key[0], 32'h80000000);
+    expect_untracked(d, 1, "resend of the first READ after the turn");
+    drain(500);
+  endtask
+
+  // eight 2 GiB READs at MTU 1024 take E round 2^24
+  task automatic case_psn_turn_eight(logic [23:0] first);
+    logic [511:0] d;
+    logic [63:0] va;
+    logic [31:0] key;
+    logic [23:0] psn;
+    key = 32'h0000A010;
+    va = 64'h10_0000_0000;
+    void'(set_region(key, va, 39'h400000000, 1));
+    set_qp(56, 24'h565656, 2, 57, 3);
+    set_qp(57, 24'h575757, 3, 56, 3);
+    for (int index = 0; index < 8; index++) begin
+      psn = first + (24'(index) << 21);
+      d = request(READ_REQUEST, 24'h565656, 2, psn, va + (64'(index) << 31), key, 32'h80000000);
+      expect_hit(d, 56, index, va + (64'(index) << 31), key, 0, 0, "2 GiB READ of eight");
+      d = response(READ_FIRST, 24'h575757, 3, psn, 8'h00);
+      expect_hit(d, 56, index, va + (64'(index) << 31), key, 0, 0, "first response of a READ of eight");
+      d = response(READ_LAST, 24'h575757, 3, psn + 24'h1FFFFF, 8'h00);
+      expect_hit(d, 56, index, va + (64'(index) << 31) + 64'h7FFFFC00, key, 0, 0,
+                 "last response of a READ of eight");
+    end
+
+    d = response(READ_MIDDLE, 24'h575757, 3, first + 24'h800005, 8'h00);
+    expect_hit(d, 56, 4, va + (64'd4 << 31) + 64'h1400, key, 1, 0, "late response to the READ of age 2^23");
+    d = request(WRITE_MIDDLE, 24'h565656, 2, first + 24'h600007, 64'd0, 32'd0, 32'd0);
+    expect_untracked(d, 0, "request ahead of E in a READ past the age of 2^23");
+    d = request(SEND_ONLY, 24'h565656, 2, first, 64'd0, 32'd0, 32'd0);
+    expect_untracked(d, 0, "SEND at the first READ's PSN after eight READs");
+    d = response(ACKNOWLEDGE, 24'h575757, 3, first, 8'h1F);
+    expect_untracked(d, 0, "ACK at the first READ's PSN after eight READs");
+    d = response(READ_MIDDLE, 24'h575757, 3, first + 24'h800005, 8'h00);
+    expect_untracked(d, 1, "late response once the SEND has aged its READ past 2^23");
+    drain(500);
+  endtask
+
+  // SEND with Invalidate, FLUSH and ATOMIC WRITE take one PSN each and allocate nothing, as a SEND Only does
+  task automatic case_single_request(logic [7:0] opcode, logic [23:0] first);
+    logic [511:0] d;
+    logic [23:0] psn;
+    void'(set_region(32'h00000011, 64'h1000, 39'h1000, 1));
+    void'(set_region(32'h00000022, 64'h2000, 39'h1000, 1));
+    void'(set_region(32'h00000033, 64'h3000, 39'h1000, 1));
+    set_qp(54, 24'h545454, 2, 55, 1);
+    set_qp(55, 24'h555555, 3, 54, 1);
+    d = request(WRITE_ONLY, 24'h545454, 2, first, 64'h1000, 32'h11, 32'd64);
+    expect_hit(d, 54, 0, 64'h1000, 32'h11, 0, 0, "WRITE that the row learns from");
+    psn = first + 24'd1;
+    if (opcode == SEND_LAST_INVALIDATE) begin
+      d = request(SEND_FIRST, 24'h545454, 2, psn, 64'd0, 32'd0, 32'd0);
+      expect_untracked(d, 0, "SEND FIRST ahead of a SEND LAST with Invalidate");
+      psn = psn + 24'd1;
+    end
+    d = request(opcode, 24'h545454, 2, psn, 64'h9000, 32'h99, 32'd8);
+    expect_untracked(d, 0, $sformatf("opcode %h at E", opcode));
+    d = request(WRITE_ONLY, 24'h545454, 2, psn + 24'd1, 64'h2000, 32'h22, 32'd64);
+    expect_hit(d, 54, 1, 64'h2000, 32'h22, 0, 0, $sformatf("WRITE after opcode %h", opcode));
+    d = request(READ_REQUEST, 24'h545454, 2, psn + 24'd2, 64'h3000, 32'h33, 32'd64);
+    expect_hit(d, 54, 2, 64'h3000, 32'h33, 0, 0, $sformatf("READ after opcode %h", opcode));
+    d = request(opcode, 24'h545454, 2, psn, 64'h9000, 32'h99, 32'd8);
+    expect_untracked(d, 1, $sformatf("resend of opcode %h", opcode));
+    d = request(WRITE_ONLY, 24'h545454, 2, psn + 24'd1, 64'h2000, 32'h22, 32'd64);
+    expect_hit(d, 54, 1, 64'h2000, 32'h22, 1, 0, $sformatf("resend of the WRITE after opcode %h", opcode));
+    d = request(READ_REQUEST, 24'h545454, 2, psn + 24'd2, 64'h3000, 32'h33, 32'd64);
+    expect_hit(d, 54, 2, 64'h3000, 32'h33, 1, 0, $sformatf("resend of the READ after opcode %h", opcode));
+    d = response(READ_ONLY, 24'h555555, 3, psn + 24'd2, 8'h00);
+    expect_hit(d, 54, 2, 64'h3000, 32'h33, 0, 0, $sformatf("response to the READ after opcode %h", opcode));
+    drain(500);
+  endtask
+
+  // the other opcodes above 0x14 leave E where it is
+  task automatic case_untracked_opcodes(logic [23:0] first);
+    logic [511:0] d;
+    logic [7:0] opcodes [7];
+    opcodes = '{8'h15, 8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1E, 8'h1F};
+    void'(set_region(32'h00000011, 64'h1000, 39'h1000, 1));
+    void'(set_region(32'h00000022, 64'h2000, 39'h1000, 1));
+    set_qp(54, 24'h545454, 2, 55, 1);
+    set_qp(55, 24'h555555, 3, 54, 1);
+    d = request(WRITE_ONLY, 24'h545454, 2, first, 64'h1000, 32'h11, 32'd64);
+    expect_hit(d, 54, 0, 64'h1000, 32'h11, 0, 0, "WRITE that the row learns from");
+    foreach (opcodes[index]) begin
+      d = request(opcodes[index], 24'h545454, 2, first + 24'd1, 64'h9000, 32'h99, 32'd8);
+      expect_untracked(d, 0, $sformatf("opcode %h at E", opcodes[index]));
+      d = response(opcodes[index], 24'h555555, 3, first, 8'h00);
+      expect_untracked(d, 0, $sformatf("opcode %h to the requester", opcodes[index]));
+    end
+    d = request(WRITE_ONLY, 24'h545454, 2, first + 24'd1, 64'h2000, 32'h22, 32'd64);
+    expect_hit(d, 54, 1, 64'h2000, 32'h22, 0, 0, "WRITE at E after the untracked opcodes");
+    drain(500);
+  endtask
+
   task automatic test_review();
     logic [511:0] d;
-    writer_always_ready = 1;
+    logic [23:0] start_psns [7];
+    logic [7:0] single_opcodes [5];
+    start_psns = '{24'h000000, 24'h000003, 24'hFFFFFE, 24'hFFFF00, 24'h7FFFFF, 24'h800001, random32()};
+    single_opcodes = '{SEND_ONLY, SEND_ONLY_INVALIDATE, SEND_LAST_INVALIDATE, FLUSH, ATOMIC_WRITE};
     directed_setup();
     case_directions();
     case_reused_row();
@@ -2068,6 +2264,13 @@ module kielder_mra_tb;
     case_behind_allocation(24'hFFFFFE);
     case_huge_read();
     case_full_ring();
+    foreach (start_psns[index])
+      case_psn_turn(start_psns[index]);
+    for (int index = 0; index < 3; index++)
+      case_psn_turn_eight(start_psns[2 * index]);
+    foreach (single_opcodes[index])
+      case_single_request(single_opcodes[index], start_psns[index]);
+    case_untracked_opcodes(random32());
     case_region_across_reset();
   endtask
 
@@ -2104,6 +2307,8 @@ module kielder_mra_tb;
     if (first_tck_cycle < 0)
       first_tck_cycle = cycle;
     tap_tck = 1'b1;
+    if (tap_state == CAPTURE_DR)
+      capture_dr_time = $realtime;
     tap_state = tap_next(tap_state, tms);
     tap_edge_actions();
     #(20.0);
@@ -2455,7 +2660,6 @@ module kielder_mra_tb;
     int peer_row;
     int host;
     logic [23:0] psn;
-    writer_always_ready = 1;
     plan.plan_traffic(8, 6);
 
     // rows that learn before and after the run
@@ -2609,7 +2813,6 @@ module kielder_mra_tb;
     done_offsets = '{-2, -1, 0, 1, 2};
     captured_zero = 0;
     captured_result = 0;
-    writer_always_ready = 1;
     plan.plan_traffic(6, 4);
     load_configuration();
     traffic_on = 1;
@@ -2771,6 +2974,69 @@ module kielder_mra_tb;
     drain(2000);
   endtask
 
+  // a core reset near the Capture-DR edge of BIST_STATUS, after a run whose result is held by the request
+  task automatic test_bist_reset();
+    bit done;
+    logic [126:0] status;
+    realtime start;
+    int captured_zero;
+    int captured_result;
+    captured_zero = 0;
+    captured_result = 0;
+    plan.plan_traffic(6, 4);
+    load_configuration();
+    traffic_on = 1;
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(200);
+    tap_reset_by_tms();
+    read_idcode();
+
+    // from five TCK periods before the edge that leaves Capture-DR to one after, in quarter periods
+    for (int offset = -200; offset <= 40; offset += 10) begin
+      quiet_traffic();
+      set_request(1);
+      wait_done(done);
+      if (!done)
+        fail("BIST not done before the status capture");
+
+      // six idle periods, Select-DR-Scan and Capture-DR; the edge that leaves Capture-DR loads the register
+      start = $realtime;
+      reset_thread_done = 0;
+      fork
+        begin
+          #(340.0 + real'(offset));
+          core_reset_reload(4);
+        end
+      join_none
+      tck_idle(6);
+      read_status(status);
+      wait_reset_thread();
+      if (capture_dr_time - start < 339.9 || capture_dr_time - start > 340.1)
+        fail($sformatf("Capture-DR left %0.1f ns after the idle periods began, not 340", capture_dr_time - start));
+      if (status === '0) begin
+        captured_zero++;
+        $display("cycle %0d: core reset %0d ns from the capture edge, BIST_STATUS zero", cycle, offset);
+      end else if (status === passing_status()) begin
+        captured_result++;
+        $display("cycle %0d: core reset %0d ns from the capture edge, BIST_STATUS holds the result", cycle, offset);
+      end else begin
+        fail($sformatf("BIST_STATUS captured with a core reset %0d ns from the capture edge: %s", offset,
+                       status_text(status)));
+      end
+      expect_not_done($sformatf("after a core reset %0d ns from the capture edge", offset));
+      set_request(0);
+      wait_ready(40, "the request fell");
+      resume_traffic();
+    end
+    if (captured_zero == 0 || captured_result == 0)
+      fail($sformatf("captures around the core reset gave %0d zero and %0d full results", captured_zero,
+                     captured_result));
+    traffic_on = 0;
+    drain(2000);
+  endtask
+
   // TAP resets during traffic, alone and together with the core reset
   task automatic tap_resets_in_traffic();
     traffic_on = 1;
@@ -2833,7 +3099,8 @@ module kielder_mra_tb;
     checks_done = 0;
     cycle = 0;
     judging = 0;
-    writer_always_ready = 0;
+    writer_low_edges = 0;
+    latency_judged = 0;
     min_latency = 1000000;
     max_latency = 0;
     reset_low_count = 0;
@@ -2900,6 +3167,10 @@ module kielder_mra_tb;
         cycle_limit = 400000;
         test_handshake();
       end
+      "bist_reset": begin
+        cycle_limit = 400000;
+        test_bist_reset();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2922,6 +3193,7 @@ module kielder_mra_tb;
              accepted, compared, checks_done, lost_in_reset, cycle);
     $display("records: %0d hit, %0d retransmitted, %0d out of region, %0d untracked, %0d multiple", count_hit,
              count_retransmitted, count_out_of_region, count_untracked, count_multiple);
+    $display("%0d descriptors held to 12 cycles, with the writer ready from acceptance to departure", latency_judged);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -178,10 +178,12 @@ foreach net $slow_leaves {
     -buffer_name clock_reach_$reach_buffers -net_name clock_reach_net_$reach_buffers
   # The reach buffer takes the leaf buffer's own input, so that it stands beside the leaf buffer
   # in the tree rather than behind it: behind it, on run r11's first round, its register came
-  # 17.6 ps after any other (356.1 ps at SS with the late derate) and set the skew.
+  # 17.6 ps after any other (356.1 ps at SS with the late derate) and set the skew. Behind a
+  # trunk, split or tap buffer it stays, since beside one its registers would leave their tap.
   set reach_inst [[[lindex $far_iterms 0] getNet] getFirstOutput]
   set leaf_driver [[$net getFirstOutput] getInst]
-  if {$reach_inst ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+  if {$reach_inst ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]] &&
+      ![regexp {^clock_(trunk|split|tap)} [$leaf_driver getName]]} {
     set reach_inst [$reach_inst getInst]
     [$reach_inst findITerm A] disconnect
     [$reach_inst findITerm A] connect [[$leaf_driver findITerm A] getNet]
@@ -201,12 +203,14 @@ foreach net $slow_leaves {
 # the leaf buffer, fed from the leaf buffer's own input so that it stands beside it in the tree,
 # drives the half farther from it at that half's middle, and the leaf buffer moves to the
 # middle of the half that it keeps. Each buffer then drives half the registers over half the
-# wire.
+# wire. A leaf driven by a trunk, split or tap buffer stays whole, since the copy would stand
+# above the tap.
 set split_count [llength [get_cells -quiet clock_half_*]]
 set split_first $split_count
 foreach net $slow_leaves {
   set driver [[$net getFirstOutput] getInst]
-  if {$net in $reached || [$driver getName] in $moved || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$net in $reached || [$driver getName] in $moved || ![string match BUF* [[$driver getMaster] getName]] ||
+      [regexp {^clock_(trunk|split|tap)} [$driver getName]]} {
     continue
   }
   set worst 0.0

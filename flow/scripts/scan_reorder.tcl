@@ -83,6 +83,30 @@ foreach inst [$block getInsts] {
 }
 set total [llength $flops]
 
+# trunk tap of each leaf: the clock_tap buffer that its clock passes through
+set tap_of {}
+dict for {leaf members} $leaf_flops {
+  set name $leaf
+  set tap ""
+  while {$name ne ""} {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL" && [string match clock_tap_* [[$driver getInst] getName]]} {
+      set tap [[$driver getInst] getName]
+      break
+    }
+    set name [dict get $parent_of $name]
+  }
+  if {$tap eq ""} {
+    utl::error FLW 45 "the clock of [[lindex $members 0] getName] on $leaf reaches no trunk tap"
+  }
+  dict set tap_of $leaf $tap
+}
+
+proc tap_of_flop {inst} {
+  global tap_of
+  dict get $tap_of [[[$inst findITerm CLK] getNet] getName]
+}
+
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -178,6 +202,18 @@ proc walk {name} {
 walk ""
 if {[llength $order] != $total} {
   utl::error FLW 44 "the walk of the clock tree reached [llength $order] of $total scan flops"
+}
+
+# The walk takes each tap's tree whole, so the order changes tap once less than there are taps.
+set tap_changes 0
+for {set i 1} {$i < $total} {incr i} {
+  if {[tap_of_flop [lindex $order $i]] ne [tap_of_flop [lindex $order [expr {$i - 1}]]]} {
+    incr tap_changes
+  }
+}
+set used_taps [lsort -unique [dict values $tap_of]]
+if {$tap_changes != [llength $used_taps] - 1} {
+  utl::error FLW 46 "the walk changes trunk tap $tap_changes times for [llength $used_taps] taps"
 }
 
 # chains of equal length, to within one flop, none ending on a synchronizer stage
@@ -282,12 +318,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [[lindex $gates $chain] findITerm A] connect $previous
 }
 
-# Hold slack, at the fast corner, of every link that passes between two leaves. A link that
-# comes short of the repair margin gets a lockup latch instead of a string of hold buffers.
+# A link that passes between two trunk taps' trees gets a lockup latch, and so does a link
+# between two leaves whose hold slack at the fast corner comes short of the repair margin,
+# instead of a string of hold buffers. The ECO rounds keep every register under its tap, so
+# the crossings found here stay those of the final tree.
 estimate_parasitics -placement
 set lockup_slack $::env(HOLD_MARGIN_PS)
 set links {}
 set lockup_links {}
+set crossings 0
+set hold_lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   for {set position 1} {$position < [llength $members]} {incr position} {
@@ -298,7 +338,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set slack [get_property [get_pins [$capture getName]/SI] slack_min]
     lappend links $slack
+    set crossing [expr {[tap_of_flop $launch] ne [tap_of_flop $capture]}]
+    incr crossings $crossing
     if {$slack < $lockup_slack} {
+      incr hold_lockups
+    }
+    if {$crossing || $slack < $lockup_slack} {
       dict set lockup_links "$chain $position" $slack
     }
   }
@@ -360,7 +405,9 @@ estimate_parasitics -placement
 
 set report_file [open $build/reports/scan_reorder.txt w]
 puts $report_file "scan flops $total on [dict size $leaf_flops] leaves in $chain_count chains"
-puts $report_file "links between leaves [llength $links], [dict size $lockup_links] with a lockup latch (hold slack under $lockup_slack ps)"
+puts $report_file "trunk taps of the scan flops: [join $used_taps {, }]"
+puts $report_file "links between leaves [llength $links], $crossings between taps, $hold_lockups with hold slack under $lockup_slack ps"
+puts $report_file "lockup latches [dict size $lockup_links], on links that cross between taps or come short of the hold margin"
 puts $report_file "lockup latches of placement removed [llength $old_lockups], repair buffers removed $removed_buffers"
 puts $report_file "hold slack of links between leaves at the fast corner, before latches, in 5 ps bins:"
 set bins {}
@@ -375,5 +422,6 @@ foreach line $summary {
   puts $report_file [format "%5d  %5d  %7d" {*}$line]
 }
 close $report_file
-puts "scan: $total flops on [dict size $leaf_flops] leaves reordered into $chain_count chains,\
-  [llength $links] links between leaves, [dict size $lockup_links] lockup latches"
+puts "scan: $total flops on [dict size $leaf_flops] leaves under [llength $used_taps] taps reordered into $chain_count chains,\
+  [llength $links] links between leaves, $crossings between taps, $hold_lockups under the hold margin,\
+  [dict size $lockup_links] lockup latches"
