@@ -274,8 +274,10 @@ Resets
 ------
 
 The two resets are independent, and either may be asserted alone. ``rst_n`` is sampled by ``core_clk`` through a
-two-stage synchronizer, because the library's scan flops have no reset pin, so ``core_clk`` must run while ``rst_n``
-is low. ``scan_mode`` bypasses the synchronizer, so that the tester drives the core reset directly.
+two-stage synchronizer and a release register, because the library's scan flops have no reset pin, so ``core_clk``
+must run while ``rst_n`` is low. The core reset acts at the fourth rising edge of ``core_clk`` at which ``rst_n`` is
+low, counting the first as one, and ``s_axis_tready`` is low from that edge on (the interface specification, Resets).
+``scan_mode`` bypasses the synchronizer, so that the tester drives the core reset directly.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -288,7 +290,7 @@ is low. ``scan_mode`` bypasses the synchronizer, so that the tester drives the c
      - 4 cycles of ``core_clk``
      - every descriptor in the block, the address and QP tables, the learned flags, the region valid bits, CONTROL,
        the BIST engine and its done level
-     - the TAP, the SRAM contents
+     - the TAP, the SRAM contents, the BIST collar flags
    * - ``tap_trst_n`` low
      - 40 ns (one ``tap_tck`` period), with ``tap_tms`` high while it rises
      - the TAP controller (IDCODE selected) and the BIST request
@@ -312,8 +314,8 @@ Scan
 
 Every functional flop except the TAP's is on one of 16 chains from ``scan_in[n]`` to ``scan_out[n]``. The scan flop
 of the library has an inverted output only, so the data invert at every flop. A ``DLLx1`` lockup latch, transparent
-while ``core_clk`` is low, sits wherever a chain passes from one clock-tree branch to another, and adds no shift
-cycle. ``scan_out`` is low while ``scan_mode`` is low. The flow writes the chains in order, with their lockup
+while ``core_clk`` is low, sits wherever a chain passes from one clock-tree branch (the tree below one trunk tap) to
+another, and on a few links between leaves with little hold margin, and adds no shift cycle. ``scan_out`` is low while ``scan_mode`` is low. The flow writes the chains in order, with their lockup
 latches, to ``scan_chains.txt`` in its build folder.
 
 .. list-table:: Scan settings
@@ -406,7 +408,7 @@ March C- runs on all 14 macros at once at speed, started and read through the TA
 4. When DONE reads 1, capture BIST_STATUS again and shift all 127 bits. A macro passed when its FAIL bit is 0.
 5. Load BIST_CONTROL and shift in 0. The engine releases the macros and traffic resumes.
 
-A run overwrites every SRAM, so it clears the learned flags and the region valid bits when it starts. The host must
+A run overwrites every SRAM, so it clears the learned flags and the region valid bits when it takes the macros. The host must
 register its regions again afterwards, while the QP table, the address table and CONTROL keep their contents.
 
 .. list-table:: BIST run length

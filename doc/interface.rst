@@ -188,17 +188,18 @@ bit 384 of ``m_axis_tdata``.
      - zero
 
 Slot, row, address and key are zero when hit is 0. Out of region is only set with hit. Untracked is the inverse of hit for
-every RoCEv2 packet descriptor. A configuration descriptor leaves with its reply in the record field (see Configuration).
+every RoCEv2 packet descriptor while ``CONTROL.ENABLE`` is 1. A configuration descriptor leaves with its reply in the record field (see Configuration).
 Any other descriptor type, and every RoCEv2 packet while ``CONTROL.ENABLE`` is 0, leaves with a record of zero.
 
 Throughput and latency
 ----------------------
 
-The block takes one descriptor in every cycle while ``s_axis_tready`` is high, and ``s_axis_tready`` stays high while
-``m_axis_tready`` is high. A descriptor accepted at edge k leaves at edge k + 12 or earlier when the writer has been
-ready, and the latency is the same for every descriptor. Latency is counted between the edge that transfers it on ``s_axis`` and the edge that
-transfers it on ``m_axis``. With the writer stalled, the block fills an internal buffer and then lowers ``s_axis_tready``.
-The buffer holds at most 16 descriptors.
+The block takes one descriptor in every cycle while ``s_axis_tready`` is high. Outside a reset and a BIST run,
+``s_axis_tready`` is low at edge k exactly when ``m_axis_tvalid`` was high and ``m_axis_tready`` low at edge k - 2, so
+a stall of n edges lowers it for n edges, the last two after the writer is ready again. A descriptor accepted at edge k
+with the writer ready until it leaves does so at edge k + 11, or at k + 12 when ``m_axis_tvalid`` was high and
+``m_axis_tready`` low at edge k - 1. Latency is counted between the edge that transfers it on ``s_axis`` and the edge
+that transfers it on ``m_axis``. The block holds at most 13 descriptors that it has accepted and not yet delivered.
 
 Packet attribution
 ------------------
@@ -216,11 +217,11 @@ Tables
    * - address table
      - 16
      - valid, IPv4 address
-     - all invalid
+     - all zero
    * - QP table
      - 64
      - valid, QP number 24, address index 4, peer row 6, MTU code 3
-     - all invalid
+     - all zero
    * - learned flags
      - 64 rows x 2
      - request direction learned, response direction learned
@@ -245,15 +246,16 @@ Tables
 Lookup
 ~~~~~~
 
-A RoCEv2 packet descriptor is tracked when ``CONTROL.ENABLE`` is 1, its opcode is a reliable-connection opcode from 0x00 to
-0x14, its IPv4 destination address equals a valid address table entry, and its destination QP number and that entry's index
+A RoCEv2 packet descriptor is tracked when ``CONTROL.ENABLE`` is 1, its opcode is one of the reliable-connection request
+or response opcodes below, its IPv4 destination address equals a valid address table entry, and its destination QP number and that entry's index
 equal those of a valid QP table entry. If more than one address entry matches, the lowest is used. If more than one QP entry
 matches, the lowest is used. The record's multiple-match flag is set whenever two or more valid QP entries match the
 packet's QP number and address index, whether or not its opcode is tracked. A packet that is not tracked leaves
 untracked and changes no state.
 
 The opcode gives the direction. Requests are the SEND, RDMA WRITE, RDMA READ request and atomic opcodes (0x00 to 0x0C, 0x13
-and 0x14), and use the row of their QP entry, whose index is the row number. Responses are the RDMA READ response,
+and 0x14), SEND Last and SEND Only with Invalidate (0x16, 0x17), FLUSH (0x1C) and ATOMIC WRITE (0x1D), and use the row of
+their QP entry, whose index is the row number. Responses are the RDMA READ response,
 acknowledge and atomic acknowledge opcodes (0x0D to 0x12), and use the entry's peer row. The host sets the peer row of a QP
 to the row of the QP that receives its requests, which is the QP that sends the responses. Requests from QP A to QP B are
 therefore kept in B's row, and the responses to A find them through A's peer row.
@@ -273,7 +275,7 @@ Sequence state
 ~~~~~~~~~~~~~~
 
 Each row holds the expected request PSN E, the expected response PSN F, the oldest slot O, the count of live slots C, the
-count of slots written since the row was learned W (saturating at 16), and one learned flag for each direction. PSN
+count W of the most recently written slots that have not expired (at most 16), and one learned flag for each direction. PSN
 arithmetic is modulo 2^24. A PSN p is at the expected PSN X when p = X, ahead of it when (p - X) mod 2^24 lies from 1 to
 2^23 - 1, and behind it otherwise.
 
@@ -304,6 +306,12 @@ Requests are processed as follows.
 A packet lost before the monitor therefore holds E at the gap, and nothing beyond the gap is allocated until E is learned
 again. A retransmission after a go-back-N NAK resends from the gap, and is then taken as new.
 
+Each written slot has an age, the distance that E has moved since the slot was written. Writing the slot sets its age
+to (E - p) mod 2^24 with the new E, so a READ request of 2^23 + 1 to 2^24 - 1 packets expires as it is written, and
+every request that moves E from E0 to E1 adds (E1 - E0) mod 2^24 to it. A slot whose age
+exceeds 2^23 has expired, since no retransmission can reach it any more. W drops to leave it out, and it matches nothing
+until it is written again. Ages grow with the order of writing, so the expired slots are always the oldest of the W.
+
 Responses are processed as follows. A positive response is an RDMA READ response (0x0D to 0x10), or an acknowledge or
 atomic acknowledge (0x11, 0x12) whose AETH syndrome bits 6:5 are 00.
 
@@ -323,8 +331,8 @@ atomic acknowledge (0x11, 0x12) whose AETH syndrome bits 6:5 are 00.
 Clearing the request flag on an acknowledgement at or beyond E lets the row relearn after requests that the monitor never
 saw. Tracking assumes that the monitor sees a positive response of a connection at least once in every 2^23 PSNs of its
 requests. Otherwise its live slots are not retired until the PSN wraps, and its new requests on a full ring are untracked
-meanwhile. Retirement removes the longest run of live slots, counted from O, whose end is at or before p + 1, by advancing O and
-reducing C. Retirement writes nothing else, so a retired slot keeps its contents.
+meanwhile. Retirement removes the longest run of live slots, counted from O, for which p + 1 is at or ahead of the
+slot's end, by advancing O and reducing C. Retirement writes nothing else, so a retired slot keeps its contents.
 
 Window search
 ~~~~~~~~~~~~~
@@ -335,7 +343,7 @@ from its start up to, but not including, its end. The end of slot N - k for k > 
 newest slot ends at its start plus its span. A packet whose request packets were partly lost in the analyzer's own
 capture path is therefore still attributed while E waits at the gap. When several slots cover the PSN, the one nearest
 the newest is taken. Retired slots still match, so a go-back-N retransmission of a retired request is still attributed,
-until its slot is written again.
+until its slot expires or is written again.
 
 For retirement alone, the newest slot ends at the lower of its start plus its span and E, so that an acknowledgement
 of every request seen retires the last one too.
@@ -347,7 +355,8 @@ Address and region check
 
 For a packet attributed to slot s with start PSN S, the packet offset is o = (p - S) mod 2^24 and the byte offset is
 o x MTU. The packet is a hit when o is 0 or the byte offset is below the request's DMA length, and it is then untracked
-otherwise. A hit reports the slot, its row, the stored virtual address plus the byte offset, and the stored key.
+otherwise. A hit reports the slot, its row, the stored virtual address plus the byte offset, and the stored key. The attributed
+address A is the stored virtual address plus the byte offset, modulo 2^64.
 
 The region table row of a key K is K[15:8] XOR K[7:0]. A hit is in its region when that row is valid, its stored key bits
 equal K[31:8], and the attributed address A satisfies base <= A < base + length, with the sum taken on 65 bits. Otherwise
@@ -505,7 +514,7 @@ Registers
      - CONTROL
      - read and write
      - 0
-     - bit 0 ENABLE: packets are attributed and change state only while it is 1
+     - bit 0 ENABLE: packets are attributed and change state only while it is 1; bits 31:1 read as zero
 
 Writes to a read-only or unknown register are ignored, and reads of an unknown register return zero.
 
@@ -521,9 +530,9 @@ Resets
      - Leaves
    * - ``rst_n`` low
      - 4 cycles of ``core_clk``
-     - every descriptor in the block, address table, QP table, learned flags, region valid bits, CONTROL, the BIST engine
-       and its done level
-     - the TAP, the SRAM contents (unreachable until written again)
+     - every descriptor in the block, address table and QP table (all zero), learned flags, region valid bits, CONTROL,
+       the BIST engine and its done level
+     - the TAP, the SRAM contents (unreachable until written again), the BIST collar flags
    * - ``tap_trst_n`` low
      - one ``tap_tck`` period (40 ns); ``tap_tck`` may stop meanwhile
      - the TAP controller (to Test-Logic-Reset, with IDCODE selected) and the BIST request
@@ -533,9 +542,12 @@ Resets
      - as ``tap_trst_n``
      - as ``tap_trst_n``
 
-``s_axis_tready`` is low while the core reset is active and rises within four cycles after ``rst_n`` rises.
-``m_axis_tvalid`` is low from the first edge at which the synchronized reset is active until a descriptor accepted after
-the reset leaves. A descriptor accepted in the first cycle after ``s_axis_tready`` rises is processed normally. The TAP
+Edges below are counted from the first rising edge of ``core_clk`` at which ``rst_n`` is low, edge 1. The core reset
+acts at edge 4. ``s_axis_tready`` can be high at edges 1 to 3, and a descriptor accepted then is cleared with the rest.
+It is low from edge 4 and rises within four cycles after ``rst_n`` rises. ``m_axis_tvalid`` can be high at edge 4,
+offering the next descriptor in order, and is low from edge 5 until a descriptor accepted after the reset leaves. At
+power-up both outputs are undefined until the reset has acted, so the parser and the writer must not transfer before
+edge 5. A descriptor accepted in the first cycle after ``s_axis_tready`` rises is processed normally. The TAP
 drives ``tap_tdo_en`` low while it is in reset.
 
 Scan
@@ -547,9 +559,11 @@ Every functional flop except the TAP's is on one of 16 scan chains, which run fr
 every flop, and a chain of n flops delivers its input inverted when n is odd. ``scan_out`` is low while ``scan_mode``
 is low.
 
-The chains follow the clock tree: the flops driven by one leaf net of the tree follow each other on a chain. Where a
-chain passes between two leaves whose clocks can arrive far enough apart to break hold, a DLLx1 lockup latch,
-transparent while ``core_clk`` is low and clocked with the flop before it, holds the data for half a cycle. The flow
+The chains follow the clock tree: the flops driven by one leaf net of the tree follow each other on a chain. A
+register's clock-tree branch is the trunk tap whose tree clocks it, through buffers, inverters and clock gates. A
+DLLx1 lockup latch, transparent while ``core_clk`` is low and clocked with the flop before it, holds the data for half
+a cycle wherever a chain passes from one branch to another, and also on a link between two leaves whose hold slack at
+FF, as the flow estimates it when the tree is built, is under 5 ps. The flow
 writes the chains, in order and with their lockup latches, to the hand-off file ``scan_chains.txt`` in its build
 folder.
 
@@ -795,7 +809,7 @@ One operation is issued in each core cycle, to all 14 macros at once. The 64-wor
 255, so they see the same algorithm over their own addresses with idle cycles in between. A collar compares the
 read data in the cycle after each read and keeps the first failing address until the next run starts.
 
-``s_axis_tready`` is low from the request until the request drops. The effect of a run on the tables is given at the end
+``s_axis_tready`` is low from the request until the request drops, or until a core reset ends the run. The effect of a run on the tables is given at the end
 of this section.
 
 Handshake
@@ -809,7 +823,9 @@ The TAP and the engine use a four-phase level handshake. Seen from the TAP, a ru
    request stays high.
 4. Shift 0 into BIST_CONTROL. The engine lowers done and releases the macros, and traffic resumes.
 
-The engine acts only on a request that it has seen low since its own reset ended. After it sees the request
+The engine acts only on a request that it has seen low since its own reset ended. A request that is already high at
+the fourth rising edge of ``core_clk`` after ``rst_n`` rises starts no run, and the TAP must drop it and raise it again.
+After it sees the request
 rise, it drops ``s_axis_tready``, waits for the lookup pipeline to empty, takes the macros and runs. It raises done
 once the last collar has been updated. Any TAP sequence that drops and raises the request again takes at least
 five TCK cycles, which is more than the engine and the done synchronizer need to follow, so a new request always
@@ -868,15 +884,18 @@ resumes. A run stopped after the macros were taken leaves them partly overwritte
 regions again as after a complete run. The TAP comes out of reset with IDCODE selected, and a new run needs a new
 request.
 
-A core reset stops the engine, releases the macros and clears done and every collar flag. If the request is still
-high, BIST_STATUS reads all zeros and the engine does not start again. The TAP must drop the request and raise it
+A core reset stops the engine, releases the macros and clears done. It leaves the collar flags, which only the start
+of the next run clears. If the request is still high, a capture of BIST_STATUS at the first two TCK edges after done
+falls (three if done falls at an edge) still loads DONE with the complete result of the finished run, every later
+capture loads all zeros, and the engine does not start again. The TAP must drop the request and raise it
 again to start a new run.
 
 ``tap_trst_n`` must be low for at least one TCK period (40 ns), and TCK may stop meanwhile. The TAP's reset flops
 need less than 0.33 ns at the slow corner, so the bound leaves ample room for the input buffering. TMS must be high
 while ``tap_trst_n`` rises, so that a TCK edge close to the release leaves the controller in Test-Logic-Reset.
 
-A BIST run overwrites every SRAM, so it clears the learned flags and the region valid bits when it starts, and the host
+A BIST run overwrites every SRAM, so it clears the learned flags and the region valid bits when it takes the macros,
+and the host
 must register its regions again after it. The QP table, the address table and CONTROL keep their contents.
 
 Outline and bumps

@@ -126,7 +126,8 @@ The locked ceiling is 100,000 cells.
    * - buffer depth
      - 13 entries
      - a credit is taken one edge before acceptance and counted again 12 edges after it, so one descriptor per cycle
-       needs 13 entries; 12 gave 924 descriptors in 1,000 cycles
+       needs 13 entries; 12 gave 924 descriptors in 1,000 cycles. Each edge that holds a descriptor at the output
+       takes one idle input cycle two edges later, so a stall leaves no backlog and the credits never run out
    * - latency
      - 11 cycles
      - P0 to P8, the buffer write, the output slice; limit 12
@@ -230,18 +231,21 @@ Test
 
 Every functional flop is a scan flop. The flow swaps each DFFHQN for an SDFH after the floorplan, because the library's
 scan flops have no reset pin and the design uses synchronous resets only. After global placement the chains are
-stitched in placement order into 16 chains whose lengths differ by at most one flop. A chain that passes from one
-trunk tap's area to another gets a DLLx1 lockup latch there, and the stitching script holds the tap positions. No chain
+stitched in placement order into 16 chains whose lengths differ by at most one flop. No chain
 ends on a synchronizer's first stage, and the TAP's registers, which set up the test modes, are not on the chains.
 ``scan_en`` reaches the flops through a placed three-level buffer tree.
 
 The tree's leaves are clustered after placement, so that neighbours in placement order often hang on different leaves,
 and hold repair would buffer their shift paths. Once the tree is built, the clock-tree stage therefore stitches the
 chains again (``SCAN_REORDER``). It walks the tree depth first, so that the flops of one leaf follow each other and the
-leaves of one buffer follow each other, and cuts the walk into 16 chains under the same rules of length and ending. A
-link between two leaves gets a lockup latch, clocked with the flop before it, where its hold slack at FF by the stage's
-own estimate is under the hold repair margin (5 ps). Such a link loses its margin through the derate on the part of the
-clock path that its two flops do not share, so the latches fall where two leaves meet high in the tree.
+leaves of one buffer follow each other, and cuts the walk into 16 chains under the same rules of length and ending.
+The walk takes each trunk tap's tree whole, so a chain passes from one tap's branch to the other's at most once. A link
+gets a lockup latch, clocked with the flop before it, where its two flops hang on different taps, and also where it
+joins two leaves and its hold slack at FF by the stage's own estimate is under the hold repair margin (5 ps). Such a
+link loses its margin through the derate on the part of the clock path that its two flops do not share, so those
+latches fall where two leaves meet high in the tree. No ECO step moves a register to another tap's tree, so the
+decision holds on the final tree, and the scan report checks it there: it traces the clock of every chain flop and
+latch back to its tap, and fails on a link that crosses between taps without a latch.
 
 March C- runs on all 14 macros at once at speed, one operation per cycle, started and read through the TAP. The 64-word
 macros ignore addresses 64 to 255, so they see the same algorithm over their own words.
