@@ -261,6 +261,24 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 at global route (r13's route stage)
      - 0 in sign-off's routing check; DRC deck clean on 87 windows
      - 11,698 cell area, 75,388 cells
+   * - **r15**
+     - d931ba6
+     - ``make signoff`` with the release bars from an empty build folder (SIGNOFF PASS); r14's layout again
+     - +10.8 sign-off's, as r14
+     - 0 sign-off's
+     - +5.2 sign-off's at FF
+     - 0 at global route
+     - 0 in sign-off's routing check; DRC deck clean on 87 windows
+     - 11,698 cell area, 75,388 cells
+   * - **r16**
+     - d931ba6 (r15's stages to route, ``ECO_ROUTE = incremental``)
+     - both ECO rounds, not signed off (a routing trial)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0 after each round's detailed route
+     - not measured
 
 Records
 -------
@@ -291,3 +309,5 @@ Records
    r12
    r13
    r14
+   r15
+   r16
