@@ -22,8 +22,12 @@ Every packet passes the monitor on its way. A fault either loses it before the m
 in the monitor's capture path (the receiver gets it, the monitor does not) or after the monitor (the monitor
 sees it, the receiver does not), or fires a timeout while packets are still in flight. The monitor looks the
 packet up in a QP table with both entries and their peer rows, and applies the expected PSNs, learned flags,
-gap rule, retirement, window search with the written count and the DMA length check. The rows start with a
-previous QP's slots in the window, placed to cover the first PSNs.
+gap rule, retirement, window search with the written count, slot expiry and the DMA length check. The rows start
+with a previous QP's slots in the window, placed to cover the first PSNs.
+
+The model holds no ages, since an unexpired slot's age is its distance to E, and a relearn ages the slots by
+the move from the E that the row kept while its request flag was clear. At this size expiry lowers W in
+reachable states but never changes what a search finds, so removing it fails no property.
 
 .. list-table:: Message model size
    :header-rows: 1

@@ -298,12 +298,15 @@ package kielder_mra_model;
       return -1;
     endfunction
 
-    // E moves from the row's stored value, also when a clear request flag lets the packet take its own PSN
-    function void set_expected_request(int row, logic [23:0] expected);
+    // E moves from the row's stored value to the packet's PSN, which differ only when a clear request flag lets
+    // the packet take its own PSN, and then on
+    function void set_expected_request(int row, logic [23:0] psn, logic [23:0] expected);
+      logic [23:0] gap;
       logic [23:0] advance;
-      advance = expected - expected_request[row];
+      gap = psn - expected_request[row];
+      advance = expected - psn;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_age[row][slot] += longint'(advance);
+        slot_age[row][slot] += longint'(gap) + longint'(advance);
         if (slot_age[row][slot] > 2 * AGE_LIMIT)
           slot_age[row][slot] = 2 * AGE_LIMIT;
       end
@@ -431,7 +434,7 @@ package kielder_mra_model;
         if (!resend && psn == expected) begin
           if (is_allocating(opcode)) begin
             count_n = packet_count(reth_length, mtu_code);
-            set_expected_request(row, is_read_request(opcode) ? psn + count_n[23:0] : psn + 24'd1);
+            set_expected_request(row, psn, is_read_request(opcode) ? psn + count_n[23:0] : psn + 24'd1);
             request_learned[row] = 1;
             if (count[row] < SLOTS) begin
               slot = (oldest[row] + count[row]) % SLOTS;
@@ -450,9 +453,9 @@ package kielder_mra_model;
               last_note = "request, ring full";
             end
           end else begin
-            set_expected_request(row, psn + 24'd1);
-            request_learned[row] = 1;
             slot = window_search(row, psn);
+            set_expected_request(row, psn, psn + 24'd1);
+            request_learned[row] = 1;
             last_note = "request, at expected";
           end
         end else if (!resend && psn_ahead(psn, expected)) begin

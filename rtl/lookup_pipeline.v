@@ -320,6 +320,7 @@ module lookup_pipeline #(
     .p3_next_psn        (p3_next_psn),
     .p3_end_psn         (p3_end_psn),
     .p3_expected_next   (p3_expected_next),
+    .p3_packets         (p3_count[23:0]),
     .p3_span_code       (span_code),
     .p3_span            (span),
     .p3_span_large      (span_large),

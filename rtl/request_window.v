@@ -19,6 +19,7 @@ module request_window #(
   input  [23:0]            p3_next_psn,
   input  [23:0]            p3_end_psn,
   input  [23:0]            p3_expected_next,
+  input  [23:0]            p3_packets,
   input  [7:0]             p3_span_code,
   input  [23:0]            p3_span,
   input                    p3_span_large,
@@ -236,13 +237,15 @@ module request_window #(
   endgenerate
 
   // Slot expiry at this packet's E. A slot expires once E has moved more than 2^23 past its start, counted over
-  // every move since it was written, so that a slot behind a whole turn of the PSN stays out. For a move of at
-  // most 2^23 that holds exactly when the start lies from E0 + 1 to E1 + 2^23 - 1 around the circle, which is
-  // taken from two compares of each start instead of an age subtract and compare in series.
+  // every move since it was written, so that a slot behind a whole turn of the PSN stays out. A request that takes
+  // its own PSN p as E moves E from the stored value to p and then on. With the per-slot compares below, the
+  // move from p expires exactly the starts from p + 1 to E1 + 2^23 - 1 around the circle, and a longer move
+  // expires every slot.
   wire [23:0]      expected_before = p3_same_written ? p3_copy_expected : p3_older_expected;
-  wire [23:0]      advance = p3_expected_next - expected_before;
-  wire             far_move = advance[23] & |advance[22:0];
-  wire             wrapped_move = p3_expected_next < expected_before;
+  wire [23:0]      move = p3_expected_next - expected_before;
+  wire [23:0]      own_move = p3_read_request ? p3_packets : 24'd1;
+  wire             far_move = (move[23] & |move[22:0]) | (move < own_move);
+  wire             wrapped_move = p3_expected_next < p3_psn;
   wire             high_next = p3_expected_next[23];
   wire [23:0]      half_turn = p3_expected_next ^ 24'h800000;
 
@@ -250,19 +253,17 @@ module request_window #(
 
   generate
     for (k = 0; k < SLOTS; k = k + 1) begin : g_expiry
-      wire [23:0] start = entry[32*k +: 24];
-      wire        after_old = start > expected_before;
-      wire        below_half = start < half_turn;
-      assign entry_expired[k] = far_move | (wrapped_move ? (after_old | below_half)
-                                                         : ((after_old & (high_next | below_half)) |
+      wire after_psn = ~above[k];
+      wire below_half = entry[32*k +: 24] < half_turn;
+      assign entry_expired[k] = far_move | (wrapped_move ? (after_psn | below_half)
+                                                         : ((after_psn & (high_next | below_half)) |
                                                             (high_next & below_half)));
     end
   endgenerate
 
-  wire             copy_after_old = copy_start > expected_before;
   wire             copy_below_half = copy_start < half_turn;
-  wire             copy_expired = far_move | (wrapped_move ? (copy_after_old | copy_below_half)
-                                                           : ((copy_after_old & (high_next | copy_below_half)) |
+  wire             copy_expired = far_move | (wrapped_move ? (copy_below | copy_below_half)
+                                                           : ((copy_below & (high_next | copy_below_half)) |
                                                               (high_next & copy_below_half)));
 
   assign p3_slot_expired = p3_same_allocated ? ((entry_expired & ~p3_newest) | ({SLOTS{copy_expired}} & p3_newest))

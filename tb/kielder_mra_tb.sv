@@ -86,6 +86,25 @@ module kielder_mra_tb;
   int      count_untracked;
   int      count_multiple;
 
+  // input-ready rule and descriptors held
+  localparam int HELD_LIMIT = 13;
+  localparam int REPORTED_BREACHES = 5;
+
+  logic    request_level;
+  bit      previous_request_level;
+  longint  bist_exempt_from;
+  longint  bist_exempt_until;
+  bit      reset_exempt;
+  logic [1:0] out_valid_history;
+  logic [1:0] out_ready_history;
+  longint  ready_rule_judged;
+  longint  ready_rule_reset_edges;
+  longint  ready_rule_bist_edges;
+  int      ready_rule_breaches;
+  int      held_count;
+  int      held_peak;
+  int      held_breaches;
+
   typedef struct {
     logic [511:0] data;
     logic [127:0] either;
@@ -837,7 +856,10 @@ module kielder_mra_tb;
     logic         out_ready;
     logic [511:0] out_data;
     logic         reset_in;
+    logic         test_mode;
+    logic         request_now;
     bit           window;
+    bit           bist_exempt;
     expected_t    entry;
 
     in_valid = s_axis_tvalid;
@@ -847,6 +869,8 @@ module kielder_mra_tb;
     out_ready = m_axis_tready;
     out_data = m_axis_tdata;
     reset_in = rst_n;
+    test_mode = scan_mode;
+    request_now = request_level;
     cycle++;
 
     if (cycle > cycle_limit) begin
@@ -945,9 +969,61 @@ module kielder_mra_tb;
           fail("m_axis_tdata changed while stalled");
       end
 
-      if (expected_queue.size() > 16)
-        fail($sformatf("%0d descriptors inside the block", expected_queue.size()));
+      // descriptors accepted and not yet delivered, until the reset acts; in scan mode it acts at its first edge
+      if (in_valid && in_ready)
+        held_count++;
+      if (out_valid && out_ready)
+        held_count--;
+      if (held_count > held_peak)
+        held_peak = held_count;
+      if (held_count > HELD_LIMIT) begin
+        held_breaches++;
+        if (held_breaches <= REPORTED_BREACHES)
+          fail($sformatf("%0d descriptors held, more than %0d", held_count, HELD_LIMIT));
+      end
+      if (!reset_in && (test_mode || cycle - reset_start == 3))
+        held_count = 0;
     end
+
+    // input-ready rule, outside a core reset and a BIST run
+    // A reset is left out from its first edge until s_axis_tready is high again. The request takes three edges to be
+    // seen, so a run is left out from the fourth edge after it rises through the fourth after it falls, and none
+    // starts while the request is high at the fourth edge after rst_n rises.
+    if (!reset_in) begin
+      reset_exempt = 1;
+      bist_exempt_from = -1;
+    end else if (reset_exempt && in_ready) begin
+      reset_exempt = 0;
+    end
+    if (request_now && !previous_request_level) begin
+      bist_exempt_from = cycle + 3;
+      bist_exempt_until = -1;
+    end
+    if (!request_now && previous_request_level)
+      bist_exempt_until = cycle + 3;
+    if (reset_in && cycle == release_cycle + 3 && request_now)
+      bist_exempt_from = -1;
+    bist_exempt = bist_exempt_from >= 0 && cycle >= bist_exempt_from &&
+                  (bist_exempt_until < 0 || cycle <= bist_exempt_until);
+
+    if (judging) begin
+      if (reset_exempt) begin
+        ready_rule_reset_edges++;
+      end else if (bist_exempt) begin
+        ready_rule_bist_edges++;
+      end else begin
+        ready_rule_judged++;
+        if (in_ready !== !(out_valid_history[1] && !out_ready_history[1])) begin
+          ready_rule_breaches++;
+          if (ready_rule_breaches <= REPORTED_BREACHES)
+            fail($sformatf("s_axis_tready %b two edges after m_axis_tvalid %b and m_axis_tready %b", in_ready,
+                           out_valid_history[1], out_ready_history[1]));
+        end
+      end
+    end
+    out_valid_history = {out_valid_history[0], out_valid};
+    out_ready_history = {out_ready_history[0], out_ready};
+    previous_request_level = request_now;
 
     previous_ready_in = in_ready;
     previous_out_valid = out_valid;
@@ -2333,9 +2409,12 @@ module kielder_mra_tb;
     bist_hold = 0;
   endfunction
 
-  // Update-DR acts on the falling edge
+  // Update-DR acts on the falling edge, and so does the reset of the request in Test-Logic-Reset
   function automatic void tap_falling_edge_actions();
+    if (tap_state == TEST_LOGIC_RESET)
+      request_level = 0;
     if (tap_state == UPDATE_DR && tap_instruction == IR_BIST_CONTROL) begin
+      request_level = control_value;
       if (control_value && !tap_request) begin
         request_cycle = cycle;
         bist_pending = 1;
@@ -2453,6 +2532,7 @@ module kielder_mra_tb;
       if (tap_command == TAP_RESET_TRST || tap_command == TAP_REQUEST_TRST) begin
         tap_tms = 1'b1;
         tap_trst_n = 1'b0;
+        request_level = 0;
         stop_request();
         #(1.0);
         if (tap_tdo_en !== 1'b0)
@@ -3116,6 +3196,20 @@ module kielder_mra_tb;
     previous_exempt = 1;
     ready_rose = 0;
     ready_drops = 0;
+    request_level = 0;
+    previous_request_level = 0;
+    bist_exempt_from = -1;
+    bist_exempt_until = -1;
+    reset_exempt = 1;
+    out_valid_history = 2'b00;
+    out_ready_history = 2'b11;
+    ready_rule_judged = 0;
+    ready_rule_reset_edges = 0;
+    ready_rule_bist_edges = 0;
+    ready_rule_breaches = 0;
+    held_count = 0;
+    held_peak = 0;
+    held_breaches = 0;
     source_valid_percent = 100;
     writer_ready_percent = 100;
     writer_stall_cycles = 0;
@@ -3194,6 +3288,15 @@ module kielder_mra_tb;
     $display("records: %0d hit, %0d retransmitted, %0d out of region, %0d untracked, %0d multiple", count_hit,
              count_retransmitted, count_out_of_region, count_untracked, count_multiple);
     $display("%0d descriptors held to 12 cycles, with the writer ready from acceptance to departure", latency_judged);
+    $display("input-ready rule: %0d edges judged, %0d excluded around core resets, %0d in BIST runs",
+             ready_rule_judged, ready_rule_reset_edges, ready_rule_bist_edges);
+    $display("at most %0d descriptors held, against a limit of %0d", held_peak, HELD_LIMIT);
+    if (ready_rule_judged == 0)
+      fail("the input-ready rule judged no edge");
+    if (ready_rule_breaches > REPORTED_BREACHES)
+      fail($sformatf("s_axis_tready broke the input-ready rule at %0d edges", ready_rule_breaches));
+    if (held_breaches > REPORTED_BREACHES)
+      fail($sformatf("more than %0d descriptors held at %0d edges", HELD_LIMIT, held_breaches));
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -246,6 +246,8 @@ var
   newest: slot_t;
   span: psn_t;
   offset: psn_t;
+  following: psn_t;
+  kept: count_t;
 begin
   response := p.opcode = READ_RESPONSE | p.opcode = ACKNOWLEDGE | p.opcode = NAK;
   if response then
@@ -271,10 +273,29 @@ begin
       if relearn & r.response_learned then
         relearn := at_or_ahead(p.psn, r.expected_response);
       end;
-      if relearn then
-        r.expected_request := p.psn;
-      end;
-      if (r.request_learned | relearn) & p.psn = r.expected_request then
+      if relearn | (r.request_learned & p.psn = r.expected_request) then
+        if p.opcode = READ_REQUEST then
+          following := (p.psn + p.length) % PSN_MODULUS;
+        else
+          following := (p.psn + 1) % PSN_MODULUS;
+        end;
+
+        -- slot expiry
+        -- an unexpired slot's age is its distance to E, so the row holds no ages, and a relearn ages the slots
+        -- by the move from the E that the row kept while its request flag was clear
+        if r.written > 0 then
+          newest := (r.oldest + r.live + SLOTS - 1) % SLOTS;
+          kept := r.written;
+          for k: slot_t do
+            s := (newest + SLOTS - k) % SLOTS;
+            if k < kept
+              & distance(r.slot[s].start, r.expected_request) + distance(r.expected_request, following) > HALF then
+              kept := k;
+            end;
+          end;
+          r.written := kept;
+        end;
+
         if allocating then
           searched := false;
           if r.live < SLOTS then
@@ -295,11 +316,7 @@ begin
             mark_tracked(d, p.owner);
           end;
         end;
-        if p.opcode = READ_REQUEST then
-          r.expected_request := (p.psn + p.length) % PSN_MODULUS;
-        else
-          r.expected_request := (p.psn + 1) % PSN_MODULUS;
-        end;
+        r.expected_request := following;
         r.request_learned := true;
       end;
     else
@@ -366,16 +383,16 @@ begin
     assert !must_hit | hit "packet of a tracked request left untracked";
 
     -- idle fields
-    if !r.request_learned then
-      undefine r.expected_request;
-    end;
-    if !r.response_learned then
-      undefine r.expected_response;
-    end;
     if !r.request_learned & !r.response_learned then
+      undefine r.expected_request;
+      undefine r.expected_response;
       undefine r.oldest;
       undefine r.live;
       undefine r.written;
+    elsif !r.response_learned then
+      undefine r.expected_response;
+    elsif !r.request_learned & r.written = 0 then
+      undefine r.expected_request;
     end;
 
   end;
