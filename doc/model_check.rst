@@ -129,18 +129,18 @@ are kept there. The targets are in ``model/model.mk`` and are not run in CI.
      - Time
      - Result
    * - message model
-     - 10,194,624
-     - 156 s
+     - 10,438,494
+     - 121 s
      - no error
    * - pipeline model
      - 1,409,282
-     - 66 s
+     - 45 s
      - no error
-   * - message model with losses on B's side as well (run once)
+   * - message model with losses on B's side as well (run once, before the model had slot expiry)
      - 19,003,190
      - 296 s
      - no error
-   * - message model with losses on B's side and B's READs of two packets
+   * - message model with losses on B's side and B's READs of two packets (before slot expiry)
      - over 32,000,000
      - over 600 s
      - stopped, no error up to then

@@ -81,7 +81,7 @@ define run_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-place check-floorplan flow-force
+.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-fault flow-force
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_scan.odb
@@ -128,5 +128,17 @@ $(BUILD)/3_place.odb: $(BUILD)/placed.stamp
 check-floorplan: $(BUILD)/3_place.odb
 	$(FLOW_ENV) $(call export_vars,$(FLOORPLAN_VARS) $(SCAN_VARS)) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# the open-item rule of the floorplan check: a pending row for a passing item, and one for no item, must fail
+FLOORPLAN_FAULT = $(BUILD)/floorplan_fault
+
+check-floorplan-fault: $(BUILD)/3_place.odb
+	@mkdir -p $(FLOORPLAN_FAULT)
+	@echo "floorplan.die  a row for an item that passes" > $(FLOORPLAN_FAULT)/passing.pending
+	@echo "floorplan.outline  a row for no item of the check" > $(FLOORPLAN_FAULT)/unknown.pending
+	$(call expect_failure,check-floorplan-fault,check-floorplan PENDING_FILE=$(FLOORPLAN_FAULT)/passing.pending,\
+	  $(FLOORPLAN_FAULT)/passing.log,FAIL  die: .*signoff/pending still lists it)
+	$(call expect_failure,check-floorplan-fault,check-floorplan PENDING_FILE=$(FLOORPLAN_FAULT)/unknown.pending,\
+	  $(FLOORPLAN_FAULT)/unknown.log,FAIL  pending: signoff/pending lists floorplan.outline)
 
 flow-force:

@@ -15,11 +15,34 @@ set chain_target 16
 set top_signal_layer M7
 set stack_depth 2
 
+# Open items: a failing item with a row "floorplan.ITEM reason" in signoff/pending stands open, with its figure
+# printed; a listed item that passes, or a row that names no item, fails.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending {}
+if {[file exists $pending_file]} {
+  set fh [open $pending_file]
+  foreach line [split [read $fh] "\n"] {
+    if {[regexp {^floorplan\.(\S+)\s+(\S.*)$} $line -> pending_item reason]} {
+      dict set pending $pending_item $reason
+    }
+  }
+  close $fh
+}
+
 set failures 0
+set open_items 0
+set judged {}
 proc verdict {ok item detail} {
-  global failures
-  if {$ok} {
+  global failures open_items pending judged
+  lappend judged $item
+  if {$ok && [dict exists $pending $item]} {
+    puts "FAIL  $item: $detail; it passes, but signoff/pending still lists it"
+    incr failures
+  } elseif {$ok} {
     puts "PASS  $item: $detail"
+  } elseif {[dict exists $pending $item]} {
+    puts "OPEN  $item: $detail; pending: [dict get $pending $item]"
+    incr open_items
   } else {
     puts "FAIL  $item: $detail"
     incr failures
@@ -390,8 +413,19 @@ verdict [expr {$chain_ok && $chain_count == $chain_target && $chained == $scan_f
   "$chain_count chains hold $chained of $scan_flops scan flops, $lockups lockup latches"
 verdict [expr {$spread <= 1}] scan_balance "lengths [lsort -integer -unique $lengths], spread $spread"
 
+foreach pending_item [dict keys $pending] {
+  if {$pending_item ni $judged} {
+    puts "FAIL  pending: signoff/pending lists floorplan.$pending_item, which is no item of this check"
+    incr failures
+  }
+}
+
 if {$failures > 0} {
-  puts "check_floorplan: $failures checks failed"
+  puts "check_floorplan: $failures checks failed, $open_items open"
   exit 1
+}
+if {$open_items > 0} {
+  puts "check_floorplan: OPEN, $open_items checks failed that signoff/pending lists, the rest passed"
+  exit 0
 }
 puts "check_floorplan: all checks passed"
