@@ -2257,6 +2257,32 @@ module kielder_mra_tb;
     drain(500);
   endtask
 
+  // A relearn ages the slots by E's jump to the request's own PSN as well as by the request's own packets. A READ of
+  // 16 packets is acknowledged 2^23 - 1 ahead of its E, which clears the request flag, and a READ relearns 2^23 - 2
+  // ahead of that acknowledgement, two PSNs behind the first READ's E: E has gone round once and one PSN more, so a
+  // resend of the first READ must match nothing.
+  task automatic case_relearn_turn(logic [23:0] first);
+    logic [511:0] d;
+    logic [63:0] va [2];
+    logic [31:0] key [2];
+    va = '{64'h3_0000_0000, 64'h4_0000_0000};
+    key = '{32'h0000A020, 32'h0000A021};
+    for (int index = 0; index < 2; index++)
+      void'(set_region(key[index], va[index], 39'h100000, 1));
+    set_qp(58, 24'h585858, 2, 59, 1);
+    set_qp(59, 24'h595959, 3, 58, 1);
+
+    d = request(READ_REQUEST, 24'h585858, 2, first, va[0], key[0], 32'd4096);
+    expect_hit(d, 58, 0, va[0], key[0], 0, 0, "READ of 16 packets that a relearn takes a turn past");
+    d = response(ACKNOWLEDGE, 24'h595959, 3, first + 24'h80000F, 8'h1F);
+    d = request(READ_REQUEST, 24'h585858, 2, first + 24'd14, va[1], key[1], 32'd768);
+    expect_hit(d, 58, 1, va[1], key[1], 0, 0, "READ that relearns two PSNs behind the first READ's E");
+    drain(50);
+    d = request(READ_REQUEST, 24'h585858, 2, first, va[0], key[0], 32'd4096);
+    expect_untracked(d, 1, "resend of a READ that E has passed by a whole turn");
+    drain(500);
+  endtask
+
   // SEND with Invalidate, FLUSH and ATOMIC WRITE take one PSN each and allocate nothing, as a SEND Only does
   task automatic case_single_request(logic [7:0] opcode, logic [23:0] first);
     logic [511:0] d;
@@ -2344,6 +2370,8 @@ module kielder_mra_tb;
       case_psn_turn(start_psns[index]);
     for (int index = 0; index < 3; index++)
       case_psn_turn_eight(start_psns[2 * index]);
+    case_relearn_turn(24'h6A0100);
+    case_relearn_turn(24'h000040);
     foreach (single_opcodes[index])
       case_single_request(single_opcodes[index], start_psns[index]);
     case_untracked_opcodes(random32());
