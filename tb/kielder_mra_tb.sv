@@ -2046,6 +2046,27 @@ module kielder_mra_tb;
     drain(500);
   endtask
 
+  // A READ of 2^24 packets takes E a whole turn and back to its own PSN, so it ages nothing and stays in the window,
+  // with a span that covers every PSN. Its responses are searched from the macro word, not from a forwarded copy.
+  task automatic case_whole_turn_read();
+    logic [511:0] d;
+    logic [63:0] va;
+    logic [31:0] key;
+    logic [23:0] first;
+    key = 32'h4646A000;
+    va = 64'h0000_4646_0000_0000;
+    first = random32();
+    void'(set_region(key, va, 39'h100000000, 1));
+    set_qp(62, 24'h626262, 2, 63, 1);
+    set_qp(63, 24'h636363, 3, 62, 1);
+    d = request(READ_REQUEST, 24'h626262, 2, first, va, key, 32'hFFFFFFFF);
+    expect_hit(d, 62, 0, va, key, 0, 0, "READ of 2^24 packets");
+    drain(50);
+    d = response(READ_MIDDLE, 24'h636363, 3, first + 24'h654321, 8'h00);
+    expect_hit(d, 62, 0, va + 64'h65432100, key, 0, 0, "response far into a READ of 2^24 packets");
+    drain(500);
+  endtask
+
   // a full ring, slot reuse, span rounding, extreme MTU codes and invalid entries
   task automatic case_full_ring();
     logic [511:0] d;
@@ -2365,6 +2386,7 @@ module kielder_mra_tb;
     case_behind_allocation(24'h2A3C50);
     case_behind_allocation(24'hFFFFFE);
     case_huge_read();
+    case_whole_turn_read();
     case_full_ring();
     foreach (start_psns[index])
       case_psn_turn(start_psns[index]);
