@@ -2151,6 +2151,38 @@ module kielder_mra_tb;
     drain(500);
   endtask
 
+  // a ring of 15 and a full ring, each read from the sequence macro
+  // Drain before each request that tests the ring, so that its row comes from the macro word and not from a
+  // forwarded copy: slot 0's live bit is decoded from the word's newest slot and count only on that path.
+  task automatic case_full_ring_from_macro(logic [23:0] first);
+    logic [511:0] d;
+    logic [63:0] va;
+    logic [31:0] key;
+    key = 32'h61626C00;
+    va = 64'h0000_6161_0000_0000;
+    void'(set_region(key, va, 39'h1000000, 1));
+    set_qp(61, 24'h616161, 2, 62, 1);
+    set_qp(62, 24'h626262, 3, 61, 1);
+
+    for (int index = 0; index < 16; index++) begin
+      d = request(WRITE_ONLY, 24'h616161, 2, first + 24'(index), va + 64'(index) * 64'h100, key, 32'd100);
+      expect_hit(d, 61, index, va + 64'(index) * 64'h100, key, 0, 0, "ring slot filled");
+    end
+    d = response(ACKNOWLEDGE, 24'h626262, 3, first, 8'h00);
+    expect_hit(d, 61, 0, va, key, 0, 0, "ACK retires slot 0 alone");
+    drain(500);
+
+    // slots 1 to 15 live, newest 15
+    d = request(WRITE_ONLY, 24'h616161, 2, first + 24'd16, va + 64'h5000, key, 32'd100);
+    expect_hit(d, 61, 0, va + 64'h5000, key, 0, 0, "request on a ring of 15 from the macro reuses slot 0");
+    drain(500);
+
+    // all slots live, newest 0
+    d = request(WRITE_ONLY, 24'h616161, 2, first + 24'd17, va + 64'h6000, key, 32'd100);
+    expect_untracked(d, 0, "request on a full ring from the macro");
+    drain(500);
+  endtask
+
   // S7: an address entry above 8 on a low QP row
   task automatic case_address_nine();
     logic [511:0] d;
@@ -2388,6 +2420,7 @@ module kielder_mra_tb;
     case_huge_read();
     case_whole_turn_read();
     case_full_ring();
+    case_full_ring_from_macro(24'hFFFFF8);
     foreach (start_psns[index])
       case_psn_turn(start_psns[index]);
     for (int index = 0; index < 3; index++)
