@@ -279,6 +279,24 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not measured
      - 0 after each round's detailed route
      - not measured
+   * - r17
+     - 368e5f1
+     - tree repair, stopped there by the end of a session
+     - -9.85 placed
+     - -120 placed
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - **r18**
+     - 22c7dde to the second ECO round; views, sign-off and record d5cc658
+     - ``make eco`` from an empty build folder, then ``make signoff`` (SIGNOFF PASS; floorplan utilization open)
+     - +7.7 sign-off's (+12.4 on a macro path); -12.58 placed, -0.14 after the tree
+     - 0 sign-off's; -1,534 placed
+     - +4.8 sign-off's at FF
+     - 0 at global route
+     - 0 in sign-off's routing check; DRC deck clean on 87 windows
+     - 12,024 cell area, 78,496 cells
 
 Records
 -------
@@ -311,3 +329,4 @@ Records
    r14
    r15
    r16
+   r18
