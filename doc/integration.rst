@@ -12,10 +12,11 @@ Ports, formats, registers and behaviour are specified in the Kielder-MRA interfa
 BIST registers are listed in the Kielder-MRA TAP and BIST register map. This document gives what the chip needs to
 place, supply, clock, constrain and test the block.
 
-The figures and the committed LEF and Liberty views come from run r9g2, which is run r9 (commit ca3ceae) after two ECO
-rounds made at commit 3841c26, and from the whole sign-off run on it at commit 097cc3d. Every measured figure is in one
-of the tables marked with its source, so that a later run replaces them there. Sign-off passes on r9g2, but the block
-is not signed off, because the project's clock report fails on insertion delay. The open items are listed at the end.
+The figures and the committed LEF and Liberty views come from run r18. Its layout was made by ``make eco`` from an
+empty build folder at commit 22c7dde, and its views, the whole sign-off run on it and the project's own checks were
+made at commit d5cc658. Every measured figure is in one of the tables marked with its source, so that a later run
+replaces them there. Sign-off passes on r18, and so do the project's own checks, but the utilization of the floorplan
+is over its limit and stands open. The open items are listed at the end.
 The SRAM macros (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical views only, so the power, the IR drop and
 every timing figure on a path through a macro are estimates.
 
@@ -48,11 +49,11 @@ and M9.
 Pins
 ----
 
-Every pin lies on the die edge. Positions are pin centres in the routed layout of r9g2, measured from the die's
+Every pin lies on the die edge. Positions are pin centres in the routed layout of r18, measured from the die's
 southwest corner. The bits of a bus are spread over the range in the order that the pin placer chose, which the LEF
 abstract gives bit by bit.
 
-.. list-table:: Pins, r9g2
+.. list-table:: Pins, r18
    :header-rows: 1
 
    * - Pins
@@ -62,39 +63,39 @@ abstract gives bit by bit.
    * - ``s_axis_tdata[511:0]``
      - west
      - M4, M6
-     - y = 37.21 to 52.91
+     - y = 5.77 to 52.86
    * - ``s_axis_tvalid``, ``s_axis_tready``
      - west
      - M6
-     - y = 46.99, 50.64
+     - y = 35.15, 46.10
    * - ``m_axis_tdata[511:0]``
      - east
      - M4, M6
-     - y = 63.90 to 78.93
+     - y = 40.72 to 88.43
    * - ``m_axis_tvalid``, ``m_axis_tready``
      - east
      - M4
-     - y = 63.95, 64.00
+     - y = 43.50, 43.64
    * - ``core_clk``
      - south
      - M5
-     - x = 3.13
+     - x = 3.04
    * - ``scan_in[15:0]``
      - south
      - M5
-     - x = 4.19 to 4.91
+     - x = 4.19 to 6.35
    * - ``rst_n``, ``tap_trst_n``, ``tap_tms``, ``tap_tdo_en``, ``tap_tdo``, ``tap_tdi``, ``tap_tck``
      - south
      - M5
-     - x = 38.84 to 39.13, in that order from west to east
+     - x = 36.44 to 37.31, in that order from west to east
    * - ``scan_out[15:0]``
      - south
      - M5
-     - x = 39.18 to 39.90
+     - x = 37.45 to 39.61
    * - ``scan_mode``, ``scan_en``
      - south
      - M5
-     - x = 39.95, 40.00
+     - x = 39.76, 39.90
 
 The floorplan script (``flow/scripts/floorplan.tcl``) keeps the centres of the south pins within 40 um of the die's
 southwest corner, as the interface specification states.
@@ -131,7 +132,7 @@ the power grid into ``signoff/power_sources.toml``, and sign-off's static IR ana
 Clocks
 ------
 
-``core_clk`` enters on the south edge 3.1 um from the southwest corner and runs east on an SLVT trunk on M6 and M7 to a
+``core_clk`` enters on the south edge 3.0 um from the southwest corner and runs east on an SLVT trunk on M6 and M7 to a
 balanced tree. ``tap_tck`` is asynchronous to ``core_clk`` in every mode, and the only logic between the two clocks is
 the BIST request and done handshake with its two-stage synchronizers.
 
@@ -155,7 +156,7 @@ The parser's and writer's port registers must be balanced with the block's own. 
 of the clock at the block's registers, so the chip must deliver ``core_clk`` to the parser's and writer's registers at
 that mean arrival, measured from the block's ``core_clk`` pin.
 
-.. list-table:: Clock arrival, r9g2
+.. list-table:: Clock arrival, r18
    :header-rows: 1
 
    * - Corner
@@ -167,34 +168,35 @@ that mean arrival, measured from the block's ``core_clk`` pin.
      - ``tck`` mean
      - Source
    * - SS
-     - 391.5 ps
-     - 356.9 ps
-     - 60.9 ps
-     - 354.9 to 366.0 ps
-     - 14.8 ps
-     - 156.1 ps
+     - 310.6 ps
+     - 283.3 ps
+     - 60.5 ps
+     - 255.1 to 310.6 ps
+     - 26.7 ps
+     - 79.1 ps
      - ``make clock-report``; port registers and ``tck`` from sign-off
    * - TT
-     - 314.5 ps
-     - 282.4 ps
-     - 52.1 ps
-     - 276.5 to 290.0 ps
-     - 13.3 ps
-     - 121.7 ps
+     - 248.0 ps
+     - 226.2 ps
+     - 48.8 ps
+     - 202.4 to 248.0 ps
+     - 20.6 ps
+     - 59.6 ps
      - as above
    * - FF
-     - 274.4 ps
-     - 243.7 ps
-     - 46.6 ps
-     - 234.8 to 250.1 ps
-     - 12.9 ps
-     - 106.0 ps
+     - 217.2 ps
+     - 197.3 ps
+     - 44.8 ps
+     - 174.6 to 215.6 ps
+     - 17.8 ps
+     - 50.3 ps
      - as above
 
 The figures are the same in every mode. The insertion delay and the skew count the SRAM clock pins with the
-registers, while the mean counts the registers alone. The port register skew is sign-off's, over the 914 registers
-at the ``core_clk`` ports in the functional mode. The specification's limits are 350 ps of insertion
-delay and 80 ps of skew, so the insertion delay at SS is over (see Open items).
+registers, while the mean counts the registers alone. The port register skew is sign-off's, over the 916 registers
+at the ``core_clk`` ports in the functional mode, and the ``tck`` mean is sign-off's mean arrival at the registers of
+``tck``. The specification's limits are 350 ps of insertion delay and 80 ps of skew, and both are met at every
+corner.
 
 Port budgets
 ------------
@@ -254,7 +256,7 @@ which share ``ports.sdc``, ``reset.sdc`` and ``crossings.sdc``.
 ``tap_tdo`` and ``tap_tdo_en`` are launched on the falling edge of ``tck``, so 4,000 ps of the half period is left
 inside the block.
 
-.. list-table:: Port timing, r9g2
+.. list-table:: Port timing, r18
    :header-rows: 1
 
    * - Check
@@ -262,12 +264,12 @@ inside the block.
      - Path
      - Source
    * - setup, ports, SS
-     - +26.7 ps
-     - ``m_axis_tready`` to an output slice's clock gate (``egress.group[3].skid_gate``)
-     - sign-off timing tables, ``runs/r9g2/path_classes.txt``
+     - +23.3 ps
+     - ``m_axis_tready`` to an output slice's clock gate (``egress.group[6].output_gate``)
+     - sign-off timing tables, ``runs/r18/worst_paths.txt``
    * - hold, ports, FF
-     - +6.9 ps
-     - ``s_axis_tdata[271]`` to its input register
+     - +5.2 ps
+     - ``scan_in[9]`` to the scan input of its first flop (``ingress.address_entry[9][14]_reg``)
      - as above
 
 Resets
@@ -342,7 +344,7 @@ latches, to ``scan_chains.txt`` in its build folder.
      - 0
      - ``rst_n`` low resets the core from the first rising edge
 
-.. list-table:: Scan chains, r9g2 final netlist
+.. list-table:: Scan chains, r18 final netlist
    :header-rows: 1
 
    * - Chains
@@ -350,24 +352,24 @@ latches, to ``scan_chains.txt`` in its build folder.
      - Lockup latches
      - Output
      - Source
-   * - 0 to 14
-     - 954 each
-     - 47: 1 on chain 4, 2 each on 5, 6 and 7, 3 on 9, 10 on 10, 8 on 11, 9 on 12, 6 on 13, 4 on 14, none on
-       the others
+   * - 0 to 9
+     - 956 each
+     - 15: 1 each on chains 0, 1, 3 and 4, 2 on 2, 3 on 8, 6 on 9, none on 5, 6 and 7
      - the input as shifted in
-     - ``make scan-report``
-   * - 15
-     - 953
-     - 5
+     - ``make scan-report``, output from ``make scan-flush``
+   * - 10 to 15
+     - 955 each
+     - 12: 3 on chain 10, 1 on 11, 2 on 13, 5 on 14, 1 on 15, none on 12
      - the input inverted
-     - ``make scan-report``
+     - as above
    * - all 16
-     - 15,263
-     - 52
+     - 15,290
+     - 27, of which 1 is on the one link between the trees of the two trunk taps (chain 4) and 26 are on links
+       within a tap
      -
      - ``make scan-report``
 
-The chains were traced in the final netlist against the hand-off file, and a pattern of 1,034 bits was shifted
+The chains were traced in the final netlist against the hand-off file, and a pattern of 1,036 bits was shifted
 through all 16 chains in simulation (``make scan-flush``).
 
 TAP chaining
@@ -435,7 +437,7 @@ register its regions again afterwards, while the QP table, the address table and
    * - first ``tck`` edge to the last status bit (TAP reset, IDCODE read, request, polls every 8 ``tck`` cycles,
        full status read)
      - 10,797 core cycles, against the specification's 50,000
-     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r9g2
+     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r18
 
 Power
 -----
@@ -444,7 +446,7 @@ Power is averaged over each testbench workload at TT in the functional mode. The
 without cell delays, so glitch power is left out. The macro figures add the specification's 5 mW for each 256x128 and 2 mW for each 64x64 (43 mW in all)
 to the power of the macros' own Liberty views, which is how sign-off reads its macro power setting.
 
-.. list-table:: Power, r9g2 (estimates)
+.. list-table:: Power, r18 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -454,14 +456,14 @@ to the power of the macros' own Liberty views, which is how sign-off reads its m
      - Leakage, included
      - Source
    * - sustained traffic (``test=workload``)
-     - 153.5 mW
-     - 42.5 mW (clock 12.5, registers 13.4, logic 16.6)
+     - 148.6 mW
+     - 37.5 mW (clock 6.8, registers 13.4, logic 17.3)
      - 111.0 mW (68.0 from their views, 43.0 added)
      - 2.0 mW
      - sign-off ``power``
    * - all-macro BIST (``test=mbist``)
-     - 138.9 mW
-     - 28.3 mW (clock 10.5, registers 9.5, logic 8.3)
+     - 133.9 mW
+     - 23.3 mW (clock 5.1, registers 9.6, logic 8.6)
      - 110.7 mW (67.7 from their views, 43.0 added)
      - 2.0 mW
      - ``make ir-bist``
@@ -474,7 +476,7 @@ are therefore the block's own share of a chip's IR budget. The drop of the chip'
 those feed points adds to them, because the drops of the levels add up, and the chip's budget must keep room for the
 block's share.
 
-.. list-table:: Static IR drop, r9g2 (estimates)
+.. list-table:: Static IR drop, r18 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -484,58 +486,55 @@ block's share.
      - Scaled to 1.25 times the power
      - Source
    * - sustained traffic
-     - 153.5 mW
-     - 1.54% (10.8 mV)
-     - 1.75% (12.2 mV)
-     - 1.92% VDD, 2.18% VSS
+     - 148.6 mW
+     - 1.53% (10.7 mV)
+     - 1.77% (12.4 mV)
+     - 1.91% VDD, 2.21% VSS
      - sign-off ``ir``
    * - all-macro BIST
-     - 138.9 mW
-     - 1.50% (10.5 mV)
-     - 1.70% (11.9 mV)
-     - 1.87% VDD, 2.12% VSS
+     - 133.9 mW
+     - 1.48% (10.4 mV)
+     - 1.66% (11.6 mV)
+     - 1.86% VDD, 2.08% VSS
      - ``make ir-bist``
 
-The worst VDD drop is at request window macro 7 and the worst VSS drop at request window macro 1, both in the upper
+In sustained traffic the worst VDD drop is at request window macro 7, the upper macro of the fourth 64x64 stack, and the
+worst VSS drop is at the clock buffer ``clock_macro_8`` just west of the first stack. In the BIST run the worst drops
+are at request window macros 3 and 1, the upper macros of the second and first stacks. All of them lie in or beside the
 64x64 stacks at the west end of the macro row. The specification allows 3% per rail at 1.25 times the worse workload's
 power, which is 2.4% at the workload's own power. Drop is linear in current, so the scaled column is the measured drop
-times 1.25, and it is the block's share at the power that the specification states. No dynamic IR drop analysis was
-run.
+times 1.25, and it is the block's share at the power that the specification states. No dynamic IR drop analysis was run.
 
 Open items
 ----------
 
-The whole sign-off run on r9g2 reads SIGNOFF PASS, and each of its 29 checks that apply passes. Data slew (worst
-0.306 ns at SS against 0.32 ns) and clock-pin slew (worst 41.9 ps at TT against 60 ps) are met on every pin. The
-block is not signed off because of the items below. The insertion delay at SS stands in ``signoff/pending`` with its
-figure.
+The whole sign-off run on r18 reads SIGNOFF PASS, and each of its 29 checks that apply passes. Data slew (worst 0.288 ns
+at SS against 0.32 ns) and clock-pin slew (worst 50.4 ps at TT against 60 ps) are met on every pin. The project's own
+checks beside it pass as well. These are the clock report, the scan report, the scan flush, the SLVT share, the X check,
+the register map check and ``make ir-bist``, which runs sign-off's power and ir checks alone on the BIST workload. The
+one open item of the block is the utilization of the floorplan, which stands in ``signoff/pending`` with its figure.
 
-.. list-table:: Open items, r9g2
+.. list-table:: Open items, r18
    :header-rows: 1
 
    * - Item
      - Measured
      - Limit
      - Where
-   * - insertion delay at SS
-     - 391.5 ps in every mode
-     - 350 ps
-     - ``make clock-report``
-   * - worst setup path, from the P1 row select to the read address of window macro 0
-     - +9.2 ps at SS (estimate)
-     - 0 ps
-     - sign-off timing tables, ``runs/r9g2/path_classes.txt``
+   * - utilization of the floorplan
+     - 54.17%, after the RTL grew by 250 um2 of synthesized logic (18,101.6 to 18,351.9 um2)
+     - 53% +-1%
+     - floorplan check, ``signoff/pending``
 
-The ECO rounds met the P1 row path by sizing cells, not at its cause. A register for the row would need the
-lowest-hit pick in P0 or one more cycle of latency.
+The outline was fixed at RTL freeze and is kept, so the added logic raises the utilization above the limit.
 
-An ECO round takes about an hour at the flow's 8 threads (73 and 53 minutes for the two rounds of r9g2), because the
-detailed router's first two iterations cover the whole die however small the change is. A late change at the block's
-boundary costs at least that much for each round, before its sign-off run.
+An ECO round routes every signal net again, however small the change is. The two rounds of r18 took 22 and 19 minutes
+at 14 threads (1,307 s and 1,136 s). A late change at the block's boundary costs at least that much for each round,
+before its sign-off run.
 
 Release 1.0 is the package of run rel1, one ``make signoff`` with the release bars from an empty build folder at
-commit 8fd2dd0. It repeated r9g2's layout byte for byte, and sign-off read SIGNOFF PASS on it. The insertion delay
-above stays open, so the block is handed off as the best routed layout and is not signed off.
+commit 8fd2dd0. It repeated r9g2's layout byte for byte, and sign-off read SIGNOFF PASS on it. No release run has been
+made of r18, so the release package is not r18's, and its layout and views are not those committed now.
 
 Sign-off's DRC ran on 87 of the die's 435 windows, and its LVS traced the metal and vias to the cells' pins, since
 the kit has no LVS deck. Both took the SRAM macros as black boxes of their LEF pins. The SRAM timing, the power and the

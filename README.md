@@ -4,93 +4,87 @@ Kielder-MRA is the RoCEv2 memory-region attributor of an RDMA protocol analyzer.
 per cycle from the header parser, attributes each RoCEv2 packet to the RDMA request and memory region that it belongs
 to, and passes every descriptor on to the capture writer in order, with a 128-bit record of request index, attributed
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
-about 64,000 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
+about 66,600 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r14 after its second ECO round: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below, the descriptor pins along the west edge](runs/r14/layout.png)
+![Routed layout of run r18 after its second ECO round: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below, the descriptor pins along the west edge](runs/r18/layout.png)
 
-The block is **signed off** on run r14 (runs/r14.rst): `make signoff` at commit 80c076a reads SIGNOFF PASS, with
-every project check passing beside it (the clock report, SLVT share, scan report, scan flush, xcheck, `ir-bist` and
-the register map). r14 is run r13's clean clone and build folder taken on after the ECO script changed: make kept
-every stage up to the route stage's finish, which r13 had run from an empty build folder, and ran both ECO rounds, the
-views and sign-off again at 12 threads. Its first whole sign-off run, with `--record`, wrote runs/signoff.csv; the
-layout's views and that record were then committed (commit 80c076a) and a second `make signoff` gave the verdict.
+Run r18 (runs/r18.rst) is the layout of the head's RTL: `make eco` from an empty build folder at commit 22c7dde, and
+the views, sign-off and the project's checks at commit d5cc658. Sign-off reads **SIGNOFF PASS** on it (29 checks
+passed), and every project check beside it passes: the clock report, SLVT share, scan report, scan flush, xcheck,
+`ir-bist` and the register map. The block is **not signed off**, because the floorplan check's utilization, 54.17%
+against 53% +-1%, stands open in signoff/pending (see Open, below).
 
-The change from r13 is one ECO step (design review T13): r13 failed clock-pin slew at TT on one leaf, a BUFx8 standing
-between two groups of 15 registers 38 um apart (84.9 ps against 60 ps). An ECO round now cuts such a leaf in two, with
-a copy of its buffer beside it in the tree; on r14 that leaf reads 27.1 ps at TT and the worst clock pin 50.5 ps.
-
-Release 1.0 is still the package of run rel1 (commit 8fd2dd0, runs/rel1.rst), on which sign-off with the release bars
-reads SIGNOFF PASS and the project's clock report fails on insertion delay (391.5 ps at SS against 350 ps). Since then
-the flow has a shallower clock tree that the ECO rounds balance (design review T10 and T11), the descriptor pins
-stand three tracks apart, with delay cells for hold at the tree and route stages (design review T12), and the ECO
-rounds cut slow leaves (T13). No release run has been made of r14.
+r18 carries five mends of r14's design, each with a bench case that fails without it. A window slot expires once E
+has moved more than 2^23 past it, so no packet is attributed to a request a whole PSN turn old. SEND Last and Only
+with Invalidate, FLUSH and ATOMIC WRITE are tracked as requests that allocate nothing. `s_axis_tready` drops two edges
+after each stalled edge, so that every descriptor accepted with the writer ready leaves within 12 cycles. BIST
+results stay until the next run starts, so that a core reset never shows DONE with cleared flags. A lockup latch now
+sits on every chain link between the trees of the two trunk taps, and the scan report fails on the final netlist
+where one is missing.
 
 ## Targets
 
-Layout and sign-off figures come from run r14 (runs/r14.rst): sign-off's whole run of `make signoff` at commit 80c076a
-on the layout that r14's ECO rounds made at commit 00d34f9, with the own checks beside it, unless marked.
+Layout and sign-off figures come from run r18 (runs/r18.rst): sign-off's whole run of `make signoff` at commit d5cc658
+on the layout that `make eco` made from an empty build folder at commit 22c7dde, with the own checks beside it,
+unless marked. Bench figures are from the bench at the head.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup +10.8 ps at SS, from the sequence macro's read data to `newest_start[14]` (an estimate, as the SRAM views are typical only); +11.1 ps on register paths; every mode and corner passes; extracted, 5% OCV | signoff, r14 |
-| Hold at SS, TT and FF, every mode | 0 or more | +5.2 ps at FF, into the sequence macro's write data | signoff, r14 |
+| Clock | 1.0625 GHz (0.941 ns) | setup +7.7 ps at SS on register paths, from `descriptor_buffer.p0_data[286]` to `qp_match.level1[1].node.select[0]`; +12.4 ps from a window macro's read data to `newest_span[2]` (an estimate, as the SRAM views are typical only); every mode and corner passes; extracted, 5% OCV | signoff, r18 |
+| Hold at SS, TT and FF, every mode | 0 or more | +4.8 ps at FF, into the sequence macro's write data; +5.2 ps on register paths and at the ports | signoff, r18 |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
-| Latency | 12 cycles or fewer | 11 | bench `test=workload` |
-| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim`, r14 |
-| Insertion delay, skew | 350 ps, 80 ps | 303.7 ps and 57.7 ps at SS, 244.9 and 50.1 at TT, 216.3 and 48.1 at FF, in every mode, SRAM clock pins counted | `make clock-report`, r14 |
-| Clock-pin slew | 60 ps | 50.5 ps at TT, worst at `qp_match.level1[5].node.valid[1]_reg/CLK`; none of 15,466 clock pins over | signoff `clocks`, r14 |
-| SLVT share | 25% of cells or less | 2.9% of the final netlist's 75,388 cells | `make slvt-share`, r14 |
-| Utilization | 53% at a 2:1 outline | 53.5% planned; die 282.42 x 141.21 um | floorplan check; signoff, r14 |
-| Scan | 16 chains within one flop | 16 chains of 953 or 954 flops, 13 lockup latches, traced and flushed (1,034 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r14 |
-| Static IR drop | 2.4% at the worse workload's power | 1.53% VDD (10.7 mV), 1.78% VSS (12.4 mV) at 147.4 mW of sustained traffic; with the all-macro BIST workload, 1.48% VDD and 1.68% VSS at 133.1 mW | signoff; `make ir-bist`, r14 |
-| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no violation, short or open in sign-off's routing check | signoff, r14 |
-| Slew | 0.32 ns | 0.295 ns worst, at SS on `_086960_/B2` | signoff, r14 |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r14 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r14 |
-| Cells | 65,000 planned, 100,000 ceiling | 64,120 synthesized, 75,388 in the final netlist | signoff; `make slvt-share`, r14 |
+| Latency | 12 cycles or fewer | 11; in every run each descriptor accepted with the writer ready leaves within 12 cycles, and `s_axis_tready` follows the two-edge rule of the specification at every judged edge | bench `test=workload`; every bench run |
+| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim`, r18 |
+| Insertion delay, skew | 350 ps, 80 ps | 310.6 ps and 60.5 ps at SS, 248.0 and 48.8 at TT, 217.2 and 44.8 at FF, in every mode, SRAM clock pins counted | `make clock-report`, r18 |
+| Clock-pin slew | 60 ps | 50.4 ps at TT, worst at `config_unit.p2_reply[25]_reg/CLK`; none of 15,507 clock pins over | signoff `clocks`, r18 |
+| SLVT share | 25% of cells or less | 3.1% of the final netlist's 78,496 cells | `make slvt-share`, r18 |
+| Utilization | 53% at a 2:1 outline | **54.17% at the floorplan, open**; die 282.42 x 141.21 um, fixed at RTL freeze | floorplan check, r18 and CI |
+| Scan | 16 chains within one flop | 16 chains of 955 or 956 flops, 27 lockup latches (one on the one link between the trunk taps' trees, 26 on links short of the hold margin), traced and flushed (1,036 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r18 |
+| Static IR drop | 2.4% at the worse workload's power | 1.53% VDD (10.7 mV), 1.77% VSS (12.4 mV) at 148.6 mW of sustained traffic; with the all-macro BIST workload, 1.48% VDD and 1.66% VSS at 133.9 mW | signoff; `make ir-bist`, r18 |
+| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no violation, short or open in sign-off's routing check | signoff, r18 |
+| Slew | 0.32 ns | 0.288 ns worst, at SS on `qp_match.qp_entry[24][11]_reg/SI` | signoff, r18 |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r18 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r18 |
+| Cells | 65,000 planned, 100,000 ceiling | 66,594 synthesized, 78,496 in the final netlist | signoff; `make slvt-share`, r18 |
 
-Exit criterion 2 (scan) stands on the final netlist of r14: 16 chains of 953 or 954 flops with 13 lockup latches,
-traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist:
-sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles. The
-SRAMs have typical views only, so their timing at SS and FF, the power and the IR drop are estimates.
+Exit criterion 2 (scan) stands on the final netlist of r18: 16 chains of 955 or 956 flops with 27 lockup latches,
+traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist: sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles.
+The SRAMs have typical views only, so their timing at SS and FF, the power and the IR drop are estimates.
 
 ## Status
 
 Closed: the interface specification, the design plan with its derived sizes, the design review table, the register map
 and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
 reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO
-rounds, and the hand-off package (`make views`, see below). On r14 sign-off reads SIGNOFF PASS and every project
-check passes, the clock report included; its figures are in runs/signoff.csv. signoff/pending lists nothing. On rel1
-(r9g2's layout) sign-off also read SIGNOFF PASS, with the release bars, and the clock report failed.
+rounds, and the hand-off package (`make views`, see below). On r18 sign-off reads SIGNOFF PASS (frozen, antenna,
+levels, faults and record not applicable) and every project check passes; its figures are in runs/signoff.csv.
+signoff/pending lists one item, the floorplan utilization.
 
 Open:
 
-- Run r15 (runs/r15/): `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of commit d931ba6 beside the lock's folder, from an empty build folder, read SIGNOFF PASS with the release bars (30 passed) and every own check passing, in 4 h 36 min; its DEF, SPEF and netlist equal r14's. No record runs/r15.rst is written yet, and the Targets table still names r14, whose figures r15 repeats.
-- Before r15, no single `make signoff` from an empty build folder had been made at the head: r14 kept r13's stages up to the
-  route stage's finish (made from an empty folder at commit 512df41, whose flow up to the ECO script equals the
-  head's) and ran the ECO rounds and sign-off again. No release run of r14 has been made.
-- An ECO round routes every signal net again (`ECO_ROUTE = full`), 41 to 58 minutes at 12 threads on r13 and r14,
-  even when it changes a dozen cells. A trial round by hand with `ECO_ROUTE = incremental` on r13's final layout, at
-  3 threads, cut the same two leaves as r14, changed 24 cells and routed from 210 violations to 0 in four iterations,
-  in 50 minutes for the whole session with 13 of them in pin access (runs/r14.rst). That incremental round converged,
-  with the hold buffers of r13's flow, but no whole run has been made with incremental rounds, so the flow still
-  routes every net again.
+- Utilization: the floorplan check reads 54.17% on r18 against 53% +-1% (`floorplan.utilization` in
+  signoff/pending). The RTL changes since the outline was fixed at RTL freeze add 250 um2 of synthesized logic
+  (18,101.6 to 18,351.9 um2), most of it one 24-bit compare for each of the 16 window slots to expire them, and the
+  outline stays as it was fixed. The check prints the item as open and passes while that row stands.
+- r18's sign-off run wrote runs/signoff.csv (`--record`), so its record check had nothing to compare. No second whole
+  run has compared r18's figures with that file, and no release run (`--release`) has been made of r18.
 - ECO setup repair leaves `scan_mode` free, so it also works on paths that no sign-off mode has (runs/r9f.rst).
 - OpenROAD's timing repair in an ECO session stops with RSZ-0074 on a net whose global route, as the session builds it
   from the stored wiring, reaches only some of its pins (net14193 on r11's layout, net17226 on r12's first round). The
   round then starts again with the net's wires removed; the cause inside the tool is not found. It did not arise on
-  r13 or r14.
+  r13, r14 or r18.
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
-  The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way; on r14 the worst setup path is again a
-  macro read into the request window's newest registers (+10.8 ps).
+  The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way. On r18 the row path reads +14.6 ps at SS
+  in sign-off's functional timing table.
 
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
-outline at which the frozen netlist fills 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j) um and 10
-VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing test.
+outline at which the netlist of the RTL freeze filled 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j)
+um and 10 VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing
+test; those of commits 209a13e and 22c7dde each have a failing case, named in runs/r18.rst.
 
 Known weaknesses: one of the 30 and two of the 20 control mutants survive in the default draw (sign-off's function
-checks of r9g2's, r13's and r14's runs). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
+checks of r9g2's, r13's, r14's and r18's runs). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
 by a BIST run with stuck-at-0 defects. The three survivors change a register that no port can show under the inputs
 that the specification allows, for the reasons in the table below, and none of them changed a port in a comparison of
 every port in every cycle of all ten runs of the time, with and without the mutant. That is an argument with
@@ -103,18 +97,20 @@ evidence, not a proof, and sign-off's own proof of each ran out of time.
 | 109 | Store bank 2 (rtl/sram_256x128.v) is enabled whenever the BIST engine holds the macros. | The engine holds them without an operation only after its last read and until the request drops. The extra reads of address 255 are not compared, since the collar needs a read operation, and the pipeline is empty and held meanwhile, so no descriptor takes their data. |
 
 Coverage misses 12 branches, all in the TAP's next-state logic (rtl/jtag_tap.v) around the Pause and Exit2 states,
-which the bench's TAP sequences seldom or never enter. The scan-mode reset case reads the specification as stating
+which the bench's TAP sequences seldom or never enter. At the message model's size slot expiry lowers W in reachable
+states but never changes what a search finds, so removing it from the model fails no property; expiry rests on the
+bench's directed cases and the reference model. The scan-mode reset case reads the specification as stating
 that the core is in reset from the first edge while `scan_mode` is high and `rst_n` low. The flow inserts no port
 buffers; the ECO stage buffers each port that meets logic. The SRAMs have typical timing views only, so paths that
 touch them are estimates at SS and FF. Sign-off's DRC ran on 87 of the die's 435 windows. The SDC sets no clock-path
 slew limit, so no clock slew script is needed; sign-off's own clocks check judges clock-pin slew, at TT. The ir check's power
 counts each SRAM's Liberty power and power.macro_mw together, which is the command's documented reading of that key;
-the drop at the requirements' 43 mW of macro power alone was not computed. An ECO round routes incrementally, but the
-detailed router still walks the whole die twice, whatever changed: its first two iterations build a worker on every
-tile, so a round takes 45 to 80 minutes at 8 threads (r8e2, r9f). Skipping pin access, when every changed cell has a
-placed twin whose stored access points it takes, saves about 13 of them. Holding every other net as special wiring
-stopped the router (DRT-0053), so a round of minutes is not built. When incremental routing stops with DRT-1231, the
-round clears the nets around the named cell and routes again, which costs a second pass over the die (r9f). The router
+the drop at the requirements' 43 mW of macro power alone was not computed. An ECO round routes every signal net again
+(`ECO_ROUTE = full`); on r18 the two rounds took 22 and 19 minutes at 14 threads. With `ECO_ROUTE = incremental` the detailed router
+still builds a worker on every tile in its first two iterations, so on run r16 a round with 14 nets to route took 55
+minutes at 3 threads, for half the CPU time of a full round (runs/r16.rst); no incremental round has been made at 14
+threads. Holding every other net as special wiring stopped the router (DRT-0053). When incremental routing stops with
+DRT-1231, the round clears the nets around the named cell and routes again (r9f). The router
 also leaves 68 or 69 violations of its own beside supply straps on M3 and M4 after r9's first round, both when it
 routed every signal net again (r9e) and when it routed incrementally (r9f); their cause is not found. Setup repair in
 an ECO round does not rebuffer, and it holds `scan_en` low but leaves `scan_mode` free as the flow SDC does, so it
@@ -125,8 +121,8 @@ set the worst setup path. Once the extraction is read, `repair_design` weighs it
 (EST-0027), so the ECO rounds judge slew on the extraction with a script of their own, which upsizes a driver or,
 where the flow may use no larger cell, buffers it once; after a buffer went in, the driver still read its old slew,
 for a reason not found (runs/r9f2.rst). A whole sign-off run from a clone compares the lock only where the clone
-stands beside the lock's folder; r8e's clone did not. CI runs the function checks and the flow side by side, and took
-about 16 minutes (963 s) at the last landing.
+stands beside the lock's folder; r8e's clone did not. CI runs the function checks and the flow side by side. A run of
+`.ci/run` in a fresh clone of commit 7d3aa3c, with an empty HOME and `THREADS=2`, passed in 712 s.
 
 The TAP has the standard controller, BYPASS and IDCODE, but no boundary-scan register and no EXTEST, SAMPLE or
 PRELOAD, and code 0000 selects BYPASS. BIST_STATUS gives each macro a fail bit and a first failing address; a macro
@@ -152,9 +148,13 @@ off. The package is handed off as the best routed layout, with that item open.
 | Integration notes | closed, figures from r9g2, whose layout rel1 repeats |
 | Release run from an empty build folder | made (rel1, commit 8fd2dd0) |
 
-The flow at the head differs from 8fd2dd0's in the clock tree, the ECO rounds, the pin spacing and the hold cells
-(design review T10 to T13); the constraints and RTL equal 8fd2dd0's, and the committed views are r14's. The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the
-package and the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
+Run r15 (runs/r15.rst) was a second release run: `make signoff THREADS=12 SIGNOFF_FLAGS=--release` from an empty
+build folder at commit d931ba6 read SIGNOFF PASS with the release bars, with every own check passing, on r14's layout.
+Its package was not named a release. The RTL at the head differs from both (commits 209a13e and 22c7dde), and so does
+the flow at the head from 8fd2dd0's, in the clock tree, the ECO rounds, the pin spacing, the hold cells and the lockup
+latches. The committed views are r18's. No release run has been made of r18, and the release bars admit no open item.
+The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the package and
+the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
 
 ## Use
 
@@ -177,7 +177,8 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make scan-flush` | shifts a pattern through all 16 chains of the netlist in Icarus Verilog, with cell models made from the kit's Liberty |
 | `make xcheck` | resets the RTL, and the netlist when there is one, and fails on an unknown control output |
 | `make register-map` | compares every code, length and bit position of doc/register_map.rst with the RTL |
-| `make scan-report-fault`, `scan-flush-fault`, `xcheck-fault`, `register-map-fault`, `views-check-fault` | run each check on a spoiled copy of its input, which it must reject |
+| `make check-floorplan` | the floorplan and scan targets on the placed design (utilization, outline, macros, channels, halos, pins, routing layers, chains); a failing item that signoff/pending lists as `floorplan.ITEM` prints OPEN and does not fail the check |
+| `make check-floorplan-fault`, `scan-report-fault`, `scan-flush-fault`, `xcheck-fault`, `register-map-fault`, `views-check-fault` | run each check on a spoiled copy of its input, which it must reject |
 
 Make `build` a link to a folder under /var/cache before a long run. Stages rerun when the content of their inputs
 changes.
@@ -230,9 +231,9 @@ with sign-off's SPEF already at hand, `make views -j 2` took 5 min 41 s, most of
 
 `make views-commit` copies the abstract and the three models to views/. Sign-off's rebuilt check compares them with
 the package of its own run, so `make signoff` builds the package before the sign-off run. The committed views are
-r9g2's; sign-off's rebuilt check passed on them in r9g2's whole sign-off run. On r9g2 the models agree with the netlist
-within 0.01 ps in setup at every port, and hold at the outputs reads up to 23.9 ps better on the SS model, 16.9 ps on
-TT and 13.3 ps on FF.
+r18's (commit d5cc658). On r18 the models agree with the netlist within 0.01 ps in setup at every port, and hold at the
+outputs reads up to 25.2 ps better on the SS model, 18.4 ps on TT and 15.4 ps on FF (views_check.txt of r18's
+package).
 
 ## Layout of the repository
 
