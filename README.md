@@ -134,7 +134,7 @@ Release 1.0 is the hand-off package of run rel1 (runs/rel1.rst): `make signoff S
 clone of commit 8fd2dd0 beside the lock's folder, from an empty build folder at the flow's 8 threads, with
 `signoff run signoff/kielder_mra.toml -D build=build/kielder_mra/eco2 --release` last. It took 6 h 56 min. Every
 stage gave r9g2's databases again, byte for byte (the SPEF and GDS differ only in their dates), so the package's LEF
-and Liberty models equal the committed views, as sign-off's rebuilt check shows. Sign-off with the release bars reads SIGNOFF PASS (30 checks passed, the record check among them; frozen, antenna, levels and faults not applicable). The project's clock
+and Liberty models equal the views committed at 8fd2dd0, as sign-off's rebuilt check showed. Sign-off with the release bars reads SIGNOFF PASS (30 checks passed, the record check among them; frozen, antenna, levels and faults not applicable). The project's clock
 report fails on insertion delay (391.5 ps at SS against 350 ps), so `make signoff` exited 1 and the block is not signed
 off. The package is handed off as the best routed layout, with that item open.
 
@@ -142,10 +142,10 @@ off. The package is handed off as the best routed layout, with that item open.
 |---|---|
 | Function: bench, coverage, mutants, gatesim of the final netlist | closed (rel1) |
 | Setup, hold, slew, clock-pin slew, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on rel1 (SIGNOFF PASS with the release bars) |
-| Insertion delay at SS | open on rel1: 391.5 ps (as r9g2) against 350 ps; met on runs r13 and r14 (303.7 ps at SS on r14), which are not released |
+| Insertion delay at SS | open on rel1: 391.5 ps (as r9g2) against 350 ps; met on runs r13, r14 and r18 (310.6 ps at SS on r18), which are not released |
 | Hand-off package and its views check | closed on rel1 (`make views`; the rebuilt check passed in its sign-off run) |
 | Register map, scan definitions | closed |
-| Integration notes | closed, figures from r9g2, whose layout rel1 repeats |
+| Integration notes | closed; their figures are now r18's, so they no longer describe rel1's package, whose own figures are r9g2's (runs/rel1.rst) |
 | Release run from an empty build folder | made (rel1, commit 8fd2dd0) |
 
 Run r15 (runs/r15.rst) was a second release run: `make signoff THREADS=12 SIGNOFF_FLAGS=--release` from an empty
