@@ -533,8 +533,9 @@ at 14 threads (1,307 s and 1,136 s). A late change at the block's boundary costs
 before its sign-off run.
 
 Release 1.0 is the package of run rel1, one ``make signoff`` with the release bars from an empty build folder at
-commit 8fd2dd0. It repeated r9g2's layout byte for byte, and sign-off read SIGNOFF PASS on it. No release run has been
-made of r18, so the release package is not r18's, and its layout and views are not those committed now.
+commit 8fd2dd0. It repeated r9g2's layout byte for byte, and sign-off read SIGNOFF PASS on it. Sign-off with the release
+bars also reads SIGNOFF PASS on r18's layout, at commit 16ebc69, but r18's package has not been named a release, so
+Release 1.0's layout and views are not those committed now.
 
 Sign-off's DRC ran on 87 of the die's 435 windows, and its LVS traced the metal and vias to the cells' pins, since
 the kit has no LVS deck. Both took the SRAM macros as black boxes of their LEF pins. The SRAM timing, the power and the

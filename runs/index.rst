@@ -290,7 +290,7 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - not measured
    * - **r18**
      - 22c7dde to the second ECO round; views, sign-off and record d5cc658
-     - ``make eco`` from an empty build folder, then ``make signoff`` (SIGNOFF PASS; floorplan utilization open)
+     - ``make eco`` from an empty build folder, then ``make signoff`` with ``--record`` and again with ``--release`` (SIGNOFF PASS both times; floorplan utilization open)
      - +7.7 sign-off's (+12.4 on a macro path); -12.58 placed, -0.14 after the tree
      - 0 sign-off's; -1,534 placed
      - +4.8 sign-off's at FF

@@ -135,10 +135,18 @@ The added logic shows in the cell area (+326 um2 routed) and the cell count (+3,
 violations falling faster than on r13, took 27 minutes against 66 at 12 threads. Why the route stage converged faster
 was not looked into beyond the thread count.
 
+Release bars
+------------
+
+A second whole ``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` in the same clone at commit 16ebc69, with every
+stage and the views kept, read **SIGNOFF PASS** with the release bars (``r18/signoff_release.txt``): 30 checks
+passed, record 18 of 18 against runs/signoff.csv, and frozen, antenna, levels and faults not applicable. Every own
+check passed again. Sign-off does not judge the project's own row in signoff/pending, so the floorplan utilization
+stays open beside that verdict. Sign-off's run took about 2,400 s.
+
 Not checked
 -----------
 
-No second whole sign-off run compared r18's figures with the record it wrote, and no release run was made of r18.
 The floorplan check was run on r18's placement by hand and in CI, not beside sign-off. The relearn case covers a jump
 of E that wraps past 2^24 at one distance only, and the message model at its size cannot see expiry at all. Why the
 tck mean arrival (79.1 ps at SS) and the clock power (6.8 mW) are about half of r9g2's was not looked into.

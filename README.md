@@ -11,7 +11,7 @@ about 66,600 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 Run r18 (runs/r18.rst) is the layout of the head's RTL: `make eco` from an empty build folder at commit 22c7dde, and
 the views, sign-off and the project's checks at commit d5cc658. Sign-off reads **SIGNOFF PASS** on it (29 checks
 passed), and every project check beside it passes: the clock report, SLVT share, scan report, scan flush, xcheck,
-`ir-bist` and the register map. The block is **not signed off**, because the floorplan check's utilization, 54.17%
+`ir-bist` and the register map. A second whole run with the release bars at commit 16ebc69 also reads SIGNOFF PASS. The block is **not signed off**, because the floorplan check's utilization, 54.17%
 against 53% +-1%, stands open in signoff/pending (see Open, below).
 
 r18 carries five mends of r14's design, each with a bench case that fails without it. A window slot expires once E
@@ -66,8 +66,6 @@ Open:
   signoff/pending). The RTL changes since the outline was fixed at RTL freeze add 250 um2 of synthesized logic
   (18,101.6 to 18,351.9 um2), most of it one 24-bit compare for each of the 16 window slots to expire them, and the
   outline stays as it was fixed. The check prints the item as open and passes while that row stands.
-- r18's sign-off run wrote runs/signoff.csv (`--record`), so its record check had nothing to compare. No second whole
-  run has compared r18's figures with that file, and no release run (`--release`) has been made of r18.
 - ECO setup repair leaves `scan_mode` free, so it also works on paths that no sign-off mode has (runs/r9f.rst).
 - OpenROAD's timing repair in an ECO session stops with RSZ-0074 on a net whose global route, as the session builds it
   from the stored wiring, reaches only some of its pins (net14193 on r11's layout, net17226 on r12's first round). The
@@ -122,7 +120,7 @@ set the worst setup path. Once the extraction is read, `repair_design` weighs it
 where the flow may use no larger cell, buffers it once; after a buffer went in, the driver still read its old slew,
 for a reason not found (runs/r9f2.rst). A whole sign-off run from a clone compares the lock only where the clone
 stands beside the lock's folder; r8e's clone did not. CI runs the function checks and the flow side by side. A run of
-`.ci/run` in a fresh clone of commit 7d3aa3c, with an empty HOME and `THREADS=2`, passed in 712 s.
+`.ci/run` in a fresh clone of commit 16ebc69, with an empty HOME and `THREADS=2`, passed in 687 s.
 
 The TAP has the standard controller, BYPASS and IDCODE, but no boundary-scan register and no EXTEST, SAMPLE or
 PRELOAD, and code 0000 selects BYPASS. BIST_STATUS gives each macro a fail bit and a first failing address; a macro
@@ -142,7 +140,7 @@ off. The package is handed off as the best routed layout, with that item open.
 |---|---|
 | Function: bench, coverage, mutants, gatesim of the final netlist | closed (rel1) |
 | Setup, hold, slew, clock-pin slew, IR, routing, DRC on sampled windows, LVS as far as the kit allows | closed on rel1 (SIGNOFF PASS with the release bars) |
-| Insertion delay at SS | open on rel1: 391.5 ps (as r9g2) against 350 ps; met on runs r13, r14 and r18 (310.6 ps at SS on r18), which are not released |
+| Insertion delay at SS | open on rel1: 391.5 ps (as r9g2) against 350 ps; met on runs r13, r14 and r18 (310.6 ps at SS on r18), whose packages are not named releases |
 | Hand-off package and its views check | closed on rel1 (`make views`; the rebuilt check passed in its sign-off run) |
 | Register map, scan definitions | closed |
 | Integration notes | closed; their figures are now r18's, so they no longer describe rel1's package, whose own figures are r9g2's (runs/rel1.rst) |
@@ -152,7 +150,10 @@ Run r15 (runs/r15.rst) was a second release run: `make signoff THREADS=12 SIGNOF
 build folder at commit d931ba6 read SIGNOFF PASS with the release bars, with every own check passing, on r14's layout.
 Its package was not named a release. The RTL at the head differs from both (commits 209a13e and 22c7dde), and so does
 the flow at the head from 8fd2dd0's, in the clock tree, the ECO rounds, the pin spacing, the hold cells and the lockup
-latches. The committed views are r18's. No release run has been made of r18, and the release bars admit no open item.
+latches. The committed views are r18's. A second whole `make signoff THREADS=14 SIGNOFF_FLAGS=--release` on r18's layout, at
+commit 16ebc69, read SIGNOFF PASS with the release bars (30 checks passed, record 18 of 18 against runs/signoff.csv)
+with every own check passing (runs/r18/signoff_release.txt). Sign-off does not judge the project's own pending row, so
+the floorplan utilization stays open beside it. r18's package has not been named a release.
 The package's contents are listed under Hand-off package below. `make signoff` rebuilds every stage, the package and
 the sign-off run from committed files, and `make views` rebuilds the package alone from a finished layout.
 
