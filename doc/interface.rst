@@ -197,7 +197,7 @@ Throughput and latency
 The block takes one descriptor in every cycle while ``s_axis_tready`` is high. Outside a reset and a BIST run,
 ``s_axis_tready`` is low at edge k exactly when ``m_axis_tvalid`` was high and ``m_axis_tready`` low at edge k - 2, so
 a stall of n edges lowers it for n edges, the last two after the writer is ready again. A descriptor accepted at edge k
-with the writer ready until it leaves does so at edge k + 11, or at k + 12 when ``m_axis_tvalid`` was high and
+with the writer ready until it leaves does so at edge k + 11, or at k + 12 at the latest when ``m_axis_tvalid`` was high and
 ``m_axis_tready`` low at edge k - 1. Latency is counted between the edge that transfers it on ``s_axis`` and the edge
 that transfers it on ``m_axis``. The block holds at most 13 descriptors that it has accepted and not yet delivered.
 
