@@ -309,8 +309,8 @@ again. A retransmission after a go-back-N NAK resends from the gap, and is then 
 Each written slot has an age, the distance that E has moved since the slot was written. Writing the slot sets its age
 to (E - p) mod 2^24 with the new E, so a READ request of 2^23 + 1 to 2^24 - 1 packets expires as it is written. Every
 request at PSN p that sets E from E0 to E1 adds (p - E0) mod 2^24 + (E1 - p) mod 2^24 to it, where p differs from E0
-only for a request that takes its own PSN as the expected one. A slot whose age
-exceeds 2^23 has expired, since no retransmission can reach it any more. W drops to leave it out, and it matches nothing
+only for a request that takes its own PSN as the expected one. A request searches with the ages that its own move
+of E leaves. A slot whose age exceeds 2^23 has expired, since no retransmission can reach it any more. W drops to leave it out, and it matches nothing
 until it is written again. Ages grow with the order of writing, so the expired slots are always the oldest of the W.
 
 Responses are processed as follows. A positive response is an RDMA READ response (0x0D to 0x10), or an acknowledge or

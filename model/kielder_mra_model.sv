@@ -453,8 +453,9 @@ package kielder_mra_model;
               last_note = "request, ring full";
             end
           end else begin
-            slot = window_search(row, psn);
+            // the search sees the ages that this request's own move of E leaves
             set_expected_request(row, psn, psn + 24'd1);
+            slot = window_search(row, psn);
             request_learned[row] = 1;
             last_note = "request, at expected";
           end

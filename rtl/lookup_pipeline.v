@@ -240,6 +240,7 @@ module lookup_pipeline #(
   wire [SLOTS-1:0] older_written;
   wire [SLOTS-1:0] newest;
   wire             search;
+  wire             request_at;
   wire             allocate;
   wire             retransmitted;
   wire [3:0]       newest_index;
@@ -288,6 +289,7 @@ module lookup_pipeline #(
     .p3_newest_index      (newest_index),
     .p3_older_newest_index (older_newest_index),
     .p3_search            (search),
+    .p3_request_at        (request_at),
     .p3_allocate          (allocate),
     .p3_retransmitted     (retransmitted),
     .bist_active          (bist_active),
@@ -412,6 +414,16 @@ module lookup_pipeline #(
   reg  [38:0] p4_region_length;
   reg         p4_region_valid;
 
+  // A request at E searches with the ages that its own move of E leaves. Expired slots are the oldest, so the
+  // pick among the slots unexpired before the move only stands when the move leaves its own slot unexpired.
+  reg  [SLOTS-1:0] p4_moved_expired;
+
+  always @(posedge clk) begin
+    p4_moved_expired <= {SLOTS{request_at & ~allocate}} & slot_expired;
+  end
+
+  wire        p4_found = p4_attributed & ~p4_moved_expired[p4_slot];
+
   always @(posedge clk) begin
     if (rst) begin
       p4_packet <= 1'b0;
@@ -468,7 +480,7 @@ module lookup_pipeline #(
       p5_region_read <= 1'b0;
     end else begin
       p5_packet <= p4_packet;
-      p5_attributed <= p4_attributed;
+      p5_attributed <= p4_found;
       p5_region_write <= p4_region_write;
       p5_region_read <= p4_region_read;
     end

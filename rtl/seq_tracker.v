@@ -50,6 +50,7 @@ module seq_tracker #(
   output [3:0]       p3_newest_index,
   output [3:0]       p3_older_newest_index,
   output             p3_search,
+  output             p3_request_at,
   output             p3_allocate,
   output             p3_retransmitted,
 
@@ -300,6 +301,7 @@ module seq_tracker #(
   assign p3_newest_index = {{(4-INDEX){1'b0}}, newest_index_now};
   assign p3_older_newest_index = {{(4-INDEX){1'b0}}, o_newest_index};
   assign p3_search = p3_track & ~(request_at & p3_allocating);
+  assign p3_request_at = request_at;
   assign p3_allocate = allocate;
   assign p3_retransmitted = p3_track & (p3_request ? (request_learned_now ? request_behind : answered)
                                                    : answered);

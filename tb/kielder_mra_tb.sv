@@ -2392,12 +2392,63 @@ module kielder_mra_tb;
     drain(500);
   endtask
 
+  // A relearn 11 PSNs behind the E of a 16-packet READ moves E almost a whole turn, which expires the READ's slot
+  // before the relearning request searches. A WRITE and a relearn inside it are then attributed as usual.
+  task automatic case_relearn_expiry(logic [7:0] opcode, logic [2:0] mtu, logic [23:0] first, bit from_macro);
+    logic [511:0] d;
+    logic [63:0] va [2];
+    logic [31:0] key [2];
+    logic [63:0] size;
+    string name;
+    va = '{64'h0000_2323_0000_0000, 64'h0000_2323_0010_0000};
+    key = '{32'h2323B001, 32'h2323B002};
+    size = 64'd1 << (7 + mtu);
+    name = $sformatf("opcode %h at MTU code %0d from PSN %h", opcode, mtu, first);
+    for (int index = 0; index < 2; index++)
+      void'(set_region(key[index], va[index], 39'h100000, 1));
+    set_qp(23, 24'h232323, 2, 0, mtu);
+    set_qp(0, 24'h232300, 3, 23, mtu);
+
+    // READ of 16 packets, answered
+    d = request(READ_REQUEST, 24'h232323, 2, first, va[0], key[0], 32'(16 * size));
+    expect_hit(d, 23, 0, va[0], key[0], 0, 0, {"READ of 16 packets ahead of a relearn, ", name});
+    d = response(READ_FIRST, 24'h232300, 3, first, 8'h00);
+    expect_hit(d, 23, 0, va[0], key[0], 0, 0, {"first response ahead of a relearn, ", name});
+    d = response(READ_LAST, 24'h232300, 3, first + 24'd15, 8'h00);
+    expect_hit(d, 23, 0, va[0] + 15 * size, key[0], 0, 0, {"last response ahead of a relearn, ", name});
+
+    // F round to 64 PSNs behind the READ, with the request flag cleared
+    d = response(ACKNOWLEDGE, 24'h232300, 3, first + 24'd16 + 24'h400000, 8'h1F);
+    expect_untracked(d, 0, {"ACK a quarter turn past E, ", name});
+    d = response(ACKNOWLEDGE, 24'h232300, 3, first + 24'hC00000, 8'h1F);
+    expect_untracked(d, 0, {"ACK three quarters of a turn past the READ, ", name});
+    d = response(ACKNOWLEDGE, 24'h232300, 3, first - 24'd64, 8'h1F);
+    expect_untracked(d, 0, {"ACK 64 PSNs behind the READ, ", name});
+    if (from_macro)
+      drain(50);
+
+    d = request(opcode, 24'h232323, 2, first + 24'd5, 64'h9000, 32'h99, 32'd8);
+    expect_untracked(d, 0, {"relearn inside a READ whose slot its own move of E expires, ", name});
+
+    // a new WRITE, then a relearn that its slot still covers
+    d = request(WRITE_FIRST, 24'h232323, 2, first + 24'd6, va[1], key[1], 32'(4 * size));
+    expect_hit(d, 23, 1, va[1], key[1], 0, 0, {"WRITE after the relearn, ", name});
+    d = response(ACKNOWLEDGE, 24'h232300, 3, first + 24'd8, 8'h1F);
+    expect_hit(d, 23, 1, va[1] + 2 * size, key[1], 0, 0, {"ACK past E inside the WRITE, ", name});
+    d = request(WRITE_LAST, 24'h232323, 2, first + 24'd9, 64'd0, 32'd0, 32'd0);
+    expect_hit(d, 23, 1, va[1] + 3 * size, key[1], 0, 0, {"relearn inside the WRITE, ", name});
+    drain(500);
+  endtask
+
   task automatic test_review();
     logic [511:0] d;
     logic [23:0] start_psns [7];
     logic [7:0] single_opcodes [5];
+    logic [7:0] relearn_opcodes [7];
     start_psns = '{24'h000000, 24'h000003, 24'hFFFFFE, 24'hFFFF00, 24'h7FFFFF, 24'h800001, random32()};
     single_opcodes = '{SEND_ONLY, SEND_ONLY_INVALIDATE, SEND_LAST_INVALIDATE, FLUSH, ATOMIC_WRITE};
+    relearn_opcodes = '{SEND_ONLY, SEND_ONLY, WRITE_MIDDLE, COMPARE_SWAP, SEND_ONLY_INVALIDATE, SEND_FIRST,
+                        ATOMIC_WRITE};
     directed_setup();
     case_directions();
     case_reused_row();
@@ -2427,6 +2478,9 @@ module kielder_mra_tb;
       case_psn_turn_eight(start_psns[2 * index]);
     case_relearn_turn(24'h6A0100);
     case_relearn_turn(24'h000040);
+    foreach (relearn_opcodes[index])
+      case_relearn_expiry(relearn_opcodes[index], 3'd1, start_psns[index], index == 1);
+    case_relearn_expiry(SEND_ONLY, 3'd3, 24'hFFFFF8, 0);
     foreach (single_opcodes[index])
       case_single_request(single_opcodes[index], start_psns[index]);
     case_untracked_opcodes(random32());
