@@ -107,7 +107,7 @@ eco: $(FINAL)/6_final.gds
 # clock tree, repair and detailed placement
 $(BUILD)/cts.stamp: $(PLACE_ODB) flow-force
 	$(call stamp,$@,$< $(CONSTRAINTS) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_repair.tcl \
-	  $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/common.tcl,$(CTS_VARS) BACKEND_CORNERS)
+	  $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/lockup.tcl $(FLOW_SCRIPTS)/common.tcl,$(CTS_VARS) BACKEND_CORNERS)
 
 # the tree in one session, then timing, the chain reorder and repair in a second (cts.tcl says why)
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
@@ -153,14 +153,15 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 # (run r8e2, all but the date line), so no round waits for a sign-off run.
 define eco_round
 $(2).stamp: $(1)/6_final.odb flow-force
-	$$(call stamp,$$@,$(1)/6_final.odb $(1)/6_final.spef $$(CONSTRAINTS) $$(FLOW_SCRIPTS)/eco.tcl \
-	  $$(FLOW_SCRIPTS)/common.tcl,$$(ECO_VARS) BACKEND_CORNERS)
+	$$(call stamp,$$@,$(1)/6_final.odb $(1)/6_final.spef $(1)/scan_chains.txt $$(CONSTRAINTS) $$(FLOW_SCRIPTS)/eco.tcl \
+	  $$(FLOW_SCRIPTS)/lockup.tcl $$(FLOW_SCRIPTS)/common.tcl,$$(ECO_VARS) BACKEND_CORNERS)
 
 $(2)/5_route.odb: $(2).stamp
 	@mkdir -p $(2)
 	ln -sfn ../1_synth.v $(2)/1_synth.v
-	ln -sfn ../scan_chains.txt $(2)/scan_chains.txt
+	rm -f $(2)/scan_chains.txt
 	$$(call run_stage,$(3),$$(ECO_VARS),ECO_SPEF=$(1)/6_final.spef CORNERS='$$(BACKEND_CORNERS)' \
+	  SCAN_HANDOFF_IN=$(1)/scan_chains.txt SCAN_HANDOFF_OUT=$(2)/scan_chains.txt \
 	  INPUT=$(1)/6_final.odb OUTPUT=$$@ $$(OPENROAD) -no_init -threads $$(THREADS) -exit $$(FLOW_SCRIPTS)/eco.tcl)
 
 $(2)/finish.stamp: $(2)/5_route.odb flow-force

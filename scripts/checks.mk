@@ -1,6 +1,6 @@
 # netlist checks
 NETLIST ?= $(FINAL)/6_final.v
-SCAN_HANDOFF ?= $(BUILD)/scan_chains.txt
+SCAN_HANDOFF ?= $(FINAL)/scan_chains.txt
 SCAN_REPORT ?= $(FINAL)/scan_chains_final.txt
 CHECK_BUILD ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
@@ -126,7 +126,7 @@ scan-report-fault:
 	  || { cat $(FAULT_BUILD)/unspoiled.log; echo "scan-report-fault: FAIL, the unspoiled netlist fails"; exit 1; }
 	@latch=$$(sed -n 's/^  chain [0-9]* position [0-9]*: .*, lockup \(scan_lockup_[0-9_]*\)$$/\1/p' \
 	  $(FAULT_BUILD)/unspoiled.log | head -n 1); \
-	test -n "$$latch" || { echo "scan-report-fault: FAIL, no crossing between trunk taps has a lockup latch"; exit 1; }; \
+	test -n "$$latch" || { echo "scan-report-fault: FAIL, no crossing between clock-tree branches has a lockup latch"; exit 1; }; \
 	export latch; \
 	perl -0pe '$(LATCH_TO_BUFFER)' $(NETLIST) > $(FAULT_BUILD)/open_crossing.v; \
 	grep -q "BUFx2_ASAP7_75t_[A-Z]* $$latch *(" $(FAULT_BUILD)/open_crossing.v \

@@ -12,6 +12,8 @@ parser.add_argument("--table", help="write the traced chains here as a plain tab
 parser.add_argument("--sync-first", default="*sync*.stage1*",
                     help="names of synchronizer first stages, which must not end a chain")
 parser.add_argument("--tap", default="clock_tap_*", help="names of the clock trunk's tap buffers")
+parser.add_argument("--branch", default=r"clknet_\d+_\d+__leaf_clock_tap_\S+_out",
+                    help="names of the nets at the last level of a tap's tree, each the root of a branch")
 arguments = parser.parse_args()
 
 lines = []
@@ -320,9 +322,12 @@ for chain, traced in enumerate(chains):
 say(f"total  {flop_total:5d}  {lockup_total:7d}")
 say()
 
-# Trunk tap of each chain element's clock, traced through buffers, inverters and clock gates.
-# Each tap must hang on the trunk itself, which runs from a clock port through buffers alone.
+# Trunk tap and clock-tree branch of each chain element's clock, traced through buffers,
+# inverters and clock gates. The branch is the highest net on the way whose name marks the last
+# level of a tap's tree. Each tap must hang on the trunk itself, which runs from a clock port
+# through buffers alone.
 taps = sorted(name for name in instances if fnmatch.fnmatchcase(name, arguments.tap))
+branch_name = re.compile(arguments.branch + "$")
 traced_taps = {}
 
 
@@ -334,35 +339,38 @@ def clock_tap(net):
             result = traced_taps[net]
             break
         if net is None:
-            result = (None, "an open clock pin")
+            result = (None, "an open clock pin", None)
             break
         if net in path:
-            result = (None, f"a loop at net {net}")
+            result = (None, f"a loop at net {net}", None)
             break
         path.append(net)
         if net in aliases:
             net = aliases[net]
             continue
         if ports.get(net) == "input":
-            result = (None, f"port {net} without passing a trunk tap")
+            result = (None, f"port {net} without passing a trunk tap", None)
             break
         found = drivers.get(net, [])
         if len(found) != 1:
-            result = (None, f"net {net}, which has {len(found)} drivers")
+            result = (None, f"net {net}, which has {len(found)} drivers", None)
             break
         name, pin = found[0]
         cell, nets = instances[name]
         if fnmatch.fnmatchcase(name, arguments.tap):
-            result = (name, None)
+            result = (name, None, None)
         elif matches(cell, "BUF", "HB", "INV", "CKINV") and pin == "Y":
             net = nets.get("A")
         elif matches(cell, "ICG") and pin == "GCLK":
             net = nets.get("CLK")
         else:
-            result = (None, f"{cell} {name}")
-    for each in path:
-        traced_taps[each] = result
-    return result
+            result = (None, f"{cell} {name}", None)
+    tap, reason, branch = result
+    for each in reversed(path):
+        if branch is None and branch_name.match(each):
+            branch = each
+        traced_taps[each] = (tap, reason, branch)
+    return traced_taps[path[0]] if path else result
 
 
 def feeds_from_trunk(tap):
@@ -392,12 +400,13 @@ for tap in taps:
     if not feeds_from_trunk(tap):
         problems.append(f"tap {tap} is not fed from the clock trunk")
 
-# Every link between two flops whose clocks come from different taps needs a lockup latch,
-# clocked from the tap of the flop before it.
+# Every link between two flops on different clock-tree branches needs a lockup latch, clocked
+# from the branch of the flop before it.
 say(f"trunk taps: {', '.join(taps) or 'none'}")
 say("chain  links  leaf links  crossings  lockups  on crossings")
 totals = [0, 0, 0, 0, 0]
 crossing_lines = []
+branches = set()
 for chain, traced in enumerate(chains):
     if not traced["traced"] or not taps:
         continue
@@ -406,37 +415,43 @@ for chain, traced in enumerate(chains):
     lockup = None
     for position, (kind, name, cell) in enumerate(traced["elements"]):
         clock = instances[name][1].get("CLK")
-        tap, reason = clock_tap(clock)
+        tap, reason, branch = clock_tap(clock)
         if tap is None:
             problems.append(f"chain {chain} position {position}: the clock of {name} reaches {reason}")
+        elif branch is None:
+            problems.append(f"chain {chain} position {position}: the clock of {name} passes no net named as a "
+                            f"branch of {tap}'s tree")
+        else:
+            branches.add(branch)
         if kind == "lockup":
             counts[3] += 1
-            lockup = (name, tap)
+            lockup = (name, branch)
             continue
         if before is not None:
-            before_name, before_clock, before_tap = before
+            before_name, before_clock, before_branch = before
             counts[0] += 1
             counts[1] += clock != before_clock
-            known = None not in (tap, before_tap) and (lockup is None or lockup[1] is not None)
-            if known and lockup is not None and lockup[1] != before_tap:
+            known = None not in (branch, before_branch) and (lockup is None or lockup[1] is not None)
+            if known and lockup is not None and lockup[1] != before_branch:
                 problems.append(f"chain {chain} position {position}: lockup {lockup[0]} after {before_name} is "
-                                f"clocked from {lockup[1]}, not from {before_tap}")
-            if known and tap != before_tap:
+                                f"clocked from {lockup[1]}, not from {before_branch}")
+            if known and branch != before_branch:
                 counts[2] += 1
                 if lockup is None:
                     problems.append(f"chain {chain} position {position}: {before_name} to {name} crosses from "
-                                    f"{before_tap} to {tap} without a lockup latch")
-                elif lockup[1] == before_tap:
+                                    f"{before_branch} to {branch} without a lockup latch")
+                elif lockup[1] == before_branch:
                     counts[4] += 1
-                    crossing_lines.append(f"  chain {chain} position {position}: {before_tap} to {tap}, "
+                    crossing_lines.append(f"  chain {chain} position {position}: {before_branch} to {branch}, "
                                           f"lockup {lockup[0]}")
-        before = (name, clock, tap)
+        before = (name, clock, branch)
         lockup = None
     totals = [total + count for total, count in zip(totals, counts)]
     say(f"{chain:5d}  {counts[0]:5d}  {counts[1]:10d}  {counts[2]:9d}  {counts[3]:7d}  {counts[4]:12d}")
 say(f"total  {totals[0]:5d}  {totals[1]:10d}  {totals[2]:9d}  {totals[3]:7d}  {totals[4]:12d}")
-say(f"crossings between trunk taps {totals[2]}, lockup latches {totals[3]}: {totals[4]} on crossings, "
-    f"{totals[3] - totals[4]} on links within a tap")
+say(f"clock-tree branches of the chain elements {len(branches)}")
+say(f"crossings between branches {totals[2]}, lockup latches {totals[3]}: {totals[4]} on crossings, "
+    f"{totals[3] - totals[4]} on links within a branch")
 for line in crossing_lines:
     say(line)
 say()
@@ -498,5 +513,5 @@ def write_definitions():
 write_definitions()
 say(f"scan_report: PASS, {chain_count} chains of {min(lengths)} to {max(lengths)} flops, "
     f"{lockup_total} lockup latches, in the order of the hand-off, every flop shifted by scan_en, "
-    f"all {totals[2]} crossings between trunk taps behind a lockup latch")
+    f"all {totals[2]} crossings between clock-tree branches behind a lockup latch")
 finish()

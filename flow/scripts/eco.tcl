@@ -431,6 +431,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $macro_moves macro clock buffers moved up a level"
 
+# Lockup latches on the tree as this round leaves it, which in the last round is the final tree.
+source $::env(FLOW_SCRIPTS)/lockup.tcl
+relatch_chains $::env(SCAN_HANDOFF_IN) $::env(SCAN_HANDOFF_OUT)
+
 # A port must meet a buffer, not logic. The flow inserts none at the ports, and the repairs
 # leave some ports on logic, so each such port gets a buffer that the repairs may not remove.
 # A register or a latch counts as logic there too.

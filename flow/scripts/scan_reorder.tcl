@@ -14,6 +14,7 @@ if {$first_line eq "# chain position instance cell branch"} {
 } elseif {![file exists $placed_handoff]} {
   utl::error FLW 40 "$handoff was not written by the stitcher, and $placed_handoff is missing"
 }
+source $::env(FLOW_SCRIPTS)/lockup.tcl
 if {!$::env(SCAN_REORDER)} {
   file copy -force $placed_handoff $handoff
   puts "scan: chains kept in placement order"
@@ -31,23 +32,6 @@ proc scan_port_net {name} {
     utl::error FLW 41 "port $name is missing"
   }
   return [$bterm getNet]
-}
-
-# the net above a clock net, through a buffer, an inverter or a clock gate
-proc clock_parent {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    return [[$inst findITerm CLK] getNet]
-  }
-  if {[regexp {^(BUF|INV|CKINV)} $master]} {
-    return [[$inst findITerm A] getNet]
-  }
-  return ""
 }
 
 # scan flops by leaf, and the tree above the leaves
@@ -318,10 +302,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [[lindex $gates $chain] findITerm A] connect $previous
 }
 
-# A link that passes between two trunk taps' trees gets a lockup latch, and so does a link
-# between two leaves whose hold slack at the fast corner comes short of the repair margin,
-# instead of a string of hold buffers. The ECO rounds keep every register under its tap, so
-# the crossings found here stay those of the final tree.
+# A link between two clock-tree branches gets a lockup latch, and so does a link between two
+# leaves whose hold slack at the fast corner comes short of the repair margin, instead of a
+# string of hold buffers. Each ECO round decides the branch rule again on its own tree.
 estimate_parasitics -placement
 set lockup_slack $::env(HOLD_MARGIN_PS)
 set links {}
@@ -338,7 +321,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set slack [get_property [get_pins [$capture getName]/SI] slack_min]
     lappend links $slack
-    set crossing [expr {[tap_of_flop $launch] ne [tap_of_flop $capture]}]
+    set crossing [expr {[flop_branch $launch] ne [flop_branch $capture]}]
     incr crossings $crossing
     if {$slack < $lockup_slack} {
       incr hold_lockups
@@ -372,18 +355,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set inst [lindex $members $position]
     if {[dict exists $lockup_links "$chain $position"]} {
       set launch [lindex $members [expr {$position - 1}]]
-      set vt_tag [lindex [split [[$launch getMaster] getName] _] end]
-      set master_name DLLx1_ASAP7_75t_$vt_tag
       set name scan_lockup_${chain}_$chain_lockups
-      set latch [odb::dbInst_create $block [$db findMaster $master_name] $name]
-      set latch_net [odb::dbNet_create $block ${name}_q]
-      [$latch findITerm D] connect [[$launch findITerm QN] getNet]
-      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
-      [$latch findITerm Q] connect $latch_net
-      [$inst findITerm SI] disconnect
-      [$inst findITerm SI] connect $latch_net
-      $latch setLocation {*}[$launch getLocation]
-      $latch setPlacementStatus PLACED
+      set master_name [add_lockup $launch $inst $name]
       puts $definition "$chain $row $name $master_name lockup"
       incr chain_lockups
       incr row
@@ -406,8 +379,8 @@ estimate_parasitics -placement
 set report_file [open $build/reports/scan_reorder.txt w]
 puts $report_file "scan flops $total on [dict size $leaf_flops] leaves in $chain_count chains"
 puts $report_file "trunk taps of the scan flops: [join $used_taps {, }]"
-puts $report_file "links between leaves [llength $links], $crossings between taps, $hold_lockups with hold slack under $lockup_slack ps"
-puts $report_file "lockup latches [dict size $lockup_links], on links that cross between taps or come short of the hold margin"
+puts $report_file "links between leaves [llength $links], $crossings between branches, $hold_lockups with hold slack under $lockup_slack ps"
+puts $report_file "lockup latches [dict size $lockup_links], on links that cross between branches or come short of the hold margin"
 puts $report_file "lockup latches of placement removed [llength $old_lockups], repair buffers removed $removed_buffers"
 puts $report_file "hold slack of links between leaves at the fast corner, before latches, in 5 ps bins:"
 set bins {}
@@ -423,5 +396,5 @@ foreach line $summary {
 }
 close $report_file
 puts "scan: $total flops on [dict size $leaf_flops] leaves under [llength $used_taps] taps reordered into $chain_count chains,\
-  [llength $links] links between leaves, $crossings between taps, $hold_lockups under the hold margin,\
+  [llength $links] links between leaves, $crossings between branches, $hold_lockups under the hold margin,\
   [dict size $lockup_links] lockup latches"
