@@ -178,9 +178,9 @@ These rows come from the sign-off reports of routed runs rather than from a read
      - The flow inserts 9,006 hold buffers after the clock tree of run r8, 7,346 of them on scan inputs, because the
        chains are stitched in placement order before the tree exists and consecutive flops sit on different branches.
      - serious
-     - The chains are ordered again after the tree, leaf by leaf, with a lockup latch on each link that crosses between
-       the trees of the two trunk taps and on each link between leaves whose hold slack at FF is under the hold margin.
-       The tree stage on r8's placement then inserts 1,682 hold buffers.
+     - The chains are ordered again after the tree, leaf by leaf, with a lockup latch on each link between clock-tree
+       branches and on each link between leaves whose hold slack at FF is under the hold margin. The tree stage on
+       r8's placement then inserts 1,682 hold buffers.
      - ``make scan-report`` and ``make scan-flush`` on the final netlist; runs/r9_scan.rst
    * - T5
      - The first ECO round's incremental detailed routing stops with DRT-1231 (a pin without access point) beside a new

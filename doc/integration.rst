@@ -316,9 +316,11 @@ Scan
 
 Every functional flop except the TAP's is on one of 16 chains from ``scan_in[n]`` to ``scan_out[n]``. The scan flop
 of the library has an inverted output only, so the data invert at every flop. A ``DLLx1`` lockup latch, transparent
-while ``core_clk`` is low, sits wherever a chain passes from one clock-tree branch (the tree below one trunk tap) to
-another, and on a few links between leaves with little hold margin, and adds no shift cycle. ``scan_out`` is low while ``scan_mode`` is low. The flow writes the chains in order, with their lockup
-latches, to ``scan_chains.txt`` in its build folder.
+while ``core_clk`` is low, sits wherever a chain passes from one clock-tree branch to another, and on a few links
+between leaves with little hold margin, and adds no shift cycle. A branch is the subtree below one net of the last
+level of a trunk tap's balanced tree, 16 for each of the two taps. ``scan_out`` is low while ``scan_mode`` is low.
+The flow writes the chains in order, with their lockup
+latches, to ``scan_chains.txt`` in the folder of the last ECO round.
 
 .. list-table:: Scan settings
    :header-rows: 1

@@ -561,12 +561,12 @@ every flop, and a chain of n flops delivers its input inverted when n is odd. ``
 is low.
 
 The chains follow the clock tree: the flops driven by one leaf net of the tree follow each other on a chain. A
-register's clock-tree branch is the trunk tap whose tree clocks it, through buffers, inverters and clock gates. A
-DLLx1 lockup latch, transparent while ``core_clk`` is low and clocked with the flop before it, holds the data for half
-a cycle wherever a chain passes from one branch to another, and also on a link between two leaves whose hold slack at
-FF, as the flow estimates it when the tree is built, is under 5 ps. The flow
-writes the chains, in order and with their lockup latches, to the hand-off file ``scan_chains.txt`` in its build
-folder.
+register's clock-tree branch is the subtree below one net of the last level of the balanced tree under the trunk
+tap that clocks it, through buffers, inverters and clock gates. A DLLx1 lockup latch, transparent while
+``core_clk`` is low and clocked with the flop before it, holds the data for half a cycle wherever a chain passes
+from one branch to another, and also on a link between two leaves whose hold slack at FF, as the flow estimates it
+when the tree is built, is under 5 ps. The flow writes the chains, in order and with their lockup latches, to the
+hand-off file ``scan_chains.txt`` in the folder of its last ECO round.
 
 Test access and memory BIST
 ---------------------------

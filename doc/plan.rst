@@ -239,13 +239,25 @@ The tree's leaves are clustered after placement, so that neighbours in placement
 and hold repair would buffer their shift paths. Once the tree is built, the clock-tree stage therefore stitches the
 chains again (``SCAN_REORDER``). It walks the tree depth first, so that the flops of one leaf follow each other and the
 leaves of one buffer follow each other, and cuts the walk into 16 chains under the same rules of length and ending.
-The walk takes each trunk tap's tree whole, so a chain passes from one tap's branch to the other's at most once. A link
-gets a lockup latch, clocked with the flop before it, where its two flops hang on different taps, and also where it
-joins two leaves and its hold slack at FF by the stage's own estimate is under the hold repair margin (5 ps). Such a
-link loses its margin through the derate on the part of the clock path that its two flops do not share, so those
-latches fall where two leaves meet high in the tree. No ECO step moves a register to another tap's tree, so the
-decision holds on the final tree, and the scan report checks it there: it traces the clock of every chain flop and
-latch back to its tap, and fails on a link that crosses between taps without a latch.
+The walk takes each trunk tap's tree whole, so a chain passes from one tap's tree to the other's at most once.
+
+A register's clock-tree branch is the subtree below one net of the last level of its trunk tap's balanced tree, the
+net that ``clock_tree_synthesis`` names ``clknet_<level>_<index>__leaf_`` after the tap's output. Each tap's tree
+has 16 such nets. Below one of them the register tap's tree has only its leaf buffers, and the gate tap's tree has
+its clock gates with their own small trees, all within one sixteenth of the sinks. Two registers of one branch
+therefore differ in at most the last few buffers of their clock paths, while two registers of different branches
+part in the balanced tree, at a level whose wires run up to half the width of the band, and their shift hold
+leans on the derate of that uncommon path. A deeper level would put most of the 1,173 links between leaves on r18's
+chains behind latches, and a higher one leaves links between leaves that part one or two levels below a tap without
+them, as on r18.
+
+A link gets a lockup latch, clocked with the flop before it, where its two flops lie in different branches, and also
+where it joins two leaves and its hold slack at FF by the tree stage's own estimate is under the hold repair margin
+(5 ps). The walk visits each branch once, so there are about 31 links between branches. Each ECO round then decides
+the branch rule again on the tree that its clock steps leave: a link between branches without a latch takes one, and
+a latch whose launching flop moved to another leaf net follows it. The last round's tree is the final tree, since no
+later step changes the clock. The scan report traces the clock of every chain flop and latch on the final netlist
+back to its branch and tap, and fails on a link between branches without a latch.
 
 March C- runs on all 14 macros at once at speed, one operation per cycle, started and read through the TAP. The 64-word
 macros ignore addresses 64 to 255, so they see the same algorithm over their own words.

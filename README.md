@@ -174,7 +174,7 @@ Verilog as installed on the machine, and the ASAP7 platform of OpenROAD-flow-scr
 | `make views-commit` | `make views`, then copies its LEF and Liberty models to views/ |
 | `make ir-bist` | sign-off's power and ir checks with the all-macro BIST workload |
 | `make clock-report` | insertion delay and skew of `core_clk` at SS, TT and FF in every mode, SRAM clock pins included |
-| `make scan-report` | traces every scan chain of the netlist (`NETLIST=`, by default the final one) and compares it with the hand-off `scan_chains.txt`, which the clock-tree stage writes again when it reorders the chains |
+| `make scan-report` | traces every scan chain of the netlist (`NETLIST=`, by default the final one) and compares it with the last ECO round's hand-off `scan_chains.txt`, which the clock-tree stage writes when it reorders the chains and each ECO round writes again with the latches that it adds |
 | `make scan-flush` | shifts a pattern through all 16 chains of the netlist in Icarus Verilog, with cell models made from the kit's Liberty |
 | `make xcheck` | resets the RTL, and the netlist when there is one, and fails on an unknown control output |
 | `make register-map` | compares every code, length and bit position of doc/register_map.rst with the RTL |
