@@ -12,7 +12,9 @@ Ports, formats, registers and behaviour are specified in the Kielder-MRA interfa
 BIST registers are listed in the Kielder-MRA TAP and BIST register map. This document gives what the chip needs to
 place, supply, clock, constrain and test the block.
 
-The figures and the committed LEF and Liberty views come from run r18. Its layout was made by ``make eco`` from an
+The figures come from run r18. The committed LEF and Liberty views are those of the later run r19, whose layout
+has one unrouted net and does not pass sign-off, so r18's package is the one that these figures describe. r18's
+layout was made by ``make eco`` from an
 empty build folder at commit 22c7dde, and its views, the whole sign-off run on it and the project's own checks were
 made at commit d5cc658. Every measured figure is in one of the tables marked with its source, so that a later run
 replaces them there. Sign-off passes on r18, and so do the project's own checks, but the utilization of the floorplan

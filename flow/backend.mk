@@ -154,7 +154,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 define eco_round
 $(2).stamp: $(1)/6_final.odb flow-force
 	$$(call stamp,$$@,$(1)/6_final.odb $(1)/6_final.spef $(1)/scan_chains.txt $$(CONSTRAINTS) $$(FLOW_SCRIPTS)/eco.tcl \
-	  $$(FLOW_SCRIPTS)/lockup.tcl $$(FLOW_SCRIPTS)/common.tcl,$$(ECO_VARS) BACKEND_CORNERS)
+	  $$(FLOW_SCRIPTS)/lockup.tcl $$(FLOW_SCRIPTS)/unrouted_nets.tcl $$(FLOW_SCRIPTS)/common.tcl,$$(ECO_VARS) BACKEND_CORNERS)
 
 $(2)/5_route.odb: $(2).stamp
 	@mkdir -p $(2)

@@ -298,6 +298,16 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 in sign-off's routing check; DRC deck clean on 87 windows
      - 12,024 cell area, 78,496 cells
 
+   * - **r19**
+     - 7f61a93 (RTL of 340bd55) to the second ECO round; views and sign-off 28eccbb
+     - ``make eco`` from an empty build folder, then ``make signoff`` with ``--record`` (SIGNOFF FAIL: routing, lvs and parasitics on one unrouted net; record not committed)
+     - +2.8 sign-off's; -11.09 placed, -0.63 after the tree
+     - 0 sign-off's; -507 placed
+     - +4.3 sign-off's at FF
+     - 0 at global route
+     - 1 open net (``net13867``, no wire) in sign-off's routing check; DRC deck clean on the sampled windows
+     - 12,006 cell area, 78,442 cells
+
 Records
 -------
 
@@ -330,3 +340,4 @@ Records
    r15
    r16
    r18
+   r19

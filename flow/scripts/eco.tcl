@@ -813,6 +813,7 @@ while {1} {
   puts "eco: incremental detailed routing stopped on $pin_name, [clear_around $pin_name] nets around it lose their wires"
   set route_args $route_args_full
 }
+source $::env(FLOW_SCRIPTS)/unrouted_nets.tcl
 check_antennas -report_file $reports/eco_antennas.rpt
 
 estimate_parasitics -global_routing

@@ -6,48 +6,50 @@ to, and passes every descriptor on to the capture writer in order, with a 128-bi
 virtual address, remote key and flags. It is one flat ASAP7 block, `kielder_mra`, at 1.0625 GHz, with 14 SRAM macros,
 about 66,600 cells, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r18 after its second ECO round: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below, the descriptor pins along the west edge](runs/r18/layout.png)
+![Routed layout of run r19 after its second ECO round: the macro row along the north edge, the 64x64 macros in stacks of two, the datapath band below, the descriptor pins along the west edge](runs/r19/layout.png)
 
-Run r18 (runs/r18.rst) is the layout of the head's RTL: `make eco` from an empty build folder at commit 22c7dde, and
-the views, sign-off and the project's checks at commit d5cc658. Sign-off reads **SIGNOFF PASS** on it (29 checks
-passed), and every project check beside it passes: the clock report, SLVT share, scan report, scan flush, xcheck,
-`ir-bist` and the register map. A second whole run with the release bars at commit 16ebc69 also reads SIGNOFF PASS. The block is **not signed off**, because the floorplan check's utilization, 54.17%
-against 53% +-1%, stands open in signoff/pending (see Open, below).
+Run r19 (runs/r19.rst) is the layout of the head's RTL and flow: `make eco` from an empty build folder at commit
+7f61a93, and the views, sign-off and the project's checks at commit 28eccbb. Sign-off reads **SIGNOFF FAIL** on it:
+26 checks passed, and routing, lvs and parasitics failed on one net, `net13867`, which the second ECO round left
+without any wire (see Open). Every project check beside it passes: the clock report, SLVT share, scan report, scan
+flush, xcheck, `ir-bist` and the register map. The block is **not signed off**. Run r18 (runs/r18.rst), the layout of
+the RTL before the window-search mend below, read SIGNOFF PASS with the floorplan utilization open.
 
-r18 carries five mends of r14's design, each with a bench case that fails without it. A window slot expires once E
-has moved more than 2^23 past it, so no packet is attributed to a request a whole PSN turn old. SEND Last and Only
-with Invalidate, FLUSH and ATOMIC WRITE are tracked as requests that allocate nothing. `s_axis_tready` drops two edges
-after each stalled edge, so that every descriptor accepted with the writer ready leaves within 12 cycles. BIST
-results stay until the next run starts, so that a core reset never shows DONE with cleared flags. A lockup latch now
-sits on every chain link between the trees of the two trunk taps, and the scan report fails on the final netlist
-where one is missing.
+r19 carries two mends of r18's design, each with a failing case named in its commit and in runs/r19.rst. A request at
+E searches with the ages that its own move of E leaves, so a request that relearns E a whole PSN turn past a slot is
+no longer attributed to it. A lockup latch sits on every chain link between clock-tree branches, a branch being the
+subtree below one net of the last level of a trunk tap's balanced tree; each ECO round decides the rule again on its
+own tree, and the scan report fails on the final netlist where a latch is missing. The mends of r18 (slot expiry,
+SEND with Invalidate, FLUSH and ATOMIC WRITE as requests, the two-edge input-ready rule and BIST results kept until
+the next run) stand.
 
 ## Targets
 
-Layout and sign-off figures come from run r18 (runs/r18.rst): sign-off's whole run of `make signoff` at commit d5cc658
-on the layout that `make eco` made from an empty build folder at commit 22c7dde, with the own checks beside it,
-unless marked. Bench figures are from the bench at the head.
+Layout and sign-off figures come from run r19 (runs/r19.rst): sign-off's whole run of `make signoff` at commit 28eccbb
+on the layout that `make eco` made from an empty build folder at commit 7f61a93, with the own checks beside it,
+unless marked. Its timing treats the unrouted `net13867` without parasitics. Bench figures are from the bench at the
+head.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (0.941 ns) | setup +7.7 ps at SS on register paths, from `descriptor_buffer.p0_data[286]` to `qp_match.level1[1].node.select[0]`; +12.4 ps from a window macro's read data to `newest_span[2]` (an estimate, as the SRAM views are typical only); every mode and corner passes; extracted, 5% OCV | signoff, r18 |
-| Hold at SS, TT and FF, every mode | 0 or more | +4.8 ps at FF, into the sequence macro's write data; +5.2 ps on register paths and at the ports | signoff, r18 |
+| Clock | 1.0625 GHz (0.941 ns) | setup +2.8 ps at SS on register paths, from `request_window.same_as_p3` to `newest_start[22]`; +10.0 ps from the sequence macro's read data to `newest_span[20]` (an estimate, as the SRAM views are typical only); every mode and corner passes; extracted, 5% OCV, with `net13867` unrouted | signoff, r19 |
+| Hold at SS, TT and FF, every mode | 0 or more | +4.3 ps at FF on register paths; +5.6 ps into the sequence macro's write data; +6.1 ps at the ports | signoff, r19 |
 | Throughput | 1 descriptor per cycle | 1.000 | bench `test=workload` |
 | Latency | 12 cycles or fewer | 11; in every run each descriptor accepted with the writer ready leaves within 12 cycles, and `s_axis_tready` follows the two-edge rule of the specification at every judged edge | bench `test=workload`; every bench run |
-| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim`, r18 |
-| Insertion delay, skew | 350 ps, 80 ps | 310.6 ps and 60.5 ps at SS, 248.0 and 48.8 at TT, 217.2 and 44.8 at FF, in every mode, SRAM clock pins counted | `make clock-report`, r18 |
-| Clock-pin slew | 60 ps | 50.4 ps at TT, worst at `config_unit.p2_reply[25]_reg/CLK`; none of 15,507 clock pins over | signoff `clocks`, r18 |
-| SLVT share | 25% of cells or less | 3.1% of the final netlist's 78,496 cells | `make slvt-share`, r18 |
-| Utilization | 53% at a 2:1 outline | **54.17% at the floorplan, open**; die 282.42 x 141.21 um, fixed at RTL freeze | floorplan check, r18 and CI |
-| Scan | 16 chains within one flop | 16 chains of 955 or 956 flops, 27 lockup latches (one on the one link between the trunk taps' trees, 26 on links short of the hold margin), traced and flushed (1,036 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r18 |
-| Static IR drop | 2.4% at the worse workload's power | 1.53% VDD (10.7 mV), 1.77% VSS (12.4 mV) at 148.6 mW of sustained traffic; with the all-macro BIST workload, 1.48% VDD and 1.66% VSS at 133.9 mW | signoff; `make ir-bist`, r18 |
-| DRC | no class beyond a stock block's | no marker in the judged rules, on 87 of the die's 435 windows; no violation, short or open in sign-off's routing check | signoff, r18 |
-| Slew | 0.32 ns | 0.288 ns worst, at SS on `qp_match.qp_entry[24][11]_reg/SI` | signoff, r18 |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r18 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r18 |
-| Cells | 65,000 planned, 100,000 ceiling | 66,594 synthesized, 78,496 in the final netlist | signoff; `make slvt-share`, r18 |
+| BIST through the TAP | under 50,000 core cycles | 10,797, with every macro passing, in the final routed netlist driven through the TAP | bench `test=mbist`; signoff `gatesim`, r19 |
+| Insertion delay, skew | 350 ps, 80 ps | 312.1 ps and 58.8 ps at SS, 253.9 and 51.5 at TT, 226.0 and 50.4 at FF, in every mode, SRAM clock pins counted | `make clock-report`, r19 |
+| Clock-pin slew | 60 ps | 54.1 ps at TT, worst at `lookup_pipeline.p1_region_length[37]_reg/CLK`; none of 15,554 clock pins over | signoff `clocks`, r19 |
+| SLVT share | 25% of cells or less | 2.7% of the final netlist's 78,442 cells | `make slvt-share`, r19 |
+| Utilization | 53% at a 2:1 outline | **54.17% at the floorplan, open** (r18 and CI); die 282.42 x 141.21 um, fixed at RTL freeze | floorplan check |
+| Scan | 16 chains within one flop | 16 chains of 956 or 957 flops, 58 lockup latches (31 on the 31 links between clock-tree branches, 27 on links short of the hold margin), traced and flushed (1,037 bits a chain) in the final netlist | `make scan-report`, `make scan-flush`, r19 |
+| Static IR drop | 2.4% at the worse workload's power | 1.53% VDD (10.7 mV), 1.70% VSS (11.9 mV) at 148.6 mW of sustained traffic; the all-macro BIST workload's power is 133.9 mW, and its `ir` check passes | signoff; `make ir-bist`, r19 |
+| DRC | no class beyond a stock block's | DRC deck passes on sign-off's sampled windows; **sign-off's routing and lvs checks fail on one open net, `net13867`** | signoff, r19 |
+| Slew | 0.32 ns | 0.290 ns worst, at SS | signoff, r19 |
+| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r19 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r19 |
+| Cells | 65,000 planned, 100,000 ceiling | 66,685 synthesized, 78,442 in the final netlist | signoff; `make slvt-share`, r19 |
 
-Exit criterion 2 (scan) stands on the final netlist of r18: 16 chains of 955 or 956 flops with 27 lockup latches,
+Exit criterion 2 (scan) stands on the final netlist of r19: 16 chains of 956 or 957 flops with 58 lockup latches,
 traced by `make scan-report` and flushed by `make scan-flush`. Exit criterion 3 (BIST) stands on the same netlist: sign-off's gatesim runs `test=mbist` on it, driving the TAP, and every macro passes after 10,797 core cycles.
 The SRAMs have typical views only, so their timing at SS and FF, the power and the IR drop are estimates.
 
@@ -56,12 +58,19 @@ The SRAMs have typical views only, so their timing at SS and FF, the power and t
 Closed: the interface specification, the design plan with its derived sizes, the design review table, the register map
 and the integration notes (all under doc/), the two protocol models (`make model`), the full RTL, the bench and
 reference model, coverage and mutants, the constraints of all five modes, the flow from RTL to GDS with its ECO
-rounds, and the hand-off package (`make views`, see below). On r18 sign-off reads SIGNOFF PASS (frozen, antenna,
-levels, faults and record not applicable) and every project check passes; its figures are in runs/signoff.csv.
-signoff/pending lists one item, the floorplan utilization.
+rounds, and the hand-off package (`make views`, see below). On r19 sign-off reads SIGNOFF FAIL on one open net and
+every project check passes; on r18, the layout of the RTL before the window-search mend, it read SIGNOFF PASS, and
+runs/signoff.csv is still r18's record. signoff/pending lists one item, the floorplan utilization.
 
 Open:
 
+- Routing of the final layout: r19's second ECO round stopped in timing repair with RSZ-0074 on `net13867` and
+  started again with that net's wires and guides removed. The incremental global route of the new session gave the
+  net no guide, and the detailed router left it without a wire, so sign-off's routing, lvs and parasitics checks fail
+  on it. Each ECO round now fails on a signal net without a wire after detailed routing
+  (`flow/scripts/unrouted_nets.tcl`, which fails on r19's second-round database and passes on its first); no layout
+  has been made with it, and the restart itself is not mended, so a new `make eco` that meets RSZ-0074 will stop
+  there. No ECO routes the net on r19's database yet.
 - Utilization: the floorplan check reads 54.17% on r18 against 53% +-1% (`floorplan.utilization` in
   signoff/pending). The RTL changes since the outline was fixed at RTL freeze add 250 um2 of synthesized logic
   (18,101.6 to 18,351.9 um2), most of it one 24-bit compare for each of the 16 window slots to expire them, and the
@@ -70,7 +79,7 @@ Open:
 - OpenROAD's timing repair in an ECO session stops with RSZ-0074 on a net whose global route, as the session builds it
   from the stored wiring, reaches only some of its pins (net14193 on r11's layout, net17226 on r12's first round). The
   round then starts again with the net's wires removed; the cause inside the tool is not found. It did not arise on
-  r13, r14 or r18.
+  r13, r14 or r18; on r19 it arose on `net13867` in the second round and left that net unrouted (above).
 - The P1 row path into the window macros' read addresses, the worst path of r8e, was met by the ECO's sizing, not at
   its cause: a register for the row would need the lowest-hit pick in P0 or one more cycle of latency (runs/r9.rst).
   The mbist path into `newest_span` (-2.1 ps on r8e) was met the same way. On r18 the row path reads +14.6 ps at SS
@@ -79,9 +88,12 @@ Open:
 The RTL is frozen (see the specification's section on the outline and bumps): the die is 282.42 um by 141.21 um, the
 outline at which the netlist of the RTL freeze filled 53% of the core at 2:1, with 15 VDD bumps at (25 + 50i, 25 + 50j)
 um and 10 VSS bumps at (50 + 50i, 50 + 50j) um. Later RTL changes need a reason from a report, a review or a failing
-test; those of commits 209a13e and 22c7dde each have a failing case, named in runs/r18.rst.
+test; those of commits 209a13e and 22c7dde each have a failing case, named in runs/r18.rst, and so has that of
+commit 340bd55, named in runs/r19.rst.
 
-Known weaknesses: one of the 30 and two of the 20 control mutants survive in the default draw (sign-off's function
+Known weaknesses: in the bench's `test=review`, the last start PSN of the array that `case_psn_turn` and
+`case_relearn_expiry` take is written as `random32()` inside an array literal, which Verilator 5.046 never calls, so
+that start is 0 and repeats the first; the cases run at six distinct starts, not seven. One of the 30 and two of the 20 control mutants survive in the default draw (sign-off's function
 checks of r9g2's, r13's, r14's and r18's runs). Mutant 13, the collar's all-ones reduction stuck at 1, survived on r8e3 and is now caught
 by a BIST run with stuck-at-0 defects. The three survivors change a register that no port can show under the inputs
 that the specification allows, for the reasons in the table below, and none of them changed a port in a comparison of
@@ -150,7 +162,7 @@ Run r15 (runs/r15.rst) was a second release run: `make signoff THREADS=12 SIGNOF
 build folder at commit d931ba6 read SIGNOFF PASS with the release bars, with every own check passing, on r14's layout.
 Its package was not named a release. The RTL at the head differs from both (commits 209a13e and 22c7dde), and so does
 the flow at the head from 8fd2dd0's, in the clock tree, the ECO rounds, the pin spacing, the hold cells and the lockup
-latches. The committed views are r18's. A second whole `make signoff THREADS=14 SIGNOFF_FLAGS=--release` on r18's layout, at
+latches. The committed views are r19's. A second whole `make signoff THREADS=14 SIGNOFF_FLAGS=--release` on r18's layout, at
 commit 16ebc69, read SIGNOFF PASS with the release bars (30 checks passed, record 18 of 18 against runs/signoff.csv)
 with every own check passing (runs/r18/signoff_release.txt). Sign-off does not judge the project's own pending row, so
 the floorplan utilization stays open beside it. r18's package has not been named a release.
@@ -232,7 +244,7 @@ with sign-off's SPEF already at hand, `make views -j 2` took 5 min 41 s, most of
 
 `make views-commit` copies the abstract and the three models to views/. Sign-off's rebuilt check compares them with
 the package of its own run, so `make signoff` builds the package before the sign-off run. The committed views are
-r18's (commit d5cc658). On r18 the models agree with the netlist within 0.01 ps in setup at every port, and hold at the
+r19's (commit 28eccbb), of a layout with one unrouted net. On r18 the models agree with the netlist within 0.01 ps in setup at every port, and hold at the
 outputs reads up to 25.2 ps better on the SS model, 18.4 ps on TT and 15.4 ps on FF (views_check.txt of r18's
 package).
 
