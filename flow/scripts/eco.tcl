@@ -688,6 +688,29 @@ foreach inst $locked {
 }
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# the repaired layout's timing on its global routes, which detailed routing below keeps
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# The incremental global route routes only nets that the session changed, so a net unwired for
+# a restart that no repair touched has no guide, and detailed routing passes it over (run r19's
+# second round, net13867). Such nets get a global route of their own; the other nets' guides
+# stay as they are. The check after detailed routing fails on any net still without a wire.
+set guideless {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
+      [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend guideless $net
+  }
+}
+if {[llength $guideless]} {
+  foreach net $guideless {
+    grt::add_net_to_route $net
+  }
+  global_route
+  puts "eco: [llength $guideless] nets without a guide routed globally: [lmap net $guideless {$net getName}]"
+}
 
 # Incremental detailed routing stopped with DRT-1231 (a pin without access point) beside new
 # cells on run r7. ECO_ROUTE = full routes every signal wire again along the kept global routes;
@@ -815,8 +838,4 @@ while {1} {
 }
 source $::env(FLOW_SCRIPTS)/unrouted_nets.tcl
 check_antennas -report_file $reports/eco_antennas.rpt
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 write_db $::env(OUTPUT)
