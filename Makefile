@@ -4,8 +4,9 @@ SIGNOFF_CONFIG := signoff/kielder_mra.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-# the signed-off layout: the routed database after its last eco round
-FINAL ?= $(BUILD)/$(word $(ECO_ROUNDS),$(ECO_FOLDERS))
+# the signed-off layout: the routed database after the closing swap, or after the last eco round
+# with ECO_SWAP=0
+FINAL ?= $(if $(filter 1,$(ECO_SWAP)),$(BUILD)/swap,$(BUILD)/$(word $(ECO_ROUNDS),$(ECO_FOLDERS)))
 
 export BUILD THREADS
 

@@ -72,6 +72,11 @@ ECO_SETUP_VT ?= SLVT
 # full routes every signal wire again along the kept global routes: incremental routing stalled at 2,615
 # violations after five iterations in run r12's second round, and at 324 in a trial round on r11's layout
 ECO_ROUTE ?= full
+# the closing swap after the last round: setup margin, and the moves of repair_timing's -sequence
+# (vt_swap; any other move changes cells or wires, which the stage refuses)
+ECO_SWAP ?= 1
+ECO_SWAP_MARGIN_PS ?= 5
+ECO_SWAP_MOVES ?= vt_swap
 
 CTS_VARS := CTS_LAYERS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_LEVELS CTS_GATE_LEVEL CTS_TAP_BUFFER \
   CTS_ROOT_BUFFER CTS_TREE_BUFFERS CTS_TRIM_BUFFER CTS_LEAF_BUFFER CTS_TRIM_PS CTS_TRIM_ROUNDS CTS_LEAF_TRIM_PERCENT \
@@ -164,23 +169,47 @@ $(2)/5_route.odb: $(2).stamp
 	  SCAN_HANDOFF_IN=$(1)/scan_chains.txt SCAN_HANDOFF_OUT=$(2)/scan_chains.txt \
 	  INPUT=$(1)/6_final.odb OUTPUT=$$@ $$(OPENROAD) -no_init -threads $$(THREADS) -exit $$(FLOW_SCRIPTS)/eco.tcl)
 
-$(2)/finish.stamp: $(2)/5_route.odb flow-force
-	$$(call stamp,$$@,$(2)/5_route.odb $$(FLOW_SCRIPTS)/finish.tcl $$(FLOW_SCRIPTS)/common.tcl,)
+$(call finish_folder,$(2),$(3))
+endef
 
-$(2)/6_final.odb: $(2)/finish.stamp
-	$$(call run_stage,$(3)_finish,,CORNERS='$$(BACKEND_CORNERS)' INPUT=$(2)/5_route.odb OUTPUT=$$@ \
+# finish and GDS of a routed database in folder $(1), with logs named after stage $(2)
+define finish_folder
+$(1)/finish.stamp: $(1)/5_route.odb flow-force
+	$$(call stamp,$$@,$(1)/5_route.odb $$(FLOW_SCRIPTS)/finish.tcl $$(FLOW_SCRIPTS)/common.tcl,)
+
+$(1)/6_final.odb: $(1)/finish.stamp
+	$$(call run_stage,$(2)_finish,,CORNERS='$$(BACKEND_CORNERS)' INPUT=$(1)/5_route.odb OUTPUT=$$@ \
 	  $$(OPENROAD) -no_init -threads $$(THREADS) -exit $$(FLOW_SCRIPTS)/finish.tcl)
 
-$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb
+$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
 
-$(2)/gds.stamp: $(2)/6_final.odb flow-force
-	$$(call stamp,$$@,$(2)/6_final.def $$(FLOW_SCRIPTS)/stream.py,)
+$(1)/gds.stamp: $(1)/6_final.odb flow-force
+	$$(call stamp,$$@,$(1)/6_final.def $$(FLOW_SCRIPTS)/stream.py,)
 
-$(2)/6_final.gds: $(2)/gds.stamp
-	$$(call stream,$(2)/6_final.def,$$@,$(3)_gds)
+$(1)/6_final.gds: $(1)/gds.stamp
+	$$(call stream,$(1)/6_final.def,$$@,$(2)_gds)
 endef
 
 $(foreach round,$(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5),$(eval $(call eco_round,$(if $(filter 1,$(round)),$(BUILD),$(BUILD)/$(word $(round),- $(ECO_FOLDERS))),$(BUILD)/$(word $(round),$(ECO_FOLDERS)),$(word $(round),$(ECO_FOLDERS)))))
+
+# the closing swap (flow/scripts/swap.tcl says why) on the last round's layout, then finish again
+LAST_ROUND := $(BUILD)/$(word $(ECO_ROUNDS),$(ECO_FOLDERS))
+SWAP_DIR := $(BUILD)/swap
+SWAP_VARS := ECO_SWAP_MARGIN_PS ECO_SWAP_MOVES CTS_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(SWAP_DIR).stamp: $(LAST_ROUND)/6_final.odb flow-force
+	$(call stamp,$@,$(LAST_ROUND)/6_final.odb $(LAST_ROUND)/6_final.spef $(LAST_ROUND)/scan_chains.txt $(CONSTRAINTS) \
+	  $(FLOW_SCRIPTS)/swap.tcl $(FLOW_SCRIPTS)/unrouted_nets.tcl $(FLOW_SCRIPTS)/common.tcl,$(SWAP_VARS) BACKEND_CORNERS)
+
+$(SWAP_DIR)/5_route.odb: $(SWAP_DIR).stamp
+	@mkdir -p $(SWAP_DIR)
+	ln -sfn ../1_synth.v $(SWAP_DIR)/1_synth.v
+	cp $(LAST_ROUND)/scan_chains.txt $(SWAP_DIR)/scan_chains.txt
+	$(call run_stage,swap,$(SWAP_VARS),SWAP_SPEF=$(LAST_ROUND)/6_final.spef \
+	  CORNERS='$(BACKEND_CORNERS)' INPUT=$(LAST_ROUND)/6_final.odb OUTPUT=$@ \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/swap.tcl)
+
+$(eval $(call finish_folder,$(SWAP_DIR),swap))
 
 # own checks on the final layout and netlist
 clock-report: $(FINAL)/6_final.odb
