@@ -12,13 +12,12 @@ Ports, formats, registers and behaviour are specified in the Kielder-MRA interfa
 BIST registers are listed in the Kielder-MRA TAP and BIST register map. This document gives what the chip needs to
 place, supply, clock, constrain and test the block.
 
-The figures come from run r18. The committed LEF and Liberty views are those of the later run r19, whose layout
-has one unrouted net and does not pass sign-off, so r18's package is the one that these figures describe. r18's
-layout was made by ``make eco`` from an
-empty build folder at commit 22c7dde, and its views, the whole sign-off run on it and the project's own checks were
-made at commit d5cc658. Every measured figure is in one of the tables marked with its source, so that a later run
-replaces them there. Sign-off passes on r18, and so do the project's own checks, but the utilization of the floorplan
-is over its limit and stands open. The open items are listed at the end.
+The figures come from run r20, whose package holds the committed LEF and Liberty views. r20's layout is ``make
+eco``: every stage up to the first ECO round as ``make eco`` made it from an empty build folder at commit 7f61a93, the
+second round at commit f120a1e and the closing swap at commit 6f52ccb. Its views, the whole sign-off run on it and the
+project's own checks were made at commit 6f52ccb. Every measured figure is in one of the tables marked with its
+source, so that a later run replaces them there. Sign-off passes on r20, and so do the project's own checks, but the
+utilization of the floorplan is over its limit and stands open. The open items are listed at the end.
 The SRAM macros (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical views only, so the power, the IR drop and
 every timing figure on a path through a macro are estimates.
 
@@ -51,11 +50,11 @@ and M9.
 Pins
 ----
 
-Every pin lies on the die edge. Positions are pin centres in the routed layout of r18, measured from the die's
+Every pin lies on the die edge. Positions are pin centres in the routed layout of r20, measured from the die's
 southwest corner. The bits of a bus are spread over the range in the order that the pin placer chose, which the LEF
 abstract gives bit by bit.
 
-.. list-table:: Pins, r18
+.. list-table:: Pins, r20
    :header-rows: 1
 
    * - Pins
@@ -158,7 +157,7 @@ The parser's and writer's port registers must be balanced with the block's own. 
 of the clock at the block's registers, so the chip must deliver ``core_clk`` to the parser's and writer's registers at
 that mean arrival, measured from the block's ``core_clk`` pin.
 
-.. list-table:: Clock arrival, r18
+.. list-table:: Clock arrival, r20
    :header-rows: 1
 
    * - Corner
@@ -170,32 +169,32 @@ that mean arrival, measured from the block's ``core_clk`` pin.
      - ``tck`` mean
      - Source
    * - SS
-     - 310.6 ps
-     - 283.3 ps
-     - 60.5 ps
-     - 255.1 to 310.6 ps
-     - 26.7 ps
-     - 79.1 ps
+     - 311.0 ps
+     - 284.5 ps
+     - 57.5 ps
+     - 260.8 to 301.1 ps
+     - 24.1 ps
+     - 82.8 ps
      - ``make clock-report``; port registers and ``tck`` from sign-off
    * - TT
-     - 248.0 ps
-     - 226.2 ps
-     - 48.8 ps
-     - 202.4 to 248.0 ps
-     - 20.6 ps
-     - 59.6 ps
+     - 253.1 ps
+     - 227.6 ps
+     - 50.6 ps
+     - 207.9 to 237.5 ps
+     - 20.1 ps
+     - 63.0 ps
      - as above
    * - FF
-     - 217.2 ps
-     - 197.3 ps
-     - 44.8 ps
-     - 174.6 to 215.6 ps
-     - 17.8 ps
-     - 50.3 ps
+     - 225.4 ps
+     - 198.7 ps
+     - 49.6 ps
+     - 180.4 to 204.4 ps
+     - 18.6 ps
+     - 53.8 ps
      - as above
 
 The figures are the same in every mode. The insertion delay and the skew count the SRAM clock pins with the
-registers, while the mean counts the registers alone. The port register skew is sign-off's, over the 916 registers
+registers, while the mean counts the registers alone. The port register skew is sign-off's, over the 915 registers
 at the ``core_clk`` ports in the functional mode, and the ``tck`` mean is sign-off's mean arrival at the registers of
 ``tck``. The specification's limits are 350 ps of insertion delay and 80 ps of skew, and both are met at every
 corner.
@@ -258,7 +257,7 @@ which share ``ports.sdc``, ``reset.sdc`` and ``crossings.sdc``.
 ``tap_tdo`` and ``tap_tdo_en`` are launched on the falling edge of ``tck``, so 4,000 ps of the half period is left
 inside the block.
 
-.. list-table:: Port timing, r18
+.. list-table:: Port timing, r20
    :header-rows: 1
 
    * - Check
@@ -266,12 +265,12 @@ inside the block.
      - Path
      - Source
    * - setup, ports, SS
-     - +23.3 ps
-     - ``m_axis_tready`` to an output slice's clock gate (``egress.group[6].output_gate``)
-     - sign-off timing tables, ``runs/r18/worst_paths.txt``
+     - +14.4 ps
+     - ``m_axis_tready`` to an output slice's clock gate (``egress.group[3].output_gate``)
+     - sign-off timing tables, ``runs/r20/worst_paths.txt``
    * - hold, ports, FF
-     - +5.2 ps
-     - ``scan_in[9]`` to the scan input of its first flop (``ingress.address_entry[9][14]_reg``)
+     - +6.4 ps
+     - ``s_axis_tdata[217]`` to its input register (``descriptor_buffer.p0_data[217]_reg``)
      - as above
 
 Resets
@@ -348,7 +347,7 @@ latches, to ``scan_chains.txt`` in the folder of the last ECO round.
      - 0
      - ``rst_n`` low resets the core from the first rising edge
 
-.. list-table:: Scan chains, r18 final netlist
+.. list-table:: Scan chains, r20 final netlist
    :header-rows: 1
 
    * - Chains
@@ -357,23 +356,23 @@ latches, to ``scan_chains.txt`` in the folder of the last ECO round.
      - Output
      - Source
    * - 0 to 9
-     - 956 each
-     - 15: 1 each on chains 0, 1, 3 and 4, 2 on 2, 3 on 8, 6 on 9, none on 5, 6 and 7
-     - the input as shifted in
+     - 957 each
+     - 47: 3 each on chains 0, 1 and 9, 4 each on 2, 3 and 4, 6 on 5, 5 on 6, 8 on 7, 7 on 8
+     - the input inverted
      - ``make scan-report``, output from ``make scan-flush``
    * - 10 to 15
-     - 955 each
-     - 12: 3 on chain 10, 1 on 11, 2 on 13, 5 on 14, 1 on 15, none on 12
-     - the input inverted
+     - 956 each
+     - 11: 2 each on chains 10, 14 and 15, 1 each on 11 and 12, 3 on 13
+     - the input as shifted in
      - as above
    * - all 16
-     - 15,290
-     - 27, of which 1 is on the one link between the trees of the two trunk taps (chain 4) and 26 are on links
-       within a tap
+     - 15,306
+     - 58, of which 31 are on the 31 links between clock-tree branches and 27 on links within a branch that
+       were short of the hold margin when the chains were reordered
      -
      - ``make scan-report``
 
-The chains were traced in the final netlist against the hand-off file, and a pattern of 1,036 bits was shifted
+The chains were traced in the final netlist against the hand-off file, and a pattern of 1,037 bits was shifted
 through all 16 chains in simulation (``make scan-flush``).
 
 TAP chaining
@@ -441,7 +440,7 @@ register its regions again afterwards, while the QP table, the address table and
    * - first ``tck`` edge to the last status bit (TAP reset, IDCODE read, request, polls every 8 ``tck`` cycles,
        full status read)
      - 10,797 core cycles, against the specification's 50,000
-     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r18
+     - testbench ``test=mbist`` on the RTL and both netlists, whole sign-off run on r20
 
 Power
 -----
@@ -450,7 +449,7 @@ Power is averaged over each testbench workload at TT in the functional mode. The
 without cell delays, so glitch power is left out. The macro figures add the specification's 5 mW for each 256x128 and 2 mW for each 64x64 (43 mW in all)
 to the power of the macros' own Liberty views, which is how sign-off reads its macro power setting.
 
-.. list-table:: Power, r18 (estimates)
+.. list-table:: Power, r20 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -461,13 +460,13 @@ to the power of the macros' own Liberty views, which is how sign-off reads its m
      - Source
    * - sustained traffic (``test=workload``)
      - 148.6 mW
-     - 37.5 mW (clock 6.8, registers 13.4, logic 17.3)
+     - 37.5 mW (clock 6.8, registers 13.5, logic 17.3)
      - 111.0 mW (68.0 from their views, 43.0 added)
      - 2.0 mW
      - sign-off ``power``
    * - all-macro BIST (``test=mbist``)
      - 133.9 mW
-     - 23.3 mW (clock 5.1, registers 9.6, logic 8.6)
+     - 23.2 mW (clock 5.1, registers 9.6, logic 8.6)
      - 110.7 mW (67.7 from their views, 43.0 added)
      - 2.0 mW
      - ``make ir-bist``
@@ -480,7 +479,7 @@ are therefore the block's own share of a chip's IR budget. The drop of the chip'
 those feed points adds to them, because the drops of the levels add up, and the chip's budget must keep room for the
 block's share.
 
-.. list-table:: Static IR drop, r18 (estimates)
+.. list-table:: Static IR drop, r20 (estimates)
    :header-rows: 1
 
    * - Workload
@@ -492,33 +491,32 @@ block's share.
    * - sustained traffic
      - 148.6 mW
      - 1.53% (10.7 mV)
-     - 1.77% (12.4 mV)
-     - 1.91% VDD, 2.21% VSS
+     - 1.70% (11.9 mV)
+     - 1.91% VDD, 2.13% VSS
      - sign-off ``ir``
    * - all-macro BIST
      - 133.9 mW
-     - 1.48% (10.4 mV)
+     - 1.49% (10.4 mV)
      - 1.66% (11.6 mV)
-     - 1.86% VDD, 2.08% VSS
+     - 1.86% VDD, 2.07% VSS
      - ``make ir-bist``
 
-In sustained traffic the worst VDD drop is at request window macro 7, the upper macro of the fourth 64x64 stack, and the
-worst VSS drop is at the clock buffer ``clock_macro_8`` just west of the first stack. In the BIST run the worst drops
-are at request window macros 3 and 1, the upper macros of the second and first stacks. All of them lie in or beside the
-64x64 stacks at the west end of the macro row. The specification allows 3% per rail at 1.25 times the worse workload's
+In both workloads the worst VDD drop is at request window macro 7, the upper macro of the fourth 64x64 stack, and the
+worst VSS drop at request window macro 1, the upper macro of the first stack. Both lie in the 64x64 stacks at the west
+end of the macro row. The specification allows 3% per rail at 1.25 times the worse workload's
 power, which is 2.4% at the workload's own power. Drop is linear in current, so the scaled column is the measured drop
 times 1.25, and it is the block's share at the power that the specification states. No dynamic IR drop analysis was run.
 
 Open items
 ----------
 
-The whole sign-off run on r18 reads SIGNOFF PASS, and each of its 29 checks that apply passes. Data slew (worst 0.288 ns
-at SS against 0.32 ns) and clock-pin slew (worst 50.4 ps at TT against 60 ps) are met on every pin. The project's own
+The whole sign-off run on r20 reads SIGNOFF PASS, and each of its 29 checks that apply passes. Data slew (worst 0.288 ns
+at SS against 0.32 ns) and clock-pin slew (worst 54.0 ps at TT against 60 ps) are met on every pin. The project's own
 checks beside it pass as well. These are the clock report, the scan report, the scan flush, the SLVT share, the X check,
 the register map check and ``make ir-bist``, which runs sign-off's power and ir checks alone on the BIST workload. The
 one open item of the block is the utilization of the floorplan, which stands in ``signoff/pending`` with its figure.
 
-.. list-table:: Open items, r18
+.. list-table:: Open items, r20
    :header-rows: 1
 
    * - Item
@@ -532,14 +530,14 @@ one open item of the block is the utilization of the floorplan, which stands in 
 
 The outline was fixed at RTL freeze and is kept, so the added logic raises the utilization above the limit.
 
-An ECO round routes every signal net again, however small the change is. The two rounds of r18 took 22 and 19 minutes
-at 14 threads (1,307 s and 1,136 s). A late change at the block's boundary costs at least that much for each round,
-before its sign-off run.
+An ECO round routes every signal net again, however small the change is. The two rounds of r20 took 25 and 27 minutes
+at 14 threads (1,515 s and 1,609 s), and the closing swap, which changes threshold voltages alone and routes nothing,
+5 minutes. A late change at the block's boundary costs at least a round, before its sign-off run.
 
 Release 1.0 is the package of run rel1, one ``make signoff`` with the release bars from an empty build folder at
 commit 8fd2dd0. It repeated r9g2's layout byte for byte, and sign-off read SIGNOFF PASS on it. Sign-off with the release
-bars also reads SIGNOFF PASS on r18's layout, at commit 16ebc69, but r18's package has not been named a release, so
-Release 1.0's layout and views are not those committed now.
+bars also read SIGNOFF PASS on the layout of the earlier run r18, at commit 16ebc69. Neither r18's package nor
+r20's has been named a release, so Release 1.0's layout and views are not those committed now.
 
 Sign-off's DRC ran on 87 of the die's 435 windows, and its LVS traced the metal and vias to the cells' pins, since
 the kit has no LVS deck. Both took the SRAM macros as black boxes of their LEF pins. The SRAM timing, the power and the

@@ -307,6 +307,15 @@ SDC, in ps, unless marked as sign-off's (extracted parasitics, 5% OCV). Area is 
      - 0 at global route
      - 1 open net (``net13867``, no wire) in sign-off's routing check; DRC deck clean on the sampled windows
      - 12,006 cell area, 78,442 cells
+   * - **r20**
+     - 340bd55 RTL; r19's stages to the first ECO round, second round f120a1e, closing swap, views and sign-off 6f52ccb
+     - ``make eco`` on r19's build folder, then ``make signoff`` with ``--record`` (SIGNOFF PASS, 29 checks; record committed)
+     - +6.1 sign-off's (-9.0 on the second round before the swap)
+     - 0 sign-off's
+     - +4.9 sign-off's at FF
+     - 0 at global route
+     - 0 open nets, 0 routing violations; DRC deck clean on the sampled windows
+     - 12,006 cell area, 78,442 cells
 
 Records
 -------
@@ -341,3 +350,4 @@ Records
    r16
    r18
    r19
+   r20
