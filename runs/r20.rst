@@ -8,6 +8,11 @@ THREADS=14`` at commit f120a1e kept those stages, made the first ECO round again
 swap of commit 6f52ccb followed, then ``make views-commit RUN=r20`` (the models came out as committed at e81c4c1)
 and ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` at 6f52ccb, whose record this run's commit carries.
 
+r20 is the layout that carries every RTL and flow mend since r14's: slot expiry, SEND with Invalidate, FLUSH and
+ATOMIC WRITE as requests, the two-edge input-ready rule and BIST results kept until the next run (their failing cases
+and before-and-after figures are in runs/r18.rst), the search with the ages that a request's own move of E leaves and
+a lockup latch on every link between clock-tree branches (runs/r19.rst), and the two flow mends below.
+
 Sign-off reads **SIGNOFF PASS** (``r20/signoff.txt``): 29 checks passed, and frozen, antenna, levels, faults and
 record do not apply. Every own check passed beside it (``r20/clock_and_own_checks.txt``).
 
