@@ -106,4 +106,4 @@ Results
 
 ``r20/layout.png`` is the final layout (``scripts/layout_picture.py`` on the swap stage's DEF),
 ``r20/worst_paths.txt`` the worst path of each class, and ``r20/scan_checks.txt`` the scan report's table of chains,
-branches and latches. ``make scan-report-fault`` was not run on r20's netlist; it ran on r19's.
+branches and latches. ``make scan-report-fault`` on r20's netlist catches each of its spoiled inputs, among them a latch between two branches made a buffer (``r20/scan_checks.txt``).
