@@ -2275,6 +2275,33 @@ module kielder_mra_tb;
     drain(500);
   endtask
 
+  // A positive response exactly 2^23 behind E is behind it, so it leaves the request flag set. A READ of 2^23 packets
+  // is answered at its own PSN, either on the next cycle or once it has left the pipeline: a request one PSN later is
+  // then behind E and retransmitted, where a cleared flag would relearn it, and a WRITE at E allocates the next slot.
+  task automatic case_half_turn_response(logic [23:0] first, bit apart);
+    logic [511:0] d;
+    logic [63:0] va;
+    logic [31:0] key;
+    va = 64'h5_0000_0000;
+    key = 32'h0000A030;
+    void'(set_region(key, va, 39'h100000000, 1));
+    set_qp(52, 24'h525252, 2, 53, 1);
+    set_qp(53, 24'h535353, 3, 52, 1);
+
+    d = request(READ_REQUEST, 24'h525252, 2, first, va, key, 32'h80000000);
+    expect_hit(d, 52, 0, va, key, 0, 0, "2 GiB READ that takes E 2^23 ahead");
+    if (apart)
+      drain(50);
+    d = response(READ_FIRST, 24'h535353, 3, first, 8'h00);
+    expect_hit(d, 52, 0, va, key, 0, 0, "first response, 2^23 behind E");
+    d = request(SEND_ONLY, 24'h525252, 2, first + 24'd1, 64'd0, 32'd0, 32'd0);
+    expect_record(d, (128'd1 << HIT) | (128'd1 << RETRANSMITTED), (128'd1 << HIT) | (128'd1 << RETRANSMITTED),
+                  "SEND behind E after a response 2^23 behind it");
+    d = request(WRITE_ONLY, 24'h525252, 2, first + 24'h800000, va + 64'h80000000, key, 32'd64);
+    expect_hit(d, 52, 1, va + 64'h80000000, key, 0, 0, "WRITE at E after a response 2^23 behind it");
+    drain(500);
+  endtask
+
   // eight 2 GiB READs at MTU 1024 take E round 2^24
   task automatic case_psn_turn_eight(logic [23:0] first);
     logic [511:0] d;
@@ -2474,6 +2501,9 @@ module kielder_mra_tb;
     case_full_ring_from_macro(24'hFFFFF8);
     foreach (start_psns[index])
       case_psn_turn(start_psns[index]);
+    case_half_turn_response(24'h000000, 0);
+    case_half_turn_response(24'hFFFFFE, 0);
+    case_half_turn_response(24'h7FFFFF, 1);
     for (int index = 0; index < 3; index++)
       case_psn_turn_eight(start_psns[2 * index]);
     case_relearn_turn(24'h6A0100);
@@ -2573,6 +2603,8 @@ module kielder_mra_tb;
   int           tap_offset;
   logic [127:0] tap_captured;
   bit           tap_busy;
+  int           tap_pause_at;
+  int           tap_pause_length;
   longint       tdo_cycle;
 
   task automatic tap_do(tap_command_t command, int length, logic [127:0] value, int offset);
@@ -2587,14 +2619,16 @@ module kielder_mra_tb;
   initial begin
     bit tms_bits [$];
     bit tdi_bits [$];
-    int first_sample;
+    int sample_bits [$];
     bit tdo;
     tap_busy = 0;
+    tap_pause_at = 0;
+    tap_pause_length = 0;
     forever begin
       wait (tap_busy);
       tms_bits.delete();
       tdi_bits.delete();
-      first_sample = 0;
+      sample_bits.delete();
       tap_captured = '0;
 
       // tms and tdi for the command, from Run-Test/Idle
@@ -2612,34 +2646,52 @@ module kielder_mra_tb;
         TAP_SHIFT_IR: begin
           tms_bits = '{1, 1, 0, 0};
           tdi_bits = '{0, 0, 0, 0};
-          first_sample = 4;
         end
         TAP_SHIFT_DR, TAP_REQUEST_TRST: begin
           tms_bits = '{1, 0, 0};
           tdi_bits = '{0, 0, 0};
-          first_sample = 3;
           control_value = tap_value[0];
         end
         default: ;
       endcase
+      foreach (tms_bits[index])
+        sample_bits.push_back(-1);
       if (tap_command == TAP_SHIFT_IR || tap_command == TAP_SHIFT_DR || tap_command == TAP_REQUEST_TRST) begin
         for (int index = 0; index < tap_length; index++) begin
+          // a pause before this bit: Exit1, Pause for tap_pause_length edges, Exit2 and back to Shift, with TDI
+          // high all the way, so that a shift outside Shift-IR or Shift-DR moves the captured bits
+          if (index > 0 && index == tap_pause_at) begin
+            tms_bits[tms_bits.size() - 1] = 1;
+            repeat (tap_pause_length) begin
+              tms_bits.push_back(0);
+              tdi_bits.push_back(1);
+              sample_bits.push_back(-1);
+            end
+            tms_bits.push_back(1);
+            tdi_bits.push_back(1);
+            sample_bits.push_back(-1);
+            tms_bits.push_back(0);
+            tdi_bits.push_back(1);
+            sample_bits.push_back(-1);
+          end
           tms_bits.push_back(index == tap_length - 1);
           tdi_bits.push_back(tap_value[index]);
+          sample_bits.push_back(index);
         end
         if (tap_command != TAP_REQUEST_TRST) begin
           tms_bits.push_back(1);
           tdi_bits.push_back(0);
+          sample_bits.push_back(-1);
           tms_bits.push_back(0);
           tdi_bits.push_back(0);
+          sample_bits.push_back(-1);
         end
       end
 
       foreach (tms_bits[index]) begin
         tck(tms_bits[index], tdi_bits[index], tdo);
-        if (tap_command != TAP_IDLE && tap_command != TAP_RESET_TMS && index >= first_sample &&
-            index < first_sample + tap_length) begin
-          tap_captured[index - first_sample] = tdo;
+        if (sample_bits[index] >= 0) begin
+          tap_captured[sample_bits[index]] = tdo;
           last_status_cycle = tdo_cycle;
         end
       end
@@ -2719,6 +2771,22 @@ module kielder_mra_tb;
     captured = tap_captured;
   endtask
 
+  // the same shifts with a stop in Pause-IR or Pause-DR before bit pause_at, for pause_length TCK edges
+  task automatic shift_ir_paused(logic [3:0] value, int pause_at, int pause_length);
+    tap_pause_at = pause_at;
+    tap_pause_length = pause_length;
+    shift_ir(value);
+    tap_pause_at = 0;
+  endtask
+
+  task automatic shift_dr_paused(int length, logic [127:0] value, int pause_at, int pause_length,
+                                 output logic [127:0] captured);
+    tap_pause_at = pause_at;
+    tap_pause_length = pause_length;
+    shift_dr(length, value, captured);
+    tap_pause_at = 0;
+  endtask
+
   task automatic select(logic [3:0] instruction);
     if (tap_instruction != instruction)
       shift_ir(instruction);
@@ -2730,6 +2798,26 @@ module kielder_mra_tb;
     shift_dr(32, '0, captured);
     if (captured[31:0] !== IDCODE_VALUE)
       fail($sformatf("IDCODE %h", captured[31:0]));
+  endtask
+
+  // Pause-IR and Pause-DR hold the shift register and keep TDO off: IDCODE and BYPASS read whole through shifts that
+  // stop in them, once for a single edge and once for several
+  task automatic check_pauses();
+    logic [127:0] captured;
+    logic [15:0] pattern;
+    shift_ir_paused(IR_IDCODE, 2, 1);
+    shift_dr_paused(32, '0, 5, 1, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h through a shift with one edge in Pause-DR", captured[31:0]));
+    shift_dr_paused(32, '0, 19, 6, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h through a shift with six edges in Pause-DR", captured[31:0]));
+    pattern = random32();
+    shift_ir_paused(IR_BYPASS, 3, 4);
+    shift_dr_paused(17, {111'd0, 1'b0, pattern}, 9, 3, captured);
+    if (captured[16:0] !== {pattern, 1'b0})
+      fail($sformatf("BYPASS gave %h for %h through a shift with three edges in Pause-DR", captured[16:0],
+                     pattern));
   endtask
 
   task automatic check_bypass(logic [3:0] instruction);
@@ -2924,6 +3012,7 @@ module kielder_mra_tb;
       fail($sformatf("BIST_STATUS after the request fell: %h", status));
     check_bypass(IR_BYPASS);
     check_bypass(4'b0110);
+    check_pauses();
     read_idcode();
 
     // regions again, one QP kept and one installed on a used row, at new random PSNs

@@ -29,7 +29,8 @@ setup misses without routing again (runs/r20.rst).
 
 Layout and sign-off figures come from run r20 (runs/r20.rst): sign-off's whole run of `make signoff` at commit 6f52ccb
 on the layout of the closing swap, with the own checks beside it, unless marked. Bench figures are from the bench at
-the head, which that sign-off run also ran.
+the head, whose throughput, latency and BIST figures equal those that r20's sign-off run read with the bench of its
+commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,7 +47,7 @@ the head, which that sign-off run also ran.
 | Static IR drop | 2.4% at the worse workload's power | 1.53% VDD (10.7 mV), 1.70% VSS (11.9 mV) at 148.6 mW of sustained traffic; 1.49% VDD and 1.66% VSS at the all-macro BIST workload's 133.9 mW | signoff; `make ir-bist`, r20 |
 | DRC | no class beyond a stock block's | DRC deck passes on sign-off's sampled windows; routing: 0 of 79,320 signal nets open, no short or rule violation | signoff, r20 |
 | Slew | 0.32 ns | 0.288 ns worst, at SS | signoff, r20 |
-| Coverage | 90% of lines and branches | 99.8% and 97.0% | signoff, r20 |
+| Coverage | 90% of lines and branches | 100% (896 of 896) and 99.5% (401 of 403) with the bench at the head; 99.8% and 97.0% on r20's bench | signoff function checks at the head; signoff, r20 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff, r20 |
 | Cells | 65,000 planned, 100,000 ceiling | 66,685 synthesized, 78,442 in the final netlist | signoff; `make slvt-share`, r20 |
 
@@ -107,8 +108,20 @@ evidence, not a proof, and sign-off's own proof of each ran out of time.
 | 96 | The P7 region-write flag (rtl/lookup_pipeline.v) is set in reset. | It gives a record-valid pulse two cycles after the reset ends, when no descriptor can be in P9. The descriptor buffer loads a record, or passes it to the head, only for a descriptor in P9. |
 | 109 | Store bank 2 (rtl/sram_256x128.v) is enabled whenever the BIST engine holds the macros. | The engine holds them without an operation only after its last read and until the request drops. The extra reads of address 255 are not compared, since the collar needs a read operation, and the pipeline is empty and held meanwhile, so no descriptor takes their data. |
 
-Coverage misses 12 branches, all in the TAP's next-state logic (rtl/jtag_tap.v) around the Pause and Exit2 states,
-which the bench's TAP sequences seldom or never enter. At the message model's size slot expiry lowers W in reachable
+Two one-line faults outside the default draw are caught by cases of their own. A compare of the request PSN against
+E in rtl/seq_tracker.v that takes a distance of exactly 2^23 as not behind lets a positive response 2^23 behind E clear
+the request flag: `case_half_turn_response` in `test=review` answers a READ of 2^23 packets at its own PSN, on the
+next cycle (the P4 copy's compare) and after the pipeline has emptied (the stored row's compare), then sends a SEND
+one PSN later, which must be retransmitted, and a WRITE at E, which must take the next slot. Pause-DR given Shift-DR's
+code in rtl/jtag_tap.v shifts during a pause: `check_pauses` in `test=mbist` reads IDCODE and BYPASS whole through
+shifts that stop in Pause-IR and Pause-DR for one edge and for several, and the bench checks TDO's enable before every
+TCK edge. The bench built with each fault fails: with the copy's compare at 2^23 + 1 on both next-cycle cases, with
+the stored row's compare at 2^23 + 1 on the case after the pipeline has emptied, and with Pause-DR at code 2 on
+`tap_tdo_en is 1 in TAP state PAUSE_DR` and the IDCODE and BYPASS reads. Both cases have run on the RTL only:
+sign-off's gatesim of r20's netlists ran the bench of commit 6f52ccb, which lacks them.
+
+Coverage misses 2 branches, both in the TAP's next-state logic (rtl/jtag_tap.v): Capture-DR and Capture-IR left with
+TMS high, straight to Exit1, which the bench's TAP sequences never do. At the message model's size slot expiry lowers W in reachable
 states but never changes what a search finds, so removing it from the model fails no property; expiry rests on the
 bench's directed cases and the reference model. The scan-mode reset case reads the specification as stating
 that the core is in reset from the first edge while `scan_mode` is high and `rst_n` low. The flow inserts no port
