@@ -146,7 +146,7 @@ set the worst setup path. Once the extraction is read, `repair_design` weighs it
 where the flow may use no larger cell, buffers it once; after a buffer went in, the driver still read its old slew,
 for a reason not found (runs/r9f2.rst). A whole sign-off run from a clone compares the lock only where the clone
 stands beside the lock's folder; r8e's clone did not. CI runs the function checks and the flow side by side. A run of
-`.ci/run` in a fresh clone of commit 7f60675, with an empty HOME and `THREADS=2`, passed in 603 s.
+`.ci/run` in a fresh clone of commit 7542cc9, with an empty HOME and `THREADS=2`, passed in 622 s.
 
 The TAP has the standard controller, BYPASS and IDCODE, but no boundary-scan register and no EXTEST, SAMPLE or
 PRELOAD, and code 0000 selects BYPASS. BIST_STATUS gives each macro a fail bit and a first failing address; a macro
